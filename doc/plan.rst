@@ -1,0 +1,726 @@
+==================================
+Samsun-ORE Ordered-Release Engine
+==================================
+
+1 Function
+==========
+
+Samsun-ORE is the ordered-release engine of a server processor's queue
+manager. When the queue scheduler dequeues an event from one of 128 ordered
+queues, it asks the engine for a sequence number. Consumers return
+completions for these numbers in any order, and the engine releases them to
+their destination queues in sequence order within each ordered queue.
+Releases of different ordered queues are not ordered against each other.
+
+Each ordered queue has a reorder window of 64 numbers, and a grant is held
+while the window is full. A completion has one to eight beats. The first
+beat is stored in a slot of the window, and the later beats are stored as
+fragments in a pool and chained as a linked list. The chaining follows the
+linked-list reorder buffer of "Compiler-Assisted, Selective Out-Of-Order
+Commit", section 3, except that free pool entries are kept in a bit map of
+flops instead of a second list.
+
+The engine is built from eight identical slices and shared top logic in
+ASAP7 and runs at 800 MHz. What is seen at the ports and registers is
+specified in the Samsun-ORE Interface Specification.
+
+The main figures are listed in the following table.
+
++--------------------+--------------------------------------------------------------+
+| Item               | Value                                                        |
++====================+==============================================================+
+| Core clock ``clk`` | 1,250 ps (800 MHz)                                           |
++--------------------+--------------------------------------------------------------+
+| APB clock ``pclk`` | 10 ns, asynchronous to ``clk``                               |
++--------------------+--------------------------------------------------------------+
+| Timing corners     | SS 0.63 V 100 C with 5% OCV, and FF 0.77 V 0 C for hold      |
++--------------------+--------------------------------------------------------------+
+| Ordered queues     | 128, 16 per slice                                            |
++--------------------+--------------------------------------------------------------+
+| Reorder window     | 64 numbers per queue                                         |
++--------------------+--------------------------------------------------------------+
+| Slot storage       | 4 banks of 256 x 128 per slice, bank = seq[1:0]              |
++--------------------+--------------------------------------------------------------+
+| Fragment pool      | 1 of 256 x 128 per slice, free map in flops                  |
++--------------------+--------------------------------------------------------------+
+| SRAM macros        | 40 ``fakeram_256x128``                                       |
++--------------------+--------------------------------------------------------------+
+| Cells (estimate)   | 20,800 per slice, 16,000 in the top, 182,400 in all          |
++--------------------+--------------------------------------------------------------+
+| Peak rate          | 4 completions and 4 releases per cycle, at most 1 of each    |
+|                    | per slice                                                    |
++--------------------+--------------------------------------------------------------+
+| Die (estimate)     | 440 x 316 um                                                 |
++--------------------+--------------------------------------------------------------+
+
+2 Units and Pipeline
+====================
+
+2.1 Slice
+---------
+
+Slice s (0 to 7) owns ordered queues 16s to 16s+15. The slice is
+queue[6:4] and the local queue is queue[3:0]. For each local queue the
+slice keeps a tail (the next number to grant) and a head (the next number
+to release) in flops. Both are 7 bits wide, a 6-bit number and a wrap bit,
+and the window is full when tail - head = 64. Each of the 1,024 slots of a
+slice has a ready bit in flops. A number counts as received from its
+accepted first beat until its release. The check reads the ready bit, the
+bank staging and the open completions, and no separate bit is kept.
+
+The units of a slice are listed in the following table, one module a file.
+
++----------------------+------------------------------------------------------------------+
+| Module               | Function                                                         |
++======================+==================================================================+
+| ``ore_slice``        | slice top, input and output registers of every port              |
++----------------------+------------------------------------------------------------------+
+| ``ore_seq_alloc``    | tail pointers, window-full check, pool credits, open-number      |
+|                      | count, ``FRAG_RESERVE`` adoption, grant                          |
++----------------------+------------------------------------------------------------------+
+| ``ore_cmp_accept``   | one beat a cycle from the crossbar, four per-port completion     |
+|                      | contexts, protocol checks, fragment allocation                   |
++----------------------+------------------------------------------------------------------+
+| ``ore_ready_table``  | 1,024 ready bits, head-ready and next-head-ready per queue       |
++----------------------+------------------------------------------------------------------+
+| ``ore_release_walk`` | head pointers, round-robin over 16 queues, bank read, chain      |
+|                      | walk, release buffer                                             |
++----------------------+------------------------------------------------------------------+
+| ``ore_bank`` (x4)    | staging buffer of ``STAGE_DEPTH`` writes, read-over-write        |
+|                      | arbitration, SRAM wrapper                                        |
++----------------------+------------------------------------------------------------------+
+| ``ore_frag_pool``    | pool SRAM, free map of 256 flops, allocator, pool staging, chain |
+|                      | read                                                             |
++----------------------+------------------------------------------------------------------+
+| ``ore_sram_256x128`` | wrapper of ``fakeram_256x128``, enable held off while            |
+|                      | ``scan_en`` is 1                                                 |
++----------------------+------------------------------------------------------------------+
+| ``ore_clock_gate``   | wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``     |
++----------------------+------------------------------------------------------------------+
+
+The grant path takes a request for a local queue, checks the window and the
+pool credits, and returns tail[5:0] as the number. A grant takes
+``FRAG_RESERVE`` credits (R, 0 to 7) from the slice's 256. A completion
+therefore does not wait for pool space once it reaches the slice.
+
+The completion path accepts one beat a cycle. A first beat is checked
+against its queue's outstanding and received numbers and written to its
+slot. Its pool entries were reserved at the grant. The entry for the next
+fragment is allocated one beat ahead, and each part is written once, with
+its fragment or next pointer already known. The ready bit is set only when
+the slot and all kept fragments have been written to their SRAMs.
+
+Completion writes wait in the staging buffer of their bank while the release
+walk reads that bank. ``STAGE_DEPTH`` sets the number of entries (3 planned,
+2 to 4 accepted). Fewer entries mean more stalls when a write and a release
+meet on one bank. A bank whose staging buffer is full writes its oldest
+entry ahead of the read, and the walk then picks a queue whose head lies in
+another bank. Because a slice takes one beat a cycle and each beat writes
+one bank or the pool, a bank staging buffer does not hold back the input. On
+the pool, chain reads go first and fragment writes wait in a pool staging
+buffer of two entries. When that buffer is full, the slice's
+completion input is held back, part-way through a completion if need be.
+
+The release walk keeps a registered head-ready bit per queue and also looks
+up the ready bit at head+1, so a queue can release on consecutive cycles.
+Both bits are computed against the head as it will be after this cycle's
+advance, and they include a ready bit set in this cycle. One queue a cycle is
+picked by round-robin, its head advances and its bank is read. Read data is
+captured in the cycle after the read, checked for parity and put into a
+release buffer of three entries. The walk starts a read only while the
+buffer has room for it, counting reads in flight. No read data is lost
+while the output waits. Three entries keep one read a cycle going across the
+read and capture latency.
+
+A slot whose chain flag is set cancels the pick made in the cycle its data
+returns, and its fragments follow one a cycle. The pool's read data gives
+the next address in the same cycle, and after a pause the captured pointer
+gives it. The walk stops after 7 fragments or after a part whose pointer or
+flag fails parity. Released entries return to the free map. Entries behind a
+failed pointer are neither released nor freed.
+
+2.2 Top
+-------
+
+The units of the top are listed in the following table.
+
++------------------------------+--------------------------------------------------------------+
+| Module                       | Function                                                     |
++==============================+==============================================================+
+| ``ore_top``                  | top, slice instances ``u_slice0`` to ``u_slice7``, reset     |
+|                              | distribution                                                 |
++------------------------------+--------------------------------------------------------------+
+| ``ore_cmp_port`` (x4)        | completion port register with skid buffer, west              |
++------------------------------+--------------------------------------------------------------+
+| ``ore_cmp_xbar``             | four completion buses along the spine, round-robin port      |
+|                              | select per slice                                             |
++------------------------------+--------------------------------------------------------------+
+| ``ore_rel_arb``              | 8-to-4 release arbiter, four release lanes, port registers   |
+|                              | with skid, east                                              |
++------------------------------+--------------------------------------------------------------+
+| ``ore_seq_route``            | requests to slice queue[6:4], grants returned in request     |
+|                              | order                                                        |
++------------------------------+--------------------------------------------------------------+
+| ``ore_apb_regs``             | APB slave in ``pclk``                                        |
++------------------------------+--------------------------------------------------------------+
+| ``ore_core_regs``            | configuration, status and counters in ``clk``                |
++------------------------------+--------------------------------------------------------------+
+| ``ore_reset_sync``,          | reset synchronizer and two-flop synchronizer wrappers        |
+| ``ore_sync``                 |                                                              |
++------------------------------+--------------------------------------------------------------+
+
+The crossbar is distributed along the spine. Each of the four completion
+buses runs the length of the spine, and each slice selects one port a cycle
+by round-robin. The release arbiter grants up to four slices a cycle, and
+each granted slice drives one of four lanes that run east to the release
+ports. A slice with a release anywhere between its output and a port
+transfer, skid entries included, is granted only that lane. The releases
+of a queue then leave in order. A slice with nothing in flight takes the least
+loaded lane. A chain keeps its lane until its last fragment, and lanes are
+otherwise shared round-robin. When a lane is idle while another is shared by
+slices with releases waiting, the arbiter stops granting one of them until
+its releases in flight have transferred and then moves it to the idle lane.
+
+Sequence requests are routed to slice queue[6:4] and granted in request
+order across the whole block. A request that waits at its slice therefore
+holds back every later request.
+
+2.3 Latency
+-----------
+
+The latency budget is given in the following table. It counts cycles from
+the transfer of a completion's last beat at the west port to the release
+valid at the east port, on an empty queue without contention.
+
++-----------------------------------------------------+--------+
+| Stage                                               | Cycles |
++=====================================================+========+
+| Port register, crossbar stage, slice input register | 3      |
++-----------------------------------------------------+--------+
+| Bank write and ready bit                            | 1      |
++-----------------------------------------------------+--------+
+| Head-ready, queue pick and bank read start          | 1      |
++-----------------------------------------------------+--------+
+| SRAM read, parity check, slice output register      | 1      |
++-----------------------------------------------------+--------+
+| Release lane, port register                         | 2      |
++-----------------------------------------------------+--------+
+| Total (12 allowed)                                  | 8      |
++-----------------------------------------------------+--------+
+
+2.4 Throughput Limits
+---------------------
+
+The peak of four completions and four releases a cycle holds when each
+cycle's four front beats at the completion ports target four different
+slices and the windows hold ready numbers. A slice takes one beat and
+releases one part a cycle. It therefore accesses at most two of its five
+macros in a cycle.
+
+One grant a cycle limits the long-run rate to one new number a cycle. The
+four-per-cycle rate is therefore sustained from filled windows. With
+``FRAG_RESERVE`` at 0, all 128 x 64 = 8,192 numbers can be outstanding at
+once. Completions then drain them at four a cycle while grants add one, a
+net of three, so the rate lasts about 8,192 / 3 = 2,730 cycles. With
+``FRAG_RESERVE`` at 7 a slice holds at most 256 / 7 = 36 open numbers, 288
+in the block, which last fewer than 100 cycles. The sustained run therefore
+programs ``FRAG_RESERVE`` to 0 and measures in the filled window.
+
+Head-of-line blocking at the completion ports keeps random traffic below the
+peak, since a front beat that loses its slice holds up its port. Finding
+DR-13 puts uniform random traffic at about 2.6 completions a cycle, which
+is the figure for four equally likely targets. A saturated model of four
+ports and eight slices gives about 3.3 for single beats and 2.9 for 8-beat
+completions (estimates). The random runs report the measured rate.
+
+3 Memories
+==========
+
+3.1 Macro
+---------
+
+All 40 SRAMs are ``fakeram_256x128``, five in each slice (four slot banks
+and the pool) and none in the top. Because its timing view is typical only, the
+derived figures in the following table are estimates, derated by 10% for
+sign-off.
+
++-----------------+------------------------------------------+
+| Parameter       | Value                                    |
++=================+==========================================+
+| Outline         | 16.72 x 84 um                            |
++-----------------+------------------------------------------+
+| Signal pins     | 267, on one 84 um edge, M4               |
++-----------------+------------------------------------------+
+| Clock to output | 218 ps, 240 ps derated                   |
++-----------------+------------------------------------------+
+| Setup and hold  | 50 ps, 55 ps derated                     |
++-----------------+------------------------------------------+
+| Power (budget)  | 3.0 mW accessed every cycle, 0.2 mW idle |
++-----------------+------------------------------------------+
+
+The kit's model ORs a write into the old word, and its output is unknown
+after a cycle without ``ce_in``. Read data is therefore captured in the
+cycle after the read. All simulations use the project's model
+(tb/models/fakeram_256x128.v), whose write replaces the word. The wrapper
+``ore_sram_256x128`` holds the enable off while ``scan_en`` is 1.
+
+3.2 Slot and Pool Words
+-----------------------
+
+The slot of number n in local queue q lies in bank n[1:0] at address
+{q[3:0], n[5:2]}. Each bank holds 16 slots of each of the 16 queues. A
+pool entry lies at its entry index (0 to 255). Slot and pool words share one
+layout, given in the following table.
+
++-----------+----------------------------------+----------------------------------------------+
+| Bits      | Slot                             | Pool entry                                   |
++===========+==================================+==============================================+
+| [95:0]    | event of the first beat          | event of the fragment's beat                 |
++-----------+----------------------------------+----------------------------------------------+
+| [103:96]  | destination of the first beat    | destination of the fragment's beat           |
++-----------+----------------------------------+----------------------------------------------+
+| [111:104] | fragment pointer, first pool     | next pointer, following pool entry           |
+|           | entry                            |                                              |
++-----------+----------------------------------+----------------------------------------------+
+| [112]     | chain flag, 1 when fragments     | chain flag, 1 when a further fragment        |
+|           | follow                           | follows, 0 on the last kept fragment         |
++-----------+----------------------------------+----------------------------------------------+
+| [127:113] | byte parity                      | byte parity                                  |
++-----------+----------------------------------+----------------------------------------------+
+
+The data fields take 96 + 8 + 8 + 1 = 113 bits. Byte parity over them needs
+ceil(113 / 8) = 15 bits, so the word fills 113 + 15 = 128 bits. Parity is
+odd, so a word of all zeros fails. Parity bit 113+k is the inverted XOR of
+data bits [8k+7:8k] for k = 0 to 13, and bit 127 is the inverse of bit 112.
+A pointer is written as 0 when its chain flag is 0.
+
+3.3 Pool Credits
+----------------
+
+Each slice has 256 pool credits, one per entry. A grant takes R credits,
+where R is the ``FRAG_RESERVE`` value the slice has adopted. At the accepted
+beat that carries ``last``, the credits the completion did not use (R minus
+the fragments kept) return. The credit of a fragment returns when that
+fragment is released and its entry goes back to the free map. A completion
+keeps at most 1+R beats, and the pool cannot run out of entries under a
+reserved completion. A change of ``FRAG_RESERVE`` is adopted by a slice
+only when it has no open numbers, because the credits of an open number are
+returned against the R that was taken at its grant.
+
+4 Clocks
+========
+
+The two clocks are listed in the following table.
+
++----------+----------+------------+------------------------------------------------+
+| Clock    | Period   | Shift mode | Use                                            |
++==========+==========+============+================================================+
+| ``clk``  | 1,250 ps | 10 ns      | core, slices and top, enters at the southwest  |
+|          |          |            | corner                                         |
++----------+----------+------------+------------------------------------------------+
+| ``pclk`` | 10 ns    | 10 ns      | APB slave only, asynchronous to ``clk``        |
++----------+----------+------------+------------------------------------------------+
+
+Setup uncertainty is 35 ps and hold uncertainty is 10 ps in both modes.
+Two paths cross between the clocks. The APB to core path is a four-phase
+request and acknowledge handshake with two-flop synchronizers (``ore_sync``)
+and data held stable while the request is up. The core reset enters
+``pclk`` as described in section 5. No other signal crosses.
+
+Clock gates are ``ore_clock_gate`` cells around ``ICGx1_ASAP7_75t_R``.
+Their enable is the functional enable OR the domain's reset, which opens
+the gates while their domain is in reset. Their test enable is ``scan_en``.
+
+5 Resets
+========
+
+Each clock has its own reset. ``rst_n`` and ``presetn`` are asserted
+asynchronously and released through a two-flop synchronizer
+(``ore_reset_sync``) in their own clock. These are the only flops with an
+asynchronous reset, since no ASAP7 scan flop has one. Every other register
+has a synchronous reset, and the clocks must run while a reset is asserted.
+
+The synchronized core reset passes through two registers in the top (one
+shared stage near the clock root, then one register per slice and one for
+the top's own logic) and one more register inside each slice. All core logic
+therefore leaves reset on the same edge.
+
+A core reset alone empties the engine and leaves the APB side running. An
+access to a core register that overlaps it ends with ``apb_pslverr``. For
+this, ``rst_n`` is also synchronized into ``pclk`` by an ``ore_reset_sync``
+with asynchronous assertion, and its output passes two more ``pclk`` flops
+before the APB logic uses it. The APB side holds an access open long enough
+to see that signal. The core side acts on a request only after it has seen
+the request low after its reset.
+
+An APB reset alone leaves the engine running with its registers unchanged.
+The APB side and its half of the handshake return to idle, and an access in
+flight is abandoned. The state of each domain after its reset and the
+timing at the ports are given in the Samsun-ORE Interface Specification, section 9.
+
+6 Modes
+=======
+
+The two modes are listed in the following table.
+
++-----------+---------+----------------------------------------------------------+
+| Mode      | scan_en | Behaviour                                                |
++===========+=========+==========================================================+
+| ``func``  | 0       | normal operation, ``clk`` at 1,250 ps, ``pclk`` at 10 ns |
++-----------+---------+----------------------------------------------------------+
+| ``shift`` | 1       | scan shift, both clocks at 10 ns, SRAM enables held off  |
++-----------+---------+----------------------------------------------------------+
+
+7 Partitions
+============
+
+``ore_slice`` is hardened once and placed eight times. ``ore_top`` is flat
+apart from the slices. The parameter ``STAGE_DEPTH`` keeps its default of 3
+in every instance. The two sign-off levels are listed in the following
+table.
+
++---------------+--------------------+------------------+-------------------------------+
+| Level         | Instances          | Routing layers   | Limits                        |
++===============+====================+==================+===============================+
+| ``ore_slice`` | ``u_slice0`` to    | M1 to M6         | signoff/ore_slice.limits.toml |
+|               | ``u_slice7``       |                  |                               |
++---------------+--------------------+------------------+-------------------------------+
+| ``ore_top``   | 1                  | M1 to M7, M8 and | signoff/ore_top.limits.toml   |
+|               |                    | M9 for power     |                               |
++---------------+--------------------+------------------+-------------------------------+
+
+Every slice port is registered on both sides of the slice boundary, and each
+side has 50% of the period (625 ps).
+
+8 Floorplan
+===========
+
+8.1 Slice Outline
+-----------------
+
+Utilization is the standard-cell area, taps included and fill excluded, over
+the core area less the macros and their halos of at most 2 um. The outline
+follows from the cell estimate in the following table (estimates).
+
++------------------------------------+------------+
+| Item                               | Area       |
++====================================+============+
+| Scan flops, 4,500 at 0.365 um2     | 1,643 um2  |
++------------------------------------+------------+
+| Other cells, 16,300 at 0.08 um2    | 1,304 um2  |
++------------------------------------+------------+
+| Cells                              | 2,947 um2  |
++------------------------------------+------------+
+| Cells with buffers, about 10% more | 3,250 um2  |
++------------------------------------+------------+
+| Free core at 54%, 3,250 / 0.54     | 6,020 um2  |
++------------------------------------+------------+
+| Macros, 5 of 16.72 x 84 um         | 7,022 um2  |
++------------------------------------+------------+
+| Halos (allowance)                  | 690 um2    |
++------------------------------------+------------+
+| Core                               | 13,730 um2 |
++------------------------------------+------------+
+
+The five macros stand in a row along the slice edge away from the spine.
+They take 5 x 16.72 = 83.6 um of width and leave 20.4 um for the channels
+between facing pin edges and the gaps between backs, which sets a width of
+about 104 um. The height is then 13,730 / 104 = 132 um, of which 84 um is the
+macro row and 48 um the logic band. The slice outline is about 104 x 132 um.
+
+The macros face pin edge to pin edge across narrow channels. The channels
+hold only the SRAM input and output registers and the address multiplexers.
+Staging buffers, queue state, the ready table and the port logic lie in the
+logic band between the macro row and the spine edge, with the ports on that
+edge.
+
+8.2 Spine and Die
+-----------------
+
+The spine is the top's logic area, a horizontal band between the two rows of
+slices, and it is not one of the channels. Its height follows from the
+signals that cross its midpoint, counted in the following table (estimates).
+
++-----------------------------------------------------+-------+
+| Signals                                             | Count |
++=====================================================+=======+
+| Four completion buses of 121                        | 484   |
++-----------------------------------------------------+-------+
+| Four release lanes of 106                           | 424   |
++-----------------------------------------------------+-------+
+| Requests, grants, status, scan and register traffic | 140   |
++-----------------------------------------------------+-------+
+| Total                                               | 1,050 |
++-----------------------------------------------------+-------+
+
+M4 (48 nm pitch) and M6 (64 nm pitch) run horizontally and give 20.8 + 15.6
+= 36.4 tracks per um. About 60% of them are usable, which leaves about 22
+tracks per um, so the spine is 1,050 / 22 = 48 um high.
+
+The north row holds slices 0 to 3 from west to east, unmirrored, with their
+ports on their south edge. The south row holds slices 4 to 7, mirrored about
+the x axis, with their ports on their north edge. The die size is derived in
+the following table.
+
++-----------+------------------------------------------+
+| Direction | Sum                                      |
++===========+==========================================+
+| Width     | 12 um west margin + 4 x 104 um + 12 um   |
+|           | channel = 440 um                         |
++-----------+------------------------------------------+
+| Height    | 2 x 132 um + 48 um spine + 2 x 2 um edge |
+|           | clearance = 316 um                       |
++-----------+------------------------------------------+
+| Aspect    | 440 / 316 = 1.39                         |
++-----------+------------------------------------------+
+
+The west margin carries the clock root and reset. The channel lies between
+slices 1 and 2 in the north row and between slices 5 and 6 in the south row,
+and it carries the south signals to the spine. Both are within the
+specification's 12 um.
+
+8.3 Pins
+--------
+
+Completion pins lie on the west edge and release pins on the east edge, both
+within the height of the spine. Sequence and APB pins lie on the south edge
+at the channel's mouth. ``clk`` and ``rst_n`` lie at the southwest corner.
+Scan pins lie along the south edge on M7 and are routed over slices 5 and 6.
+The top routes M7 only over the slices.
+
+9 Clock Tree
+============
+
+The clock enters at the southwest pin. The top's trunk runs up the west
+margin to the spine and then along it as a balanced tree to four column
+taps, each feeding the ``clk`` pins of the north and south slice of its
+column. The trunk to the farthest tap is about 158 um up and 382 um along,
+about 540 um in all. It costs 230 to 325 ps at SS (estimate) and uses
+wide M6 and M7 wires and large repeaters.
+
+The insertion delay from the ``clk`` pin to the registers is split as shown
+in the following table.
+
++----------------------------------+--------+
+| Part                             | Delay  |
++==================================+========+
+| Pin to slice ``clk`` pin         | 320 ps |
++----------------------------------+--------+
+| Slice pin to registers           | 220 ps |
++----------------------------------+--------+
+| Margin                           | 55 ps  |
++----------------------------------+--------+
+| Total, the specification's limit | 595 ps |
++----------------------------------+--------+
+
+The upper trunk estimate exceeds its share by 5 ps, which the margin
+absorbs. Skew across all registers of both levels must stay within 100 ps.
+The top's own registers, the port registers included, hang on the column
+taps and are delayed to the register latency of the slices (about 540 ps),
+so all port registers see the mean arrival of the block.
+
+If the SRAMs are clocked early, the offset is measured at FF and counted in
+the skew. Hold buffers on the SRAM inputs are budgeted at about one per
+input, 138 per macro or 690 per slice (about 55 um2). If an input needs
+several, the buffer allowance of section 8.1 is used up and slice
+utilization rises by up to about 4 points.
+
+10 Power Grid and IR Drop
+=========================
+
+Bumps at 50 um pitch over the whole block alternate VDD and VSS. M9 and M8
+carry power from them, and M7 joins M8 to the slices' M6 pins and to the
+top's own rows. The slice grid uses M1 rails and M5 and M6 straps, with M5
+straps over the macros' M4 rails. The strap pitch over the bank pin channels
+is kept open enough for the bank routing on M5 and M6.
+
+The specification allows 3% drop per rail at 1.25 times the virus power.
+Static drop scales with current, so each level is judged at the virus power
+with the limit shared out, as in the following table.
+
++-------+----------------+---------------+------------------------------------+
+| Level | At virus power | At 1.25 times | Reason                             |
++=======+================+===============+====================================+
+| Slice | 0.6%           | 0.75%         | short grid from M6 pins to M1      |
+|       |                |               | rails                              |
++-------+----------------+---------------+------------------------------------+
+| Top   | 1.8%           | 2.25%         | all current from the bumps to the  |
+|       |                |               | slice pins                         |
++-------+----------------+---------------+------------------------------------+
+| Sum   | 2.4%           | 3.0%          | the specification's limit at 1.25  |
+|       |                |               | times                              |
++-------+----------------+---------------+------------------------------------+
+
+The virus power is estimated in the following table. Every SRAM is booked at
+3.0 mW under the virus, although a slice accesses at most two of its five
+macros in a cycle (DR-12). Idle SRAMs (0.2 mW) count only in the workload
+power. The cells are shared out by cell count.
+
++-----------------------+--------+
+| Part                  | Power  |
++=======================+========+
+| SRAMs, 40 at 3.0 mW   | 120 mW |
++-----------------------+--------+
+| Cells in eight slices | 73 mW  |
++-----------------------+--------+
+| Cells in the top      | 7 mW   |
++-----------------------+--------+
+| Virus power           | 200 mW |
++-----------------------+--------+
+| At 1.25 times         | 250 mW |
++-----------------------+--------+
+
+Over the 0.139 mm2 die, 250 mW is about 1.8 W/mm2.
+
+11 Port Timing
+==============
+
+The external delays of the ports count from the mean clock arrival at the
+port registers, not from the ``clk`` pin (DR-7). The chip balances its clock
+tree to the block's insertion delay, and the pin to register insertion is
+not charged to the ports. The time left inside the block after the external
+delay and the 35 ps setup uncertainty is given in the following table.
+
++----------------------------+----------------+------------------+
+| Interface                  | External delay | Inside the block |
++============================+================+==================+
+| Completion                 | 560 ps         | 655 ps           |
++----------------------------+----------------+------------------+
+| Release                    | 500 ps         | 715 ps           |
++----------------------------+----------------+------------------+
+| Sequence request           | 625 ps         | 590 ps           |
++----------------------------+----------------+------------------+
+| Sequence grant             | 680 ps         | 535 ps           |
++----------------------------+----------------+------------------+
+| APB                        | 4 ns of 10 ns  | 5,965 ps         |
++----------------------------+----------------+------------------+
+| Scan, ``func`` mode        | 625 ps         | 590 ps           |
++----------------------------+----------------+------------------+
+| Every port, ``shift`` mode | 4 ns of 10 ns  | 5,965 ps         |
++----------------------------+----------------+------------------+
+
+Every port is registered inside the block, and no ready output depends on a
+valid input in the same cycle, since the budgets leave no room for that
+path. Ports are driven by ``BUFx4_ASAP7_75t_R``, outputs carry 10 fF, and
+the minimum external delays are 0.
+
+12 Hazards
+==========
+
+The known critical structures are listed in the following table.
+
++-------------------+------------------------------------------------------------------+
+| Structure         | Treatment                                                        |
++===================+==================================================================+
+| Head advance      | The ready bit at the head would be read and the head moved in    |
+|                   | one cycle. The registered head-ready and next-head-ready bits of |
+|                   | section 2.1 split the loop.                                      |
++-------------------+------------------------------------------------------------------+
+| Pool next pointer | Read data drives the pool's address in the same cycle, a         |
+|                   | macro-to-macro path of about 450 ps. It stays short because      |
+|                   | ``rd_out`` and ``addr_in`` lie on one edge.                      |
++-------------------+------------------------------------------------------------------+
+| Chain flag        | A slot's chain flag cancels the same cycle's pick, a path from   |
+|                   | bank output to bank enable of about 400 ps.                      |
++-------------------+------------------------------------------------------------------+
+| Clock root        | The root shares the west end of the spine with the completion    |
+|                   | port registers and the first crossbar stage.                     |
++-------------------+------------------------------------------------------------------+
+| Virus straps      | All 40 macros are booked at full power at once, and the straps   |
+|                   | that carry it compete with the bank routing on M5 and M6.        |
++-------------------+------------------------------------------------------------------+
+
+13 Test
+=======
+
+Every flop but those of the reset synchronizers is a scan flop. The chains
+are listed in the following table.
+
++----------+------------------------+-------------+------------------------------------------+
+| Chains   | Domain                 | Flops       | Ports                                    |
++==========+========================+=============+==========================================+
+| 0 to 31  | slice s, chains 4s to  | about 1,125 | ``scan_in[4s+3:4s]``,                    |
+|          | 4s+3, ``clk``          |             | ``scan_out[4s+3:4s]``                    |
++----------+------------------------+-------------+------------------------------------------+
+| 32 to 34 | top, ``clk``           | up to 1,200 | ``scan_in[34:32]``, ``scan_out[34:32]``  |
++----------+------------------------+-------------+------------------------------------------+
+| 35       | top, ``pclk``          | up to 1,200 | ``scan_in[35]``, ``scan_out[35]``        |
++----------+------------------------+-------------+------------------------------------------+
+
+A chain does not mix clocks and holds about 1,200 flops or fewer. Clock gates
+take ``scan_en`` on their test enable, and SRAM enables are held off while
+``scan_en`` is 1. The scan outputs are tied to 0 in the RTL and are joined
+when the chains are stitched.
+
+14 Verification
+===============
+
+The reference model (model/ore_ref_model.sv) and this specification come
+before the RTL. The testbench ``ore_top_tb`` is self-checking, tests the
+slices where they stand and does not reach inside the design. Its runs are
+listed in the following table. Each run ends in ``BENCH PASS`` or
+``BENCH FAIL`` and has a watchdog.
+
++------------------------------------------+--------------------------------------------------------------+
+| Run                                      | Content                                                      |
++==========================================+==============================================================+
+| ``+test=workload``                       | sustained workload from filled windows with ``FRAG_RESERVE`` |
+|                                          | at 0, four front beats on four slices each cycle, throughput |
+|                                          | figures and activity for power                               |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=virus``                          | power virus: every completion port busy every cycle,         |
+|                                          | payloads toggling on every beat, 8-beat completions, highest |
+|                                          | bank access rate, bank duty reported                         |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=latency``                        | completion to release on an empty queue without contention   |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=order``                          | slot and pool reuse with complementary data, in-order stream |
+|                                          | on one queue, chained slot followed by a ready head+1        |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=stall``                          | a release port held not ready while its slice releases one   |
+|                                          | queue, all eight slices releasing at once, chains under lane |
+|                                          | contention, move to an idle lane                             |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=pool``                           | chain reads against 8-beat completions on one slice, 8-beat  |
+|                                          | completions out of order with the head last,                 |
+|                                          | ``FRAG_RESERVE`` change with numbers outstanding             |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=protocol``                       | every kind of protocol error, duplicates before the ready    |
+|                                          | bit, completions over their reservation                      |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=core_reset``                     | core reset in mid-traffic, stale and duplicate completions   |
+|                                          | after it, APB access during it, transfers and accesses in    |
+|                                          | the first cycle after it                                     |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=apb_reset``                      | APB reset in mid-traffic and in mid-access, access in the    |
+|                                          | first cycle after it                                         |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=registers``                      | register map, reset values, read-only writes, unmapped       |
+|                                          | addresses, counter clear                                     |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=random +seed=1`` and ``+seed=2`` | random traffic, random-spread completion rate reported       |
++------------------------------------------+--------------------------------------------------------------+
+
+The release order and the slice pipeline are model-checked in Murphi
+(``make model``) at the smallest size at which requests collide. The
+message model (model/murphi/ore_messages.m) covers grants, completions,
+releases and pool credits, treats an unexpected message as an error, and
+checks deadlock under pool credits. The pipeline model
+(model/murphi/ore_pipeline.m) follows the release walk cycle by cycle with
+its tables and only the stalls and bypasses stated in section 2.1. Both
+check ownership, data, order and deadlock.
+
+Further checks of the project are a four-state reset simulation in which no
+control output is unknown after reset, a scan shift simulation through all
+chains, flat timing and skew across the hierarchy, and a floorplan check of
+utilization, keep-outs, pin sides, macro orientation, chains and routing
+layers. The last netlist of the flow is proved equivalent to the RTL.
+
+15 Status
+=========
+
+RTL freeze has not been declared. No run has been made yet, and the figures
+in this specification are plan values or estimates. The sizes, results
+and omissions of the two Murphi models will be added to section 14 when they
+have run. The covering case of DR-11 (a corrupted pool pointer) cannot be
+reached from the ports and is still open.
