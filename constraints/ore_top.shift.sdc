@@ -1,0 +1,89 @@
+# ============================================================================
+# ore_top.shift.sdc    Top constraints, scan shift mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks and mode
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 35 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk pclk}]
+
+# Shift mode holds scan_en high for the whole test.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Environment and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -cell_delay -late  1.05
+set_timing_derate -net_delay  -early 0.95
+set_timing_derate -net_delay  -late  1.05
+
+# ----------------------------------------------------------------------------
+# clk ports, 4 ns of the 10 ns shift period
+# ----------------------------------------------------------------------------
+
+set core [at_mean_arrival clk]
+
+set pclk_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[35]}]
+set pclk_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[35]}]
+set core_inputs  [delete_from_list [all_inputs -no_clocks] [get_ports {rst_n presetn}]]
+set core_inputs  [delete_from_list $core_inputs $pclk_inputs]
+set core_outputs [delete_from_list [all_outputs] $pclk_outputs]
+
+# completion, release, sequence, scan chains 0 to 34 and the enable
+set_input_delay  {*}$core -max 4000 $core_inputs
+set_input_delay  {*}$core -min 0    $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0    $core_outputs
+
+# ----------------------------------------------------------------------------
+# pclk ports
+# ----------------------------------------------------------------------------
+
+set apb [at_mean_arrival pclk]
+
+# APB slave and scan chain 35
+set_input_delay  {*}$apb -max 4000 $pclk_inputs
+set_input_delay  {*}$apb -min 0    $pclk_inputs
+set_output_delay {*}$apb -max 4000 $pclk_outputs
+set_output_delay {*}$apb -min 0    $pclk_outputs
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# rst_n and presetn are asserted at any time and released through the
+# two-flop reset synchronizers, so only their wire delay is bounded.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+
+# The synchronizers take the release, so the ports have no hold check.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and pclk
+# ----------------------------------------------------------------------------
+
+# Register requests, their held data and the core reset enter pclk through
+# two-flop synchronizers. One core period keeps the bits of a word together.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+
+# Acknowledges and read data return to clk through two-flop synchronizers,
+# under the same bound.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+
+# The clocks have no phase relation, so a hold check across them means
+# nothing. The synchronizers take the metastable case.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# Same for the return direction.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

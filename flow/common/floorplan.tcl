@@ -1,0 +1,84 @@
+# ============================================================================
+# floorplan.tcl    Outline, macros, pins and taps from the plan
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/open.tcl
+
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+read_constraints $::env(SDC_FILE)
+source $::env(PLAN)
+
+# ----------------------------------------------------------------------------
+# Outline and tracks
+# ----------------------------------------------------------------------------
+
+set outline [list 0 0 $die_width $die_height]
+initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+foreach place $macro_places {
+    lassign $place name x y orient
+    if {[$block findInst $name] eq "NULL"} {
+        error "macro $name of the plan is not in the netlist"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+puts "macros placed: [check_macros]"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set tech [[ord::get_db] getTech]
+foreach place $pin_places {
+    lassign $place name layer edge x y
+    set wire [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]
+    if {$edge in {south north}} {
+        set size [list $wire 0.288]
+    } else {
+        set size [list 0.288 $wire]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Rows in the channels and margins are short, so make sure every row piece
+# kept a tap.
+set taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        lappend taps [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+    }
+}
+set bare 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set found 0
+    foreach {ty tx} $taps {
+        if {$ty == [$box yMin] && $tx >= [$box xMin] && $tx < [$box xMax]} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        incr bare
+    }
+}
+if {$bare} {
+    error "$bare rows have no tap"
+}
+puts "rows [llength [$block getRows]], taps [expr {[llength $taps] / 2}]"
+
+save_stage 1_floorplan

@@ -1,0 +1,117 @@
+# ============================================================================
+# place_detail.tcl    Repair, legal placement and placed timing
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/open.tcl
+load_stage 4_global
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Repair and legalize
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+puts "macros: [check_macros]"
+check_supplies
+check_constrained $results/5_placed.check_setup.rpt
+
+# ----------------------------------------------------------------------------
+# Timing at the slow corner
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full -digits 1 \
+    -fields {fanout cap slew} > $results/5_placed.paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full -digits 1 > $results/5_placed.hold.rpt
+
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
+
+# Worst paths by register pair with their logic depth, for the RTL owners.
+set lines {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path points] {
+        set inst [[get_property $point pin] instance]
+        if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+        }
+    }
+    lappend lines [list [get_property $path slack] [format "%8.1f  %3d  %s  ->  %s" [get_property $path slack] \
+        [expr {max(0, [llength $cells] - 2)}] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]]
+}
+set lines [lmap line [lrange [lsort -real -index 0 $lines] 0 39] {lindex $line 1}]
+set channel [open $results/5_placed.worst.rpt w]
+puts $channel "   slack  levels  start  ->  end"
+puts $channel [join $lines \n]
+close $channel
+
+# ----------------------------------------------------------------------------
+# Utilization: cells and taps over the core less macros and halos
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDbUnitsPerMicron]
+set halo  [ord::microns_to_dbu $macro_halo]
+set cell_area 0.0
+set cell_count 0
+set blocked {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set box [$inst getBBox]
+        lappend blocked [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+            [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+        incr cell_count
+    }
+}
+
+# Halos of neighbours overlap, so the blocked area is measured on a grid of
+# the boxes' own edges.
+set xs [lsort -integer -unique [concat {*}[lmap b $blocked {list [lindex $b 0] [lindex $b 2]}]]]
+set ys [lsort -integer -unique [concat {*}[lmap b $blocked {list [lindex $b 1] [lindex $b 3]}]]]
+set blocked_area 0.0
+for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set cx [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+        set cy [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+        foreach b $blocked {
+            if {$cx > [lindex $b 0] && $cx < [lindex $b 2] && $cy > [lindex $b 1] && $cy < [lindex $b 3]} {
+                set blocked_area [expr {$blocked_area + double([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
+                break
+            }
+        }
+    }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {$cell_area / ($core_area - $blocked_area)}]
+
+set summary [format {{"design": "%s", "stage": "placed", "worst_slack_ps": %.1f, "wns_ps": %.1f, "tns_ps": %.1f, "hold_ps": %.1f, "cells": %d, "cell_area_um2": %.1f, "core_um2": %.1f, "blocked_um2": %.1f, "utilization": %.4f}} \
+    $::env(DESIGN) $wns [expr {min(0.0, $wns)}] $tns $hold $cell_count [expr {$cell_area / $dbu / $dbu}] \
+    [expr {$core_area / $dbu / $dbu}] [expr {$blocked_area / $dbu / $dbu}] $utilization]
+set channel [open $results/5_placed.metrics.json w]
+puts $channel $summary
+close $channel
+puts $summary
+
+save_stage 5_placed
+write_verilog $results/5_placed.v

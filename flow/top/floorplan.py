@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+# ============================================================================
+# floorplan.py    Top outline, slice rows, spine and pins
+# ============================================================================
+
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "common"))
+import design  # noqa: E402
+
+HEIGHT_STEP = 2.16
+WIDTH_STEP = 0.432
+TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064), "M7": (0.016, 0.064)}
+
+
+def up(value, step):
+    return round(math.ceil(round(value / step, 6)) * step, 4)
+
+
+def down(value, step):
+    return round(math.floor(round(value / step, 6)) * step, 4)
+
+
+def on_track(value, layer):
+    offset, pitch = TRACKS[layer]
+    return round(offset + round((value - offset) / pitch) * pitch, 4)
+
+
+def spread(names, start, end, layers, edge):
+    """Pins evenly over [start, end], alternating over the layers given."""
+    if not names:
+        return []
+    pitch = (end - start) / max(len(names) - 1, 1)
+    smallest = min(TRACKS[layer][1] for layer in layers) * 2 / len(layers)
+    if pitch < smallest:
+        sys.exit(f"floorplan: {len(names)} pins do not fit in {end - start:.1f} um on the {edge} edge")
+    pins = []
+    for index, name in enumerate(names):
+        layer = layers[index % len(layers)]
+        pins.append({"name": name, "edge": edge, "layer": layer, "along": on_track(start + index * pitch, layer)})
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    settings = design.read_settings(args.settings)
+    masters, _ = design.read_lef(args.lef)
+    netlist = design.read_netlist(args.netlist, args.top)
+
+    # ------------------------------------------------------------------------
+    # Slices by index
+    # ------------------------------------------------------------------------
+
+    slices = {}
+    for inst in netlist.by_master(masters, "BLOCK"):
+        match = re.fullmatch(settings["slice_pattern"], inst.name)
+        if match:
+            slices[int(match.group(1))] = inst
+    if sorted(slices) != list(range(8)):
+        sys.exit(f"floorplan: expected slices 0 to 7, found {sorted(slices)}")
+    block = masters[slices[0].master]
+    width, height = block.width, block.height
+
+    # ------------------------------------------------------------------------
+    # Outline: west margin, four columns with one channel, two rows and spine
+    # ------------------------------------------------------------------------
+
+    spine = up(settings["spine_signals"] / settings["spine_tracks_um"], HEIGHT_STEP)
+    margin = down(settings["west_margin"], WIDTH_STEP)
+    channel = down(settings["column_channel"], WIDTH_STEP)
+    columns = []
+    x = margin
+    for column in range(4):
+        columns.append(x)
+        x += width + (channel if column == settings["channel_column"] else 0.0)
+    die_width = up(x, WIDTH_STEP)
+    die_height = round(2 * height + spine, 4)
+    spine_bottom = height
+    spine_top = round(height + spine, 4)
+
+    # North row: slices 0 to 3 as drawn, pins on their south edge. South row:
+    # slices 4 to 7 mirrored about the x axis, pins on their north edge.
+    placements = []
+    for index, inst in sorted(slices.items()):
+        north = index < 4
+        placements.append({"name": inst.name, "master": inst.master, "orient": "R0" if north else "MX",
+                           "x": round(columns[index % 4], 4), "y": spine_top if north else 0.0})
+
+    mouth = (round(columns[settings["channel_column"]] + width, 4), columns[settings["channel_column"] + 1])
+
+    # ------------------------------------------------------------------------
+    # Pins
+    # ------------------------------------------------------------------------
+
+    def bits(patterns):
+        names = []
+        for pattern in patterns:
+            found = [port for port in netlist.ports if re.fullmatch(pattern, port)]
+            if not found:
+                sys.exit(f"floorplan: no port matches {pattern}")
+            for port in found:
+                names.extend(netlist.ports[port][1])
+        return names
+
+    fields = ["valid", "ready", "first", "last", "queue", "seq", "dest", "event"]
+    completion = bits([rf"cmp{n}_{field}" for n in range(4) for field in fields])
+    release = bits([rf"rel{n}_{field}" for n in range(4) for field in ["valid", "ready", "dest", "event"]])
+    south = bits([r"seq_req_valid", r"seq_req_ready", r"seq_req_queue", r"seq_gnt_valid", r"seq_gnt_ready",
+                  r"seq_gnt_num", r"pclk", r"presetn", r"apb_psel", r"apb_penable", r"apb_pwrite",
+                  r"apb_paddr", r"apb_pwdata", r"apb_prdata", r"apb_pready", r"apb_pslverr"])
+    corner = bits([r"clk", r"rst_n"])
+    scan = bits([r"scan_en", r"scan_in", r"scan_out"])
+
+    edge_margin = settings["pin_margin"]
+    layers = settings["side_layers"]
+    pins = []
+    pins += spread(completion, spine_bottom + edge_margin, spine_top - edge_margin, layers, "west")
+    pins += spread(release, spine_bottom + edge_margin, spine_top - edge_margin, layers, "east")
+    pins += spread(south, mouth[0] + edge_margin, mouth[1] - edge_margin, [settings["south_layer"]], "south")
+    pins += spread(corner, edge_margin, margin - edge_margin, [settings["south_layer"]], "south")
+    # Scan pins run under slices 5 and 6, clear of the channel mouth.
+    scan_start = columns[1] + edge_margin
+    scan_end = columns[2] + width - edge_margin
+    scan_pins = spread(scan, scan_start, scan_end - (mouth[1] - mouth[0]) - 2 * edge_margin,
+                       [settings["scan_layer"]], "south")
+    for pin in scan_pins:
+        if pin["along"] >= mouth[0] - edge_margin:
+            pin["along"] = on_track(pin["along"] + (mouth[1] - mouth[0]) + 2 * edge_margin, pin["layer"])
+    pins += scan_pins
+
+    placed = {pin["name"] for pin in pins}
+    missing = [bit for _, names in netlist.ports.values() for bit in names if bit not in placed]
+    if missing:
+        sys.exit(f"floorplan: ports without a place: {missing[:8]}")
+    for pin in pins:
+        pin["x"] = {"west": 0.0, "east": die_width}.get(pin["edge"], pin["along"])
+        pin["y"] = pin["along"] if pin["edge"] in ("west", "east") else 0.0
+
+    plan = {"design": args.top, "width": die_width, "height": die_height, "halo": settings["macro_halo"],
+            "spine_bottom": spine_bottom, "spine_top": spine_top, "spine_height": spine,
+            "west_margin": margin, "column_channel": channel, "channel_mouth": list(mouth),
+            "macros": placements, "pins": pins}
+    Path(args.json).write_text(json.dumps(plan, indent=1) + "\n")
+    lines = [
+        "# Written by floorplan.py from the netlist and the settings",
+        f"set die_width  {die_width}",
+        f"set die_height {die_height}",
+        f"set macro_halo {settings['macro_halo']}",
+        f"set spine_box  {{0 {spine_bottom} {die_width} {spine_top}}}",
+        "set macro_places {",
+    ]
+    lines += [f"    {{{{{m['name']}}} {m['x']} {m['y']} {m['orient']}}}" for m in placements]
+    lines += ["}", "set pin_places {"]
+    lines += [f"    {{{{{p['name']}}} {p['layer']} {p['edge']} {p['x']} {p['y']}}}" for p in pins]
+    lines.append("}")
+    Path(args.tcl).write_text("\n".join(lines) + "\n")
+    print(f"floorplan: {die_width} x {die_height} um (aspect {die_width / die_height:.2f}), spine {spine} um, "
+          f"west margin {margin} um, channel {channel} um, {len(pins)} pins")
+
+
+if __name__ == "__main__":
+    main()

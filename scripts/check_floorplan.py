@@ -1,0 +1,420 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py    Placed layout against floorplan and scan targets
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "common"))
+import design  # noqa: E402
+
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+# Chains hold about 1,200 flops or fewer; a tenth over still counts as about.
+CHAIN_LIMIT = 1320
+TARGETS = {
+    "slice": {"top_layer": "M6", "utilization": 0.54, "tolerance": 0.03, "halo": 2.0},
+    "top": {"top_layer": "M7", "channel": 12.0, "halo": 2.0},
+}
+# Where a macro's pins lie for each orientation, for pins on the west edge
+# of the unturned macro (fakeram) or on its south edge (a hardened slice).
+PIN_SIDE = {
+    "west": {"N": "west", "FN": "east", "S": "east", "FS": "west"},
+    "south": {"N": "south", "FN": "south", "S": "north", "FS": "north"},
+}
+
+
+class Failures(list):
+    def check(self, condition, text):
+        if not condition:
+            self.append(text)
+        return condition
+
+
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        if not match:
+            raise ValueError(f"{path}: no {name} section")
+        return match.group(1)
+
+    components = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section("COMPONENTS"), re.S | re.M):
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
+        components[name.replace("\\", "")] = {
+            "master": master, "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None}
+    pins = {}
+    for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section("PINS"), re.S | re.M):
+        name, _, rest = match.groups()
+        if "USE SIGNAL" not in rest and "USE CLOCK" not in rest and "USE" in rest:
+            continue
+        layer = re.search(r"\+ LAYER (\w+)", rest)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
+        pins[name.replace("\\", "")] = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(1)) / units if place else None,
+            "y": int(place.group(2)) / units if place else None}
+    nets = {}
+    for match in re.finditer(r"^\s*- (\S+)((?:\s*\( [^)]* \))*)", section("NETS"), re.M):
+        nets[match.group(1).replace("\\", "")] = [
+            (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+    rows = [(int(x) / units, int(y) / units, int(n) * int(sx) / units)
+            for x, y, n, sx in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets, "rows": rows}
+
+
+def edge_of(pin, die, slack=0.5):
+    x0, y0, x1, y1 = die
+    if abs(pin["y"] - y0) <= slack:
+        return "south"
+    if abs(pin["y"] - y1) <= slack:
+        return "north"
+    if abs(pin["x"] - x0) <= slack:
+        return "west"
+    if abs(pin["x"] - x1) <= slack:
+        return "east"
+    return "inside"
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+def check_settings(failures, settings, target):
+    halo = settings.get("macro_halo")
+    failures.check(halo is not None and halo <= target["halo"],
+                   f"settings: macro halo {halo} um is over {target['halo']} um")
+    top = settings.get("max_routing_layer")
+    failures.check(top == target["top_layer"], f"settings: top routing layer {top}, expected {target['top_layer']}")
+    if "utilization" in target:
+        failures.check(abs(settings.get("utilization", 0) - target["utilization"]) < 1e-6,
+                       f"settings: utilization {settings.get('utilization')}, expected {target['utilization']}")
+
+
+def check_pins(failures, layout, masters, target, expected):
+    top_index = LAYERS.index(target["top_layer"])
+    for name, pin in layout["pins"].items():
+        if pin["layer"] is None or pin["x"] is None:
+            failures.append(f"pin {name} is not placed")
+            continue
+        failures.check(pin["layer"] in LAYERS and LAYERS.index(pin["layer"]) <= top_index,
+                       f"pin {name} on {pin['layer']}, above {target['top_layer']}")
+        side = edge_of(pin, layout["die"])
+        for pattern, rule in expected:
+            if re.fullmatch(pattern, name):
+                failures.check(rule(pin, side), f"pin {name} at ({pin['x']}, {pin['y']}) on the {side} edge "
+                                                f"breaks its rule ({pattern})")
+                break
+        else:
+            failures.append(f"pin {name} has no rule")
+
+
+def macro_boxes(layout, masters):
+    boxes = []
+    for name, comp in layout["components"].items():
+        master = masters.get(comp["master"])
+        if master is None or master.kind != "BLOCK":
+            continue
+        turned = comp["orient"] in ("E", "W", "FE", "FW")
+        width, height = (master.height, master.width) if turned else (master.width, master.height)
+        boxes.append({"name": name, "master": comp["master"], "orient": comp["orient"], "status": comp["status"],
+                      "x0": comp["x"], "y0": comp["y"], "x1": comp["x"] + width, "y1": comp["y"] + height})
+    return boxes
+
+
+def check_macros(failures, layout, masters, pin_edge, channel_limit):
+    boxes = macro_boxes(layout, masters)
+    x0, y0, x1, y1 = layout["die"]
+    for box in boxes:
+        failures.check(box["status"] in ("FIXED", "FIRM", "COVER"), f"macro {box['name']} is not fixed")
+        failures.check(x0 <= box["x0"] and box["x1"] <= x1 + 1e-6 and y0 <= box["y0"] and box["y1"] <= y1 + 1e-6,
+                       f"macro {box['name']} lies outside the die")
+        side = PIN_SIDE[pin_edge].get(box["orient"])
+        if not failures.check(side is not None, f"macro {box['name']} has orientation {box['orient']}"):
+            continue
+        box["pin_side"] = side
+    for a in boxes:
+        for b in boxes:
+            if a is not b and a["x0"] < b["x1"] and b["x0"] < a["x1"] and a["y0"] < b["y1"] and b["y0"] < a["y1"]:
+                failures.append(f"macros {a['name']} and {b['name']} overlap")
+    # A pin edge must face another pin edge across a narrow channel, or the
+    # die edge, or (for slices) the spine.
+    for box in boxes:
+        side = box.get("pin_side")
+        if side is None:
+            continue
+        facing = None
+        for other in boxes:
+            if other is box or other.get("pin_side") is None:
+                continue
+            if side == "east" and other["pin_side"] == "west" and other["x0"] >= box["x1"] - 1e-6 \
+                    and other["y0"] < box["y1"] and box["y0"] < other["y1"]:
+                gap = other["x0"] - box["x1"]
+                facing = gap if facing is None else min(facing, gap)
+            if side == "west" and other["pin_side"] == "east" and other["x1"] <= box["x0"] + 1e-6 \
+                    and other["y0"] < box["y1"] and box["y0"] < other["y1"]:
+                gap = box["x0"] - other["x1"]
+                facing = gap if facing is None else min(facing, gap)
+            if side == "south" and other["pin_side"] == "north" and other["y1"] <= box["y0"] + 1e-6 \
+                    and other["x0"] < box["x1"] and box["x0"] < other["x1"]:
+                gap = box["y0"] - other["y1"]
+                facing = gap if facing is None else min(facing, gap)
+            if side == "north" and other["pin_side"] == "south" and other["y0"] >= box["y1"] - 1e-6 \
+                    and other["x0"] < box["x1"] and box["x0"] < other["x1"]:
+                gap = other["y0"] - box["y1"]
+                facing = gap if facing is None else min(facing, gap)
+        to_edge = {"west": box["x0"] - x0, "east": x1 - box["x1"],
+                   "south": box["y0"] - y0, "north": y1 - box["y1"]}[side]
+        blocked = any(other is not box and _between(box, other, side) for other in boxes)
+        failures.check((facing is not None and facing <= channel_limit) or (not blocked and to_edge <= channel_limit),
+                       f"macro {box['name']} ({box['orient']}) has its pins on the {side} and faces no pin edge "
+                       f"within {channel_limit} um")
+    return boxes
+
+
+def _between(box, other, side):
+    if side == "east":
+        return other["x0"] >= box["x1"] - 1e-6 and other["y0"] < box["y1"] and box["y0"] < other["y1"]
+    if side == "west":
+        return other["x1"] <= box["x0"] + 1e-6 and other["y0"] < box["y1"] and box["y0"] < other["y1"]
+    if side == "north":
+        return other["y0"] >= box["y1"] - 1e-6 and other["x0"] < box["x1"] and box["x0"] < other["x1"]
+    return other["y1"] <= box["y0"] + 1e-6 and other["x0"] < box["x1"] and box["x0"] < other["x1"]
+
+
+def check_halos(failures, layout, boxes, limit):
+    # A row that ends beside a macro must end within the halo limit of it.
+    for box in boxes:
+        nearest = None
+        for x, y, width in layout["rows"]:
+            if y < box["y0"] or y >= box["y1"]:
+                continue
+            for gap in (box["x0"] - (x + width), x - box["x1"]):
+                if gap >= -1e-6:
+                    nearest = gap if nearest is None else min(nearest, gap)
+        if nearest is not None:
+            failures.check(nearest <= limit + 0.06, f"macro {box['name']}: nearest row is {nearest:.2f} um away, "
+                                                    f"a keep-out over {limit} um")
+
+
+def utilization(layout, masters, boxes, halo):
+    x0, y0, x1, y1 = layout["die"]
+    area = 0.0
+    for comp in layout["components"].values():
+        master = masters.get(comp["master"])
+        if master is None:
+            raise ValueError(f"no LEF for {comp['master']}")
+        if master.kind == "CORE" and not comp["master"].startswith(("FILLER", "DECAP")):
+            area += master.area
+    rects = [(max(b["x0"] - halo, x0), max(b["y0"] - halo, y0), min(b["x1"] + halo, x1), min(b["y1"] + halo, y1))
+             for b in boxes]
+    xs = sorted({r[0] for r in rects} | {r[2] for r in rects})
+    ys = sorted({r[1] for r in rects} | {r[3] for r in rects})
+    blocked = 0.0
+    for i in range(len(xs) - 1):
+        for j in range(len(ys) - 1):
+            cx, cy = (xs[i] + xs[i + 1]) / 2, (ys[j] + ys[j + 1]) / 2
+            if any(r[0] < cx < r[2] and r[1] < cy < r[3] for r in rects):
+                blocked += (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
+    return area / ((x1 - x0) * (y1 - y0) - blocked)
+
+
+def check_chains(failures, layout, chain_ports, allowed_plain):
+    components = layout["components"]
+    nets = layout["nets"]
+    scan = {name for name, comp in components.items() if comp["master"].startswith("SDFH")}
+    plain = [name for name, comp in components.items()
+             if re.match(r"DFF", comp["master"]) and not re.match(allowed_plain, comp["master"])]
+    failures.check(not plain, f"{len(plain)} flops are not scan flops, such as {plain[:3]}")
+    failures.check(bool(scan), "no scan flops")
+
+    pin_net = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    loads = defaultdict(list)
+    for net, connections in nets.items():
+        loads[net] = connections
+
+    def clock_source(inst):
+        seen = 0
+        net = pin_net.get((inst, "CLK"))
+        while net is not None and seen < 32:
+            if any(i == "PIN" for i, _ in loads[net]):
+                return [p for i, p in loads[net] if i == "PIN"][0]
+            drivers = [(i, p) for i, p in loads[net] if p in ("GCLK", "Y")]
+            if not drivers:
+                return None
+            source = drivers[0][0]
+            net = pin_net.get((source, "CLK")) or pin_net.get((source, "A"))
+            seen += 1
+        return None
+
+    visited = set()
+    for index in chain_ports:
+        start = f"scan_in[{index}]"
+        net = start if start in nets else None
+        if not failures.check(net is not None, f"chain {index}: no net on {start}"):
+            continue
+        clocks = set()
+        length = 0
+        while True:
+            following = [inst for inst, pin in loads[net] if pin == "SI" and inst in scan]
+            if not following:
+                break
+            if not failures.check(len(following) == 1, f"chain {index}: net {net} drives {len(following)} SI pins"):
+                break
+            inst = following[0]
+            if not failures.check(inst not in visited, f"chain {index}: {inst} is in two chains or a loop"):
+                break
+            visited.add(inst)
+            clocks.add(clock_source(inst))
+            length += 1
+            net = pin_net.get((inst, "QN"))
+            if net is None:
+                break
+        ends = [inst for inst, pin in loads.get(net, []) if pin == "A"] if net else []
+        reaches = any(f"scan_out[{index}]" in [p for i, p in loads.get(pin_net.get((buf, "Y")), []) if i == "PIN"]
+                      for buf in ends)
+        failures.check(reaches, f"chain {index}: does not end at scan_out[{index}]")
+        failures.check(len(clocks) == 1 and None not in clocks, f"chain {index}: clocks {sorted(map(str, clocks))}")
+        failures.check(length <= CHAIN_LIMIT, f"chain {index}: {length} flops, over {CHAIN_LIMIT}")
+        print(f"  chain {index}: {length} flops on {', '.join(sorted(map(str, clocks)))}")
+    missing = scan - visited
+    failures.check(not missing, f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[:3]}")
+
+
+def chain_indices(settings):
+    indices = []
+    for key, value in settings.items():
+        if key.startswith("scan_chains_"):
+            indices += [int(i) for i in (value.split() if isinstance(value, str) else
+                                         [value] if isinstance(value, int) else value)]
+    return indices
+
+
+def check_block_chains(failures, layout, boxes, settings):
+    # Top chain s * n + k runs through scan_out[k] of slice s and a buffer.
+    pin_net = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            pin_net[(inst, pin)] = net
+    count = settings["scan_block_chains"]
+    for box in boxes:
+        match = re.fullmatch(settings["slice_pattern"], box["name"])
+        if not failures.check(match is not None, f"block {box['name']} has no slice index"):
+            continue
+        for chain in range(count):
+            index = int(match.group(1)) * count + chain
+            net = pin_net.get((box["name"], f"scan_out[{chain}]"))
+            buffers = [inst for inst, pin in layout["nets"].get(net, []) if pin == "A"] if net else []
+            reaches = any(("PIN", f"scan_out[{index}]") in layout["nets"].get(pin_net.get((buf, "Y")), [])
+                          for buf in buffers)
+            failures.check(reaches, f"{box['name']} scan_out[{chain}] does not reach scan_out[{index}]")
+
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+def slice_rules(failures, layout, masters, settings, target, plan):
+    check_settings(failures, settings, target)
+    check_pins(failures, layout, masters, target, [(r".*", lambda pin, side: side == "south")])
+    boxes = check_macros(failures, layout, masters, "west", channel_limit=12.0)
+    failures.check(len(boxes) == 5, f"{len(boxes)} macros, expected 5")
+    for box in boxes:
+        failures.check(box["y1"] >= layout["die"][3] - 2.0, f"macro {box['name']} is not on the north edge")
+    check_halos(failures, layout, boxes, target["halo"])
+    value = utilization(layout, masters, boxes, settings["macro_halo"])
+    print(f"  utilization {100 * value:.1f}%")
+    failures.check(abs(value - target["utilization"]) <= target["tolerance"],
+                   f"utilization {100 * value:.1f}% is not within {100 * target['tolerance']:.0f} points "
+                   f"of {100 * target['utilization']:.0f}%")
+    check_chains(failures, layout, chain_indices(settings), r"DFFASRHQN")
+
+
+def top_rules(failures, layout, masters, settings, target, plan):
+    check_settings(failures, settings, target)
+    x0, y0, x1, y1 = layout["die"]
+    spine = (plan["spine_bottom"], plan["spine_top"])
+    corner = settings["corner_reach"]
+    failures.check(settings["west_margin"] <= target["channel"] and settings["column_channel"] <= target["channel"],
+                   "settings: west margin or channel over 12 um")
+
+    def in_spine(pin, side):
+        return spine[0] <= pin["y"] <= spine[1]
+
+    rules = [
+        (r"cmp\d_.*", lambda pin, side: side == "west" and in_spine(pin, side)),
+        (r"rel\d_.*", lambda pin, side: side == "east" and in_spine(pin, side)),
+        (r"(clk|rst_n)", lambda pin, side: side in ("south", "west") and pin["x"] - x0 <= corner
+         and pin["y"] - y0 <= corner),
+        (r"(seq_.*|apb_.*|pclk|presetn)", lambda pin, side: side == "south"),
+        (r"(scan_.*)", lambda pin, side: side == "south" and pin["layer"] == "M7"),
+    ]
+    check_pins(failures, layout, masters, target, rules)
+    boxes = check_macros(failures, layout, masters, "south", channel_limit=plan["spine_height"] + 0.01)
+    failures.check(len(boxes) == 8, f"{len(boxes)} slices, expected 8")
+    for box in boxes:
+        north = box["y0"] >= spine[1] - 1e-6
+        failures.check(box["orient"] == ("N" if north else "FS"),
+                       f"slice {box['name']} in the {'north' if north else 'south'} row has orientation {box['orient']}")
+    failures.check(min(b["x0"] for b in boxes) - x0 <= target["channel"], "west margin over 12 um")
+    for row in ("north", "south"):
+        members = sorted((b for b in boxes if (b["y0"] >= spine[1] - 1e-6) == (row == "north")), key=lambda b: b["x0"])
+        for left, right in zip(members, members[1:]):
+            failures.check(right["x0"] - left["x1"] <= target["channel"] + 1e-6,
+                           f"channel between {left['name']} and {right['name']} is "
+                           f"{right['x0'] - left['x1']:.2f} um")
+    check_chains(failures, layout, chain_indices(settings), r"DFFASRHQN")
+    check_block_chains(failures, layout, boxes, settings)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["slice", "top"], required=True)
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--plan", help="the floorplan's derived sizes, needed for the top")
+    args = parser.parse_args()
+
+    failures = Failures()
+    try:
+        settings = design.read_settings(args.settings)
+        masters, _ = design.read_lef(args.lef)
+        layout = read_def(args.layout)
+        rules = slice_rules if args.level == "slice" else top_rules
+        plan = json.loads(Path(args.plan).read_text()) if args.plan else None
+        if args.level == "top" and plan is None:
+            raise ValueError("the top needs --plan")
+        rules(failures, layout, masters, settings, TARGETS[args.level], plan)
+    except (ValueError, KeyError, OSError, AttributeError, TypeError) as error:
+        failures.append(f"cannot check: {error!r}")
+    for failure in failures[:40]:
+        print(f"FAIL {failure}")
+    if failures:
+        print(f"check_floorplan: {len(failures)} failures in {args.layout}")
+        return 1
+    print(f"check_floorplan: {args.layout} meets the floorplan and scan targets")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
