@@ -18,9 +18,8 @@ module ore_bank #(
   output logic         stage_room,
   output logic         write_forced,
 
-  // Pool write notice
-  input  logic         pool_written,
-  input  logic         pool_written_tag,
+  // Pool write notice, one bit per pool staging entry
+  input  logic [1:0]   pool_written,
 
   // Release reads
   input  logic         read_request,
@@ -129,7 +128,7 @@ module ore_bank #(
       if (entry_load[entry])
         wait_next[entry] = stage_wait;
       else
-        wait_next[entry] = entry_wait[entry] & ~(pool_written & (pool_written_tag == entry_tag[entry]));
+        wait_next[entry] = entry_wait[entry] & ~pool_written[entry_tag[entry]];
     end
     writable_held    = 1'b0;
     writable_written = 1'b0;

@@ -41,8 +41,7 @@ module ore_cmp_accept (
   output logic [127:0]      fragment_word,
   input  logic              fragment_room,
   input  logic              fragment_tag,
-  input  logic              pool_written,
-  input  logic              pool_written_tag,
+  input  logic [1:0]        pool_written,
 
   // Fragment allocation
   input  logic              alloc_valid,
@@ -209,7 +208,7 @@ module ore_cmp_accept (
   assign open       = context_open[beat_port];
   assign truncated  = context_truncated[beat_port];
   assign kept       = context_kept[beat_port];
-  assign pool_match = pool_written & (pool_written_tag == context_tag[beat_port]);
+  assign pool_match = pool_written[context_tag[beat_port]];
 
   // Received earlier, or kept as the first beat just ahead of this one
   assign duplicate = beat_received | (beat_follows & previous_kept_first);
@@ -315,7 +314,7 @@ module ore_cmp_accept (
       else begin
         if (selected && close_context)
           context_open[port] <= 1'b0;
-        if (pool_written && pool_written_tag == context_tag[port])
+        if (pool_written[context_tag[port]])
           context_pending[port] <= 1'b0;
       end
     end

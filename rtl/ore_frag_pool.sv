@@ -13,8 +13,7 @@ module ore_frag_pool (
   input  logic [127:0] stage_word,
   output logic         stage_room,
   output logic         stage_tag,
-  output logic         written,
-  output logic         written_tag,
+  output logic [1:0]   written,
 
   // Entry allocated one beat ahead
   output logic         alloc_valid,
@@ -22,8 +21,11 @@ module ore_frag_pool (
   input  logic         alloc_take,
 
   // Chain reads from the release walk
+  input  logic         follow_request,
   input  logic         read_request,
+  input  logic         read_possible,
   input  logic [7:0]   read_address,
+  input  logic         read_released,
   output logic [127:0] read_data,
 
   // Released entries
@@ -121,6 +123,8 @@ module ore_frag_pool (
   end
 
   // Released entries return one cycle after their read
+  logic [7:0] sram_address;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       freed       <= 1'b0;
@@ -128,8 +132,8 @@ module ore_frag_pool (
       free_count  <= 9'd256;
     end
     else begin
-      freed       <= read_request;
-      freed_index <= read_address;
+      freed       <= read_released;
+      freed_index <= sram_address;
       free_count  <= free_count + {8'd0, freed} - {8'd0, alloc_take};
     end
   end
@@ -175,19 +179,37 @@ module ore_frag_pool (
   assert property (@(posedge clk) disable iff (reset) alloc_take |-> alloc_valid);
 
   // Chain reads take the pool first
-  assign stage_room  = ~(&entry_valid);
-  assign stage_tag   = write_pointer;
-  assign write_go    = entry_valid[read_pointer] & ~read_request;
-  assign written     = write_go;
-  assign written_tag = read_pointer;
+  logic       chain_read;
+  logic       write_sure;
+  logic [1:0] written_late;
+
+  assign chain_read = follow_request | read_request;
+  assign stage_room = ~(&entry_valid);
+  assign stage_tag  = write_pointer;
+  assign write_go   = entry_valid[read_pointer] & ~chain_read;
+  assign write_sure = entry_valid[read_pointer] & ~follow_request & ~read_possible;
+
+  // Every chain read foreseen
+  assert property (@(posedge clk) disable iff (reset) read_request |-> read_possible);
+
+  // Write notice per staging entry. A write that only a returning slot's
+  // chain flag allows is announced a cycle late, which keeps that flag off
+  // the banks and the completion path.
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++)
+      written[entry] = (write_sure & (read_pointer == 1'(entry))) | written_late[entry];
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid   <= 2'b00;
       read_pointer  <= 1'b0;
       write_pointer <= 1'b0;
+      written_late  <= 2'b00;
     end
     else begin
+      for (int entry = 0; entry < 2; entry++)
+        written_late[entry] <= write_go & ~write_sure & (read_pointer == 1'(entry));
       for (int entry = 0; entry < 2; entry++) begin
         if (entry_load[entry])
           entry_valid[entry] <= 1'b1;
@@ -205,11 +227,17 @@ module ore_frag_pool (
   // SRAM
   // --------------------------------------------------------------------------
 
-  logic       sram_enable;
-  logic [7:0] sram_address;
+  // Next pointer field of a pool word
+  localparam int POINTER_LSB = 104;
 
-  assign sram_enable  = read_request | write_go;
-  assign sram_address = read_request ? read_address : entry_index[read_pointer];
+  logic       sram_enable;
+  logic [7:0] other_address;
+
+  // The next pointer in the read data enters at the last mux before the
+  // macro, which keeps the loop from read data to address short.
+  assign sram_enable   = chain_read | write_go;
+  assign other_address = read_request ? read_address : entry_index[read_pointer];
+  assign sram_address  = follow_request ? read_data[POINTER_LSB +: 8] : other_address;
 
   ore_sram_256x128 u_sram (
     .clk        (clk),

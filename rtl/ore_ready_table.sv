@@ -10,9 +10,10 @@ module ore_ready_table (
   input  logic [3:0]       set_valid,
   input  logic [3:0][7:0]  set_address,
 
-  // Heads and this cycle's advance
+  // Heads, this cycle's pick and its late cancel
   input  logic [15:0][6:0] head,
-  input  logic [15:0]      advance,
+  input  logic [15:0]      pick,
+  input  logic             cancel,
   output logic [15:0]      head_ready,
 
   // Duplicate lookup
@@ -23,6 +24,9 @@ module ore_ready_table (
 
   logic [15:0][63:0] ready;
   logic [15:0]       next_ready;
+  logic [15:0]       advance;
+
+  assign advance = pick & {16{~cancel}};
 
   // --------------------------------------------------------------------------
   // Clear behind an advance
@@ -30,20 +34,21 @@ module ore_ready_table (
 
   // The bit of a released number is cleared one cycle late, which keeps the
   // late advance off the 1,024 bits. Only the first-beat lookup can see the
-  // stale bit, and that number is no longer outstanding there.
+  // stale bit, and that number is no longer outstanding there. The number is
+  // taken from the pick, so the cancel reaches the valid bit alone.
   logic       clear_valid;
   logic [3:0] clear_queue;
   logic [5:0] clear_seq;
-  logic [3:0] advance_queue;
-  logic [5:0] advance_seq;
+  logic [3:0] pick_queue;
+  logic [5:0] pick_seq;
 
   always_comb begin
-    advance_queue = 4'd0;
-    advance_seq   = 6'd0;
+    pick_queue = 4'd0;
+    pick_seq   = 6'd0;
     for (int queue = 0; queue < 16; queue++) begin
-      if (advance[queue]) begin
-        advance_queue = advance_queue | 4'(queue);
-        advance_seq   = advance_seq | head[queue][5:0];
+      if (pick[queue]) begin
+        pick_queue = pick_queue | 4'(queue);
+        pick_seq   = pick_seq | head[queue][5:0];
       end
     end
   end
@@ -55,9 +60,9 @@ module ore_ready_table (
       clear_seq   <= 6'd0;
     end
     else begin
-      clear_valid <= |advance;
-      clear_queue <= advance_queue;
-      clear_seq   <= advance_seq;
+      clear_valid <= (|pick) & ~cancel;
+      clear_queue <= pick_queue;
+      clear_seq   <= pick_seq;
     end
   end
 

@@ -10,7 +10,8 @@ module ore_release_walk (
   // Queue state
   input  logic [15:0]       head_ready,
   output logic [15:0][6:0]  head,
-  output logic [15:0]       advance,
+  output logic [15:0]       pick,
+  output logic              cancel,
 
   // Slot banks
   input  logic [3:0]        bank_forced,
@@ -19,8 +20,11 @@ module ore_release_walk (
   input  logic [3:0][127:0] bank_data,
 
   // Fragment pool
+  output logic              pool_follow,
   output logic              pool_read,
+  output logic              pool_read_possible,
   output logic [7:0]        pool_address,
+  output logic              pool_released,
   input  logic [127:0]      pool_data,
 
   // Release port
@@ -49,13 +53,13 @@ module ore_release_walk (
   logic [1:0]   return_bank;
   logic [2:0]   return_count;
   logic [127:0] return_word;
+  logic [7:0]   return_pointer;
   logic [14:0]  byte_error;
-  logic [3:0]   bank_link;
-  logic         pool_link;
-  logic         return_link;
+  logic         pointer_good;
   logic         chain_continues;
 
-  assign return_word = return_from_pool ? pool_data : bank_data[return_bank];
+  assign return_word    = return_from_pool ? pool_data : bank_data[return_bank];
+  assign return_pointer = return_word[FLAG_BIT - 1:POINTER_LSB];
 
   always_comb begin
     for (int byte_index = 0; byte_index < 14; byte_index++)
@@ -63,29 +67,11 @@ module ore_release_walk (
     byte_error[14] = ~^{return_word[PARITY_LSB + 14], return_word[FLAG_BIT]};
   end
 
-  // The link test is made on each SRAM output before the source is chosen,
-  // since it decides the pool address and the cancel in the same cycle. A
-  // bad pointer or flag ends the chain after this part.
-  function automatic logic link_of (input logic [127:0] word);
-    logic pointer_good;
-    pointer_good = ^{word[PARITY_LSB + 13], word[FLAG_BIT - 1:POINTER_LSB]} & ^{word[PARITY_LSB + 14], word[FLAG_BIT]};
-    link_of      = word[FLAG_BIT] & pointer_good;
-  endfunction
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++)
-      bank_link[bank] = link_of(bank_data[bank]);
-  end
-
-  assign pool_link       = link_of(pool_data);
-  assign return_link     = return_from_pool ? pool_link : bank_link[return_bank];
-  assign chain_continues = return_valid & return_link & (return_count != 3'(MAX_FRAGMENTS));
+  // A bad pointer or flag ends the chain after this part. The test feeds
+  // registers only, never a read enable or the pick.
+  assign pointer_good    = ~byte_error[13] & ~byte_error[14];
+  assign chain_continues = return_valid & return_word[FLAG_BIT] & pointer_good & (return_count != 3'(MAX_FRAGMENTS));
   assign parity_error    = return_valid & (|byte_error);
-
-  // Pointer of the returning word, chosen the same way
-  logic [7:0] return_pointer;
-
-  assign return_pointer = return_from_pool ? pool_data[FLAG_BIT - 1:POINTER_LSB] : bank_data[return_bank][FLAG_BIT - 1:POINTER_LSB];
 
   // --------------------------------------------------------------------------
   // Release buffer
@@ -188,18 +174,35 @@ module ore_release_walk (
   // Chain walk
   // --------------------------------------------------------------------------
 
-  // After a pause the chain resumes from the captured pointer
+  logic       slot_return;
+  logic       chain_open;
+  logic       slot_chained;
   logic       paused;
   logic [7:0] pause_pointer;
   logic [2:0] pause_count;
-  logic       chain_pending;
   logic [2:0] chain_count;
 
-  assign chain_pending = chain_continues | paused;
-  assign chain_count   = chain_continues ? return_count + 3'd1 : pause_count;
-  assign pool_address  = chain_continues ? return_pointer : pause_pointer;
-  assign pool_read     = chain_pending & read_room;
+  // Returning slot, or fragment that may link on
+  assign slot_return = return_valid & ~return_from_pool;
+  assign chain_open  = return_valid & return_from_pool & (return_count != 3'(MAX_FRAGMENTS));
 
+  // Only the raw chain flag of a returning slot is used in its own cycle. It
+  // starts the first pool read and cancels the pick, and a bad pointer found
+  // by the registered test then drops that read.
+  assign slot_chained = slot_return & bank_data[return_bank][FLAG_BIT];
+
+  // Every returning fragment is followed by a read at its next pointer,
+  // decided from registers alone, so the pool data reaches nothing but the
+  // pool address. The read counts only if the fragment links on. At the end
+  // of a chain it is wasted, and a pool write waits a cycle.
+  assign pool_follow        = chain_open & read_room;
+  assign pool_read          = (slot_chained | paused) & read_room;
+  assign pool_read_possible = (slot_return | paused) & read_room;
+  assign pool_address       = paused ? pause_pointer : bank_data[return_bank][FLAG_BIT - 1:POINTER_LSB];
+  assign pool_released      = (chain_continues | paused) & read_room;
+  assign chain_count        = chain_continues ? return_count + 3'd1 : pause_count;
+
+  // After a pause the chain resumes from the captured pointer
   always_ff @(posedge clk) begin
     if (reset) begin
       paused        <= 1'b0;
@@ -207,9 +210,9 @@ module ore_release_walk (
       pause_count   <= 3'd0;
     end
     else begin
-      paused <= chain_pending & ~read_room;
+      paused <= (chain_continues | paused) & ~read_room;
       if (chain_continues) begin
-        pause_pointer <= pool_address;
+        pause_pointer <= return_pointer;
         pause_count   <= chain_count;
       end
     end
@@ -233,22 +236,25 @@ module ore_release_walk (
   logic [15:0] eligible;
   logic [15:0] priority_mask;
   logic [15:0] higher;
-  logic [15:0] pick;
+  logic [15:0] advance;
   logic        picked;
   logic        advanced;
   logic [1:0]  pick_bank;
 
+  // No pick while a returning fragment may link on, since that is known only
+  // at the next edge. This costs one cycle after a chain of fewer than seven
+  // fragments.
   always_comb begin
     for (int queue = 0; queue < 16; queue++)
-      eligible[queue] = head_ready[queue] & ~bank_forced[head[queue][1:0]] & read_room & ~paused;
+      eligible[queue] = head_ready[queue] & ~bank_forced[head[queue][1:0]] & read_room & ~paused & ~chain_open;
   end
 
   assign higher = eligible & priority_mask;
   assign pick   = (|higher) ? higher & ~any_below(higher[14:0]) : eligible & ~any_below(eligible[14:0]);
   assign picked = |eligible;
 
-  // The bank read goes out even when a returning chain cancels the pick.
-  // Its data is then not used.
+  // The bank read goes out even when the pick is cancelled. Its data is then
+  // not used.
   always_comb begin
     bank_read    = 4'd0;
     bank_address = 8'd0;
@@ -262,9 +268,10 @@ module ore_release_walk (
     end
   end
 
-  // A returning chain cancels this cycle's pick
-  assign advanced = picked & ~chain_continues;
-  assign advance  = pick & {16{~chain_continues}};
+  // A slot that starts a chain cancels this cycle's pick
+  assign cancel   = slot_chained;
+  assign advanced = picked & ~cancel;
+  assign advance  = pick & {16{~cancel}};
 
   always_ff @(posedge clk) begin
     for (int queue = 0; queue < 16; queue++) begin
@@ -294,10 +301,10 @@ module ore_release_walk (
       return_count     <= 3'd0;
     end
     else begin
-      return_valid     <= advanced | pool_read;
-      return_from_pool <= pool_read;
+      return_valid     <= advanced | pool_released;
+      return_from_pool <= pool_released;
       return_bank      <= pick_bank;
-      return_count     <= pool_read ? chain_count : 3'd0;
+      return_count     <= pool_released ? chain_count : 3'd0;
     end
   end
 

@@ -6,7 +6,7 @@ module ore_slice
   import ore_pkg::*;
 #(
   // Staging entries per bank, 2 to 4
-  parameter int STAGE_DEPTH = 3
+  parameter int STAGE_DEPTH = 4
 ) (
   input  logic                        clk,
   input  logic                        core_reset,
@@ -173,7 +173,8 @@ module ore_slice
   // --------------------------------------------------------------------------
 
   logic [15:0][6:0]  head;
-  logic [15:0]       advance;
+  logic [15:0]       pick;
+  logic              cancel;
   logic [15:0]       head_ready;
   logic [15:0][6:0]  tail;
   logic [2:0]        reserve;
@@ -200,13 +201,15 @@ module ore_slice
   logic [127:0]      fragment_word;
   logic              fragment_room;
   logic              fragment_tag;
-  logic              pool_written;
-  logic              pool_written_tag;
+  logic [1:0]        pool_written;
   logic              alloc_valid;
   logic [7:0]        alloc_index;
   logic              alloc_take;
+  logic              pool_follow;
   logic              pool_read;
+  logic              pool_read_possible;
   logic [7:0]        pool_address;
+  logic              pool_released;
   logic [127:0]      pool_data;
   logic              fragment_freed;
   logic              protocol_error;
@@ -233,42 +236,41 @@ module ore_slice
   );
 
   ore_cmp_accept u_cmp_accept (
-    .clk              (clk),
-    .reset            (reset),
-    .scan_en          (scan_en),
-    .front_valid      (front_valid),
-    .front_port       (front_word[BEAT_BITS-1 -: 2]),
-    .front_queue      (front_word[BEAT_BITS-3 -: 4]),
-    .front_seq        (front_word[BEAT_BITS-7 -: 6]),
-    .front_first      (front_word[BEAT_BITS-13]),
-    .front_last       (front_word[BEAT_BITS-14]),
-    .front_dest       (front_word[EVENT_BITS +: 8]),
-    .front_event      (front_word[EVENT_BITS-1:0]),
-    .front_take       (front_take),
-    .head             (head),
-    .tail             (tail),
-    .lookup_ready     (lookup_ready),
-    .lookup_staged    (lookup_staged),
-    .reserve          (reserve),
-    .slot_valid       (slot_valid),
-    .slot_address     (slot_address),
-    .slot_word        (slot_word),
-    .slot_wait        (slot_wait),
-    .slot_tag         (slot_tag),
-    .slot_room        (slot_room),
-    .fragment_valid   (fragment_valid),
-    .fragment_index   (fragment_index),
-    .fragment_word    (fragment_word),
-    .fragment_room    (fragment_room),
-    .fragment_tag     (fragment_tag),
-    .pool_written     (pool_written),
-    .pool_written_tag (pool_written_tag),
-    .alloc_valid      (alloc_valid),
-    .alloc_index      (alloc_index),
-    .alloc_take       (alloc_take),
-    .close_valid      (close_valid),
-    .close_return     (close_return),
-    .protocol_error   (protocol_error)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .front_valid    (front_valid),
+    .front_port     (front_word[BEAT_BITS-1 -: 2]),
+    .front_queue    (front_word[BEAT_BITS-3 -: 4]),
+    .front_seq      (front_word[BEAT_BITS-7 -: 6]),
+    .front_first    (front_word[BEAT_BITS-13]),
+    .front_last     (front_word[BEAT_BITS-14]),
+    .front_dest     (front_word[EVENT_BITS +: 8]),
+    .front_event    (front_word[EVENT_BITS-1:0]),
+    .front_take     (front_take),
+    .head           (head),
+    .tail           (tail),
+    .lookup_ready   (lookup_ready),
+    .lookup_staged  (lookup_staged),
+    .reserve        (reserve),
+    .slot_valid     (slot_valid),
+    .slot_address   (slot_address),
+    .slot_word      (slot_word),
+    .slot_wait      (slot_wait),
+    .slot_tag       (slot_tag),
+    .slot_room      (slot_room),
+    .fragment_valid (fragment_valid),
+    .fragment_index (fragment_index),
+    .fragment_word  (fragment_word),
+    .fragment_room  (fragment_room),
+    .fragment_tag   (fragment_tag),
+    .pool_written   (pool_written),
+    .alloc_valid    (alloc_valid),
+    .alloc_index    (alloc_index),
+    .alloc_take     (alloc_take),
+    .close_valid    (close_valid),
+    .close_return   (close_return),
+    .protocol_error (protocol_error)
   );
 
   assign lookup_address = {front_word[BEAT_BITS-3 -: 4], front_word[BEAT_BITS-7 -: 4]};
@@ -279,7 +281,8 @@ module ore_slice
     .set_valid    (bank_written),
     .set_address  (bank_written_address),
     .head         (head),
-    .advance      (advance),
+    .pick         (pick),
+    .cancel       (cancel),
     .head_ready   (head_ready),
     .lookup_queue (front_word[BEAT_BITS-3 -: 4]),
     .lookup_seq   (front_word[BEAT_BITS-7 -: 6]),
@@ -287,72 +290,77 @@ module ore_slice
   );
 
   ore_release_walk u_release_walk (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .head_ready   (head_ready),
-    .head         (head),
-    .advance      (advance),
-    .bank_forced  (bank_forced),
-    .bank_read    (bank_read),
-    .bank_address (bank_address),
-    .bank_data    (bank_data),
-    .pool_read    (pool_read),
-    .pool_address (pool_address),
-    .pool_data    (pool_data),
-    .rel_valid    (rel_valid),
-    .rel_ready    (rel_ready),
-    .rel_event    (rel_event),
-    .rel_dest     (rel_dest),
-    .rel_more     (rel_more),
-    .parity_error (parity_error)
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (scan_en),
+    .head_ready         (head_ready),
+    .head               (head),
+    .pick               (pick),
+    .cancel             (cancel),
+    .bank_forced        (bank_forced),
+    .bank_read          (bank_read),
+    .bank_address       (bank_address),
+    .bank_data          (bank_data),
+    .pool_follow        (pool_follow),
+    .pool_read          (pool_read),
+    .pool_read_possible (pool_read_possible),
+    .pool_address       (pool_address),
+    .pool_released      (pool_released),
+    .pool_data          (pool_data),
+    .rel_valid          (rel_valid),
+    .rel_ready          (rel_ready),
+    .rel_event          (rel_event),
+    .rel_dest           (rel_dest),
+    .rel_more           (rel_more),
+    .parity_error       (parity_error)
   );
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     ore_bank #(
       .STAGE_DEPTH (STAGE_DEPTH)
     ) u_bank (
-      .clk              (clk),
-      .reset            (reset),
-      .scan_en          (scan_en),
-      .stage_valid      (slot_valid[bank]),
-      .stage_address    (slot_address),
-      .stage_word       (slot_word),
-      .stage_wait       (slot_wait),
-      .stage_tag        (slot_tag),
-      .stage_room       (slot_room[bank]),
-      .write_forced     (bank_forced[bank]),
-      .pool_written     (pool_written),
-      .pool_written_tag (pool_written_tag),
-      .read_request     (bank_read[bank]),
-      .read_address     (bank_address),
-      .read_data        (bank_data[bank]),
-      .lookup_address   (lookup_address),
-      .lookup_hit       (lookup_staged[bank]),
-      .written          (bank_written[bank]),
-      .written_address  (bank_written_address[bank])
+      .clk             (clk),
+      .reset           (reset),
+      .scan_en         (scan_en),
+      .stage_valid     (slot_valid[bank]),
+      .stage_address   (slot_address),
+      .stage_word      (slot_word),
+      .stage_wait      (slot_wait),
+      .stage_tag       (slot_tag),
+      .stage_room      (slot_room[bank]),
+      .write_forced    (bank_forced[bank]),
+      .pool_written    (pool_written),
+      .read_request    (bank_read[bank]),
+      .read_address    (bank_address),
+      .read_data       (bank_data[bank]),
+      .lookup_address  (lookup_address),
+      .lookup_hit      (lookup_staged[bank]),
+      .written         (bank_written[bank]),
+      .written_address (bank_written_address[bank])
     );
   end
 
   ore_frag_pool u_frag_pool (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .stage_valid  (fragment_valid),
-    .stage_index  (fragment_index),
-    .stage_word   (fragment_word),
-    .stage_room   (fragment_room),
-    .stage_tag    (fragment_tag),
-    .written      (pool_written),
-    .written_tag  (pool_written_tag),
-    .alloc_valid  (alloc_valid),
-    .alloc_index  (alloc_index),
-    .alloc_take   (alloc_take),
-    .read_request (pool_read),
-    .read_address (pool_address),
-    .read_data    (pool_data),
-    .freed        (fragment_freed),
-    .free_count   (stat_pool_free)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .stage_valid    (fragment_valid),
+    .stage_index    (fragment_index),
+    .stage_word     (fragment_word),
+    .stage_room     (fragment_room),
+    .stage_tag      (fragment_tag),
+    .written        (pool_written),
+    .read_possible  (pool_read_possible),
+    .alloc_valid    (alloc_valid),
+    .alloc_index    (alloc_index),
+    .alloc_take     (alloc_take),
+    .follow_request (pool_follow),
+    .read_request   (pool_read),
+    .read_address   (pool_address),
+    .read_released  (pool_released),
+    .read_data      (pool_data),
+    .freed          (fragment_freed),
+    .free_count     (stat_pool_free)
   );
 
   // --------------------------------------------------------------------------
