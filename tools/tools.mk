@@ -76,4 +76,20 @@ define equivalence
 	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml
 endef
 
+# ----------------------------------------------------------------------------
+# Command lines of the project checks, filled in by their scripts
+# ----------------------------------------------------------------------------
+
+# Four-state simulation with the kit's cell models, timing off
+CHECK_SIM = $(SIM) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 \
+             -f {files} --top {top} {arguments}
+
+# The same run, writing the switching activity of one scope from a start time in ps
+CHECK_SIM_ACTIVITY = $(SIM) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --seed 1 \
+                      -f {files} --top {top} --activity {activity} --activity-scope {scope} \
+                      --activity-from {start} {arguments}
+
+# Timing and power sessions in OpenROAD commands
+CHECK_PNR = $(PNR) -exit -no_splash -threads $(CHECK_THREADS) {script}
+
 endif
