@@ -1,0 +1,255 @@
+# ============================================================================
+# checks.mk    Project checks beside sign-off, and their bad inputs
+# ============================================================================
+
+CHECKS        := $(BUILD_DIR)/checks
+CHECK_THREADS := 4
+CHECK_SCRIPTS := $(PROJECT_DIR)/scripts
+CHECK_CASES   := $(PROJECT_DIR)/tests/cases
+CHECK_PYTHON  := $(PYTHON) -B
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+first_existing = $(firstword $(wildcard $(1)) $(lastword $(1)))
+
+SLICE_FINAL_V := $(SLICE)/final.v
+TOP_FINAL_V   := $(TOP)/final.v
+
+# Routed netlists and SPEF from the flow (the slice's beside its timing
+# views), or those that sign-off writes
+ROUTED_SLICE_NETLIST ?= $(SLICE_FINAL_V) $(BUILD_DIR)/signoff/ore_slice/layout/final.v
+ROUTED_TOP_NETLIST   ?= $(TOP_FINAL_V) $(BUILD_DIR)/signoff/ore_top/layout/final.v
+SLICE_SPEF_DIRS      ?= $(SLICE) $(SLICE)/views $(BUILD_DIR)/signoff/ore_slice/parasitics
+TOP_SPEF_DIRS        ?= $(TOP) $(BUILD_DIR)/signoff/ore_top/parasitics
+
+# The kit's cell models exist only as RVT. The LVT and SLVT names get copies
+# with the same function, made outside the repository.
+KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS    := $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_MODELS   := $(foreach vt,R L SL,$(foreach model,$(KIT_MODELS),$(CHECKS)/cells/$(vt)_$(notdir $(model))))
+SRAM_MODEL    := $(PROJECT_DIR)/tb/models/fakeram_256x128.v
+
+$(CHECKS)/cells/R_%.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(CHECKS)/cells/L_%.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	@sed -E 's/(_ASAP7_75t)_R\b/\1_L/g' $< > $@
+
+$(CHECKS)/cells/SL_%.v: $(KIT_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	@sed -E 's/(_ASAP7_75t)_R\b/\1_SL/g' $< > $@
+
+# ----------------------------------------------------------------------------
+# All checks, one after the other, with a line each at the end
+# ----------------------------------------------------------------------------
+
+CHECK_NAMES := scan reset-x flat-timing clock slvt utilization ir-sum virus-power
+CHECK_FILES := $(foreach name,$(CHECK_NAMES),$(CHECKS)/$(name).json)
+
+# A bad-input target passes only when its check failed on a figure that it
+# measured, not for want of an input.
+EXPECT_MISS = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/expect_miss.py
+
+.PHONY: checks checks-bad
+
+checks: $(CELL_MODELS)
+	@rm -f $(CHECK_FILES)
+	@for name in $(CHECK_NAMES); do $(MAKE) --no-print-directory check-$$name || true; done
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_summary.py $(CHECK_FILES)
+
+checks-bad: $(CELL_MODELS)
+	@status=0; for name in $(CHECK_NAMES); do $(MAKE) --no-print-directory check-$$name-bad || status=1; done; \
+	    exit $$status
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+.PHONY: check-scan check-scan-bad
+
+SCAN_SLICE_NETLIST ?= $(call first_existing,$(SLICE_FINAL_V) $(SLICE)/5_placed.v $(SLICE)/4_global.v)
+SCAN_TOP_NETLIST   ?= $(call first_existing,$(TOP_FINAL_V) $(TOP)/5_placed.v $(TOP)/4_global.v)
+
+run_scan = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_scan.py --slice-netlist $(1) --top-netlist $(2) \
+    --lef $(CELL_LEFS) $(SRAM_LEF) --models $(CELL_MODELS) $(SRAM_MODEL) --bench $(PROJECT_DIR)/tb/ore_scan_tb.sv \
+    --simulator '$(CHECK_SIM)' --work $(3) --json $(3).json
+
+check-scan: $(CELL_MODELS)
+	@$(call run_scan,$(SCAN_SLICE_NETLIST),$(SCAN_TOP_NETLIST),$(CHECKS)/scan)
+
+# A slice whose chain 2 hangs on a clock gate with its test enable tied low
+check-scan-bad: $(CELL_MODELS)
+	@$(call run_scan,$(CHECK_CASES)/scan_gated_chain.v,$(SCAN_TOP_NETLIST),$(CHECKS)/bad/scan) || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/scan.json
+
+# ============================================================================
+# Control outputs after reset
+# ============================================================================
+
+.PHONY: check-reset-x check-reset-x-bad
+
+RESET_X_NETLIST ?= $(SLICE)/synth.v
+
+run_reset_x = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_reset_x.py --design $(PROJECT_DIR)/design.json \
+    --models $(CELL_MODELS) $(SRAM_MODEL) --bench $(PROJECT_DIR)/tb/ore_reset_x_tb.sv \
+    --simulator '$(CHECK_SIM)' --work $(1) --json $(2)
+
+check-reset-x: $(CELL_MODELS)
+	@$(call run_reset_x,$(CHECKS)/reset_x,$(CHECKS)/reset-x.json) --slice-netlist $(RESET_X_NETLIST)
+
+# A top whose seq_gnt_valid register has no reset
+check-reset-x-bad: $(CELL_MODELS)
+	@$(call run_reset_x,$(CHECKS)/bad/reset_x,$(CHECKS)/bad/reset-x.json) \
+	    --rtl $(CHECK_CASES)/reset_x_unreset_top.sv || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/reset-x.json
+
+# ============================================================================
+# Flat timing of top and slices
+# ============================================================================
+
+.PHONY: check-flat-timing check-flat-timing-bad
+
+run_flat_timing = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py \
+    --corner SS $(LIB_FILES) $(SRAM_LIB) --corner FF $(LIB_FILES_FF) $(SRAM_LIB) \
+    --script $(CHECK_SCRIPTS)/flat_timing.tcl --pnr '$(CHECK_PNR)' --threads $(CHECK_THREADS)
+
+check-flat-timing:
+	@$(run_flat_timing) --slice-netlist $(ROUTED_SLICE_NETLIST) --top-netlist $(ROUTED_TOP_NETLIST) \
+	    --slice-spef $(SLICE_SPEF_DIRS) --top-spef $(TOP_SPEF_DIRS) \
+	    --sdc $(PROJECT_DIR)/constraints/ore_top.MODE.sdc --work $(CHECKS)/flat_timing --json $(CHECKS)/flat-timing.json
+
+# Eight stand-in slices of two flops each, under a 40 ps clock
+FLAT_CASE := $(CHECK_CASES)/flat_timing
+
+check-flat-timing-bad:
+	@$(run_flat_timing) --slice-netlist $(FLAT_CASE)/ore_slice.v --top-netlist $(FLAT_CASE)/ore_top.v \
+	    --slice-spef $(FLAT_CASE)/ore_slice.spef --top-spef $(FLAT_CASE)/ore_top.spef \
+	    --sdc $(FLAT_CASE)/fast_clock.sdc --work $(CHECKS)/bad/flat_timing --json $(CHECKS)/bad/flat-timing.json || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/flat-timing.json
+
+# ============================================================================
+# Clock insertion delay and skew
+# ============================================================================
+
+.PHONY: check-clock check-clock-bad
+
+# The routed database, else the last one after the clock tree
+CLOCK_SLICE_DB ?= $(SLICE)/final.odb $(sort $(wildcard $(SLICE)/*cts*.odb))
+CLOCK_TOP_DB   ?= $(TOP)/final.odb $(sort $(wildcard $(TOP)/*cts*.odb))
+
+check-clock:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_clock.py --slice-db $(CLOCK_SLICE_DB) --top-db $(CLOCK_TOP_DB) \
+	    --slice-netlist $(ROUTED_SLICE_NETLIST) --top-netlist $(ROUTED_TOP_NETLIST) \
+	    --slice-spef $(SLICE_SPEF_DIRS) --top-spef $(TOP_SPEF_DIRS) --libs $(LIB_FILES) $(SRAM_LIB) \
+	    --slice-lib $(SLICE)/views/ore_slice_slow.lib --slice-sdc $(PROJECT_DIR)/constraints/ore_slice.func.sdc \
+	    --top-sdc $(PROJECT_DIR)/constraints/ore_top.func.sdc --script $(CHECK_SCRIPTS)/clock_arrival.tcl \
+	    --pnr '$(CHECK_PNR)' --threads $(CHECK_THREADS) --work $(CHECKS)/clock --json $(CHECKS)/clock.json
+
+# Slice arrivals that spread over 210 ps and reach 612 ps
+check-clock-bad:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_clock.py --arrivals slice $(CHECK_CASES)/clock_arrivals_skewed.tsv \
+	    --work $(CHECKS)/bad/clock --json $(CHECKS)/bad/clock.json || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/clock.json
+
+# ============================================================================
+# SLVT share
+# ============================================================================
+
+.PHONY: check-slvt check-slvt-bad
+
+SLVT_SLICE_NETLIST ?= $(call first_existing,$(SLICE_FINAL_V) $(SLICE)/synth.v)
+SLVT_TOP_NETLIST   ?= $(call first_existing,$(TOP_FINAL_V) $(TOP)/synth.v)
+
+check-slvt:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_slvt.py --level slice ore_slice $(SLVT_SLICE_NETLIST) \
+	    --level top ore_top $(SLVT_TOP_NETLIST) --json $(CHECKS)/slvt.json
+
+# Two of four logic cells in SLVT
+check-slvt-bad:
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_slvt.py --level slice ore_slice $(CHECK_CASES)/slvt_heavy.v \
+	    --json $(CHECKS)/bad/slvt.json || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/slvt.json
+
+# ============================================================================
+# Slice utilization and top channels
+# ============================================================================
+
+.PHONY: check-utilization check-utilization-bad
+
+UTIL_SLICE_DEF ?= $(call first_existing,$(SLICE)/final.def $(SLICE)/5_placed.def)
+UTIL_TOP_DEF   ?= $(call first_existing,$(TOP)/final.def $(TOP)/5_placed.def)
+
+run_utilization = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_utilization.py --slice-def $(1) --top-def $(2) \
+    --slice-settings $(SLICE_SETTINGS) --lef $(CELL_LEFS) $(SRAM_LEF) $(SLICE)/views/ore_slice.lef --json $(3)
+
+check-utilization:
+	@$(call run_utilization,$(UTIL_SLICE_DEF),$(UTIL_TOP_DEF),$(CHECKS)/utilization.json)
+
+# A slice core with a sixtieth of its area in cells
+check-utilization-bad:
+	@$(call run_utilization,$(CHECK_CASES)/utilization_sparse_slice.def,$(UTIL_TOP_DEF),$(CHECKS)/bad/utilization.json) \
+	    || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/utilization.json
+
+# ============================================================================
+# IR drop of slice and top together
+# ============================================================================
+
+.PHONY: check-ir-sum check-ir-sum-bad
+
+IR_SLICE_REPORT ?= $(BUILD_DIR)/signoff/ore_slice/report.json
+IR_TOP_REPORT   ?= $(BUILD_DIR)/signoff/ore_top/report.json
+
+# Sign-off takes power and drop at the typical corner, 0.7 V on ASAP7
+IR_SUPPLY := 0.7
+
+run_ir_sum = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_ir_sum.py --slice-report $(1) --top-report $(2) \
+    --hot-spots $(3) --supply $(IR_SUPPLY) --json $(4)
+
+check-ir-sum:
+	@$(call run_ir_sum,$(IR_SLICE_REPORT),$(IR_TOP_REPORT),$(CHECKS)/ir_hotspots.txt,$(CHECKS)/ir-sum.json)
+
+# A top VDD drop of 1.95% at virus power, which takes the sum past 3%
+IR_CASE := $(CHECK_CASES)/ir_sum_over
+
+check-ir-sum-bad:
+	@$(call run_ir_sum,$(IR_CASE)/ore_slice/report.json,$(IR_CASE)/ore_top/report.json,\
+	    $(CHECKS)/bad/ir_hotspots.txt,$(CHECKS)/bad/ir-sum.json) || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/ir-sum.json
+
+# ============================================================================
+# Virus against sustained power
+# ============================================================================
+
+.PHONY: check-virus-power check-virus-power-bad
+
+# The routed database and its netlist, else the placed ones
+power_stage = $(if $(wildcard $(1)/final.odb),final,5_placed)
+POWER_SLICE_DB      ?= $(SLICE)/$(call power_stage,$(SLICE)).odb
+POWER_SLICE_NETLIST ?= $(SLICE)/$(call power_stage,$(SLICE)).v
+POWER_TOP_DB        ?= $(TOP)/$(call power_stage,$(TOP)).odb
+POWER_TOP_NETLIST   ?= $(TOP)/$(call power_stage,$(TOP)).v
+
+run_virus_power = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_virus_power.py --design $(PROJECT_DIR)/design.json \
+    --slice-netlist $(POWER_SLICE_NETLIST) --top-netlist $(POWER_TOP_NETLIST) \
+    --slice-db $(POWER_SLICE_DB) --top-db $(POWER_TOP_DB) --slice-spef $(SLICE_SPEF_DIRS) --top-spef $(TOP_SPEF_DIRS) \
+    --libs $(LIB_FILES_TT) $(SRAM_LIB) --slice-lib $(SLICE)/views/ore_slice_typical.lib \
+    --slice-sdc $(PROJECT_DIR)/constraints/ore_slice.func.sdc --top-sdc $(PROJECT_DIR)/constraints/ore_top.func.sdc \
+    --models $(CELL_MODELS) $(SRAM_MODEL) --simulator '$(CHECK_SIM)' --simulator-activity '$(CHECK_SIM_ACTIVITY)' \
+    --pnr '$(CHECK_PNR)' --script $(CHECK_SCRIPTS)/power.tcl --threads $(CHECK_THREADS) \
+    --virus $(1) --workload +test=workload --work $(2) --json $(3)
+
+check-virus-power: $(CELL_MODELS)
+	@$(call run_virus_power,+test=virus,$(CHECKS)/virus_power,$(CHECKS)/virus-power.json)
+
+# The latency test offered as the virus
+check-virus-power-bad: $(CELL_MODELS)
+	@$(call run_virus_power,@$(CHECK_CASES)/virus_power_light.args,$(CHECKS)/bad/virus_power,\
+	    $(CHECKS)/bad/virus-power.json) || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/virus-power.json
