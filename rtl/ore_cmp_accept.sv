@@ -77,6 +77,7 @@ module ore_cmp_accept (
 
   logic [3:0]       context_open;
   logic [3:0]       context_truncated;
+  logic [3:0]       context_discarding;
   logic [3:0][3:0]  context_queue;
   logic [3:0][5:0]  context_seq;
   logic [3:0][2:0]  context_kept;
@@ -191,6 +192,7 @@ module ore_cmp_accept (
 
   logic       open;
   logic       truncated;
+  logic       discarding;
   logic [2:0] kept;
   logic       duplicate;
   logic       keep_fragment;
@@ -207,6 +209,7 @@ module ore_cmp_accept (
 
   assign open       = context_open[beat_port];
   assign truncated  = context_truncated[beat_port];
+  assign discarding = context_discarding[beat_port];
   assign kept       = context_kept[beat_port];
   assign pool_match = pool_written[context_tag[beat_port]];
 
@@ -215,8 +218,8 @@ module ore_cmp_accept (
 
   // Kept beats, all others are discarded and counted
   assign keep_first    = beat_first & ~open & beat_outstanding & ~duplicate;
-  assign keep_fragment = ~beat_first & open & ~truncated;
-  assign close_context = ~beat_first & open & beat_last;
+  assign keep_fragment = ~beat_first & open & ~truncated & ~discarding;
+  assign close_context = ~beat_first & open & beat_last & ~discarding;
   assign single_beat   = keep_first & beat_last;
 
   // The last permitted fragment ends the chain
@@ -317,6 +320,17 @@ module ore_cmp_accept (
         if (pool_written[context_tag[port]])
           context_pending[port] <= 1'b0;
       end
+    end
+
+    // Drop the further beats of a first beat refused on an open port, up to
+    // its last beat. They would otherwise join the open chain and close it early.
+    always_ff @(posedge clk) begin
+      if (reset)
+        context_discarding[port] <= 1'b0;
+      else if (selected && beat_first && open && !beat_last)
+        context_discarding[port] <= 1'b1;
+      else if (selected && !beat_first && beat_last)
+        context_discarding[port] <= 1'b0;
     end
 
     ore_clock_gate u_gate (
