@@ -8,125 +8,142 @@ Samsun-ORE Design Review
 The plan was reviewed before design work by working concrete cases through
 it. Each finding was shown with a failing case, and the plan was then fixed.
 The findings are listed in the following table with their severity, the fix
-or the reason for none, and the test or run that covers them. Results of the
-covering runs are recorded in runs/.
+or the reason for none, the test or run that covers them and its result.
+Figures from the flow are named by their run (R01, R02 and so on).
 
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| Finding | Failing case                                   | Severity | Fix or reason                                  | Cover                          |
-+=========+================================================+==========+================================================+================================+
-| DR-1    | The kit's SRAM model ORs a write into the old  | serious  | Every simulation uses the project's overwrite  | ``+test=order``                |
-|         | word. Numbers 0 and 64 of one queue share a    |          | model of ``fakeram_256x128``. It keeps the     |                                |
-|         | slot, and number 64 reads back both words      |          | unknown output after a cycle without ``ce_in`` |                                |
-|         | merged, and a reused pool entry merges two     |          | and the unknown array after an unknown         |                                |
-|         | next pointers.                                 |          | address.                                       |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-2    | Number 5 of queue 32 takes lane 0 and number 6 | serious  | A slice with any release in flight is granted  | ``+test=stall``                |
-|         | is granted lane 1 a cycle later.               |          | only that lane. A slice with nothing in flight |                                |
-|         | ``rel0_ready`` falls while number 5 is in the  |          | takes the least loaded lane, and a chain keeps |                                |
-|         | port 0 register, and number 6 leaves first.    |          | its lane to its last fragment.                 |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-3    | Queue 5 has ready heads 8 (three beats) and 9. | serious  | The chain flag cancels the pick of the cycle   | Murphi pipeline model          |
-|         | The chain flag of slot 8 returns in the cycle  |          | in which it returns. A release buffer of three | (model/murphi/ore_pipeline.m), |
-|         | in which number 9 is picked. Fragment and      |          | entries takes the read data, reads are started | ``+test=order``,               |
-|         | event then meet at one output register. Apart  |          | only while it has room, counting reads in      | ``+test=stall``                |
-|         | from that, a slice that is not granted a lane  |          | flight, and a paused chain resumes from the    |                                |
-|         | loses the read data it has already started,    |          | captured pointer.                              |                                |
-|         | which becomes unknown.                         |          |                                                |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-4    | A 7-fragment chain is read while an 8-beat     | serious  | Chain reads go first and fragment writes wait  | ``+test=pool``                 |
-|         | completion arrives at the same slice, 14       |          | in pool staging. A full pool staging buffer    |                                |
-|         | accesses in 7 cycles on the single-port pool.  |          | holds back the slice's completion input,       |                                |
-|         |                                                |          | part-way through a completion if need be.      |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-5    | Numbers 1 to 35 of queue 0 return first as     | serious  | Pool credits are taken at the grant            | Deadlock check of the Murphi   |
-|         | 8-beat completions and hold 245 pool entries.  |          | (``FRAG_RESERVE`` per grant, 0 to 7, reset     | message model                  |
-|         | Number 36 finds no space and waits at port 0   |          | value 7), and no completion waits for the      | (model/murphi/ore_messages.m), |
-|         | with the head (number 0) behind it, so nothing |          | pool. Beats over the reservation are discarded | ``+test=pool``                 |
-|         | is released and port 0 stops for every slice.  |          | and counted. At 7 a slice holds at most 36     |                                |
-|         | No pool size avoids it, since one queue can    |          | open numbers.                                  |                                |
-|         | hold 441 fragments before its head arrives.    |          |                                                |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-6    | Queue 5 has numbers 10 to 39 out with          | serious  | Every first beat is checked against the        | ``+test=core_reset``           |
-|         | consumers when the core is reset. Number 17    |          | outstanding numbers and ready bits of its      |                                |
-|         | returns after the reset, sets a ready bit in   |          | queue, and a beat on a port with no open       |                                |
-|         | the new window, and the queue runs one lap out |          | completion is discarded. Numbers granted       |                                |
-|         | of step.                                       |          | before a core reset must not be returned after |                                |
-|         |                                                |          | it, and requests not yet granted are dropped.  |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-7    | With the outside capture at the ideal pin      | serious  | Port budgets count from the mean clock arrival | Sign-off timing and clocks     |
-|         | edge, the grant register must be clocked       |          | at the port registers, because the chip        | checks at the top, and the     |
-|         | within about 410 ps of the pin, while the      |          | balances its tree to the block's insertion     | project's flat timing and skew |
-|         | slice registers are clocked up to 540 ps after |          | delay. The port registers of the top take the  | scripts, which come with the   |
-|         | it and skew is limited to 100 ps.              |          | register latency of the slices. The trunk, 230 | first full layout              |
-|         |                                                |          | to 325 ps at SS, uses wide M6 and M7 wires.    |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-8    | An in-order stream of one completion a cycle   | minor    | Head-ready and next-head-ready are computed    | Murphi pipeline model,         |
-|         | sets ready[1] in the cycle in which the head   |          | against the head after this cycle's advance.   | ``+test=order``                |
-|         | leaves 0, and head-ready misses it.            |          |                                                |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-9    | An APB access that overlaps a short core reset | minor    | The core reset is synchronized into ``pclk``   | ``+test=core_reset``           |
-|         | ends without error, or is served twice.        |          | with asynchronous assertion and ends a pending |                                |
-|         |                                                |          | access with ``apb_pslverr``. The core acts on  |                                |
-|         |                                                |          | a request only after it has seen it low.       |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-10   | Clock gates stay closed during reset, so gated | minor    | Every clock gate is enabled while its domain   | Four-state reset simulation,   |
-|         | flops keep stale state.                        |          | is in reset.                                   | ``+test=core_reset``           |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-11   | A parity error in a chain pointer can send the | minor    | The walk stops after 7 fragments or at a       | Open. A corrupted pointer      |
-|         | walk round a loop and livelock the slice.      |          | pointer parity error. The entries behind it    | cannot be reached from the     |
-|         |                                                |          | stay in use until a core reset.                | ports, and the testbench does  |
-|         |                                                |          |                                                | not reach inside the design. A |
-|         |                                                |          |                                                | unit case of the pool and walk |
-|         |                                                |          |                                                | with one pointer byte          |
-|         |                                                |          |                                                | corrupted in the memory model  |
-|         |                                                |          |                                                | is still to be written.        |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-12   | A slice accesses at most two of its five       | minor    | No fix is possible. The virus drives the       | Bank duty of ``+test=virus``   |
-|         | macros a cycle, so the virus cannot access     |          | highest reachable access rate and reports the  |                                |
-|         | every bank every cycle.                        |          | bank duty, and the IR analysis still books 3.0 |                                |
-|         |                                                |          | mW for all 40 macros.                          |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-13   | Head-of-line blocking at the completion ports  | minor    | None needed. Four a cycle holds when each      | ``+test=random +seed=1``,      |
-|         | limits uniform random traffic to about 2.6     |          | cycle's four front beats target four different | ``+test=random +seed=2``       |
-|         | completions a cycle.                           |          | slices, as in the sustained run. The           |                                |
-|         |                                                |          | random-spread rate is reported too. The plan   |                                |
-|         |                                                |          | now estimates about 3.3 for eight slices.      |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-14   | One grant a cycle cannot feed four completions | minor    | No fix is possible, since the single grant     | ``+test=workload``             |
-|         | a cycle in the long run.                       |          | port is given. The four-per-cycle rate is      |                                |
-|         |                                                |          | sustained from filled windows (about 2,700     |                                |
-|         |                                                |          | cycles from 8,192 numbers with                 |                                |
-|         |                                                |          | ``FRAG_RESERVE`` at 0) and measured there, and |                                |
-|         |                                                |          | the specification states the long-run limit.   |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-15   | About 1,050 signals cross the spine, not the   | minor    | The spine is about 48 um high and the die      | Floorplan check script         |
-|         | 910 first counted.                             |          | about 440 x 316 um.                            |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-16   | The channel mouth on the south edge cannot     | minor    | The scan pins lie along the south edge on M7   | Floorplan check script         |
-|         | hold 173 pins.                                 |          | over slices 5 and 6.                           |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-17   | Against a clock referenced to the pin, the     | minor    | Few are needed, because budgets count from the | Placement and clock tree runs  |
-|         | inputs need about 9,000 hold buffers.          |          | mean register arrival (DR-7). Hold buffers are |                                |
-|         |                                                |          | counted at the first placement.                |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-18   | An early SRAM clock set at SS is only about 29 | minor    | The offset is measured at FF and counted in    | Placement and clock tree runs  |
-|         | ps early at FF.                                |          | the skew, and hold buffers on the SRAM inputs  |                                |
-|         |                                                |          | are budgeted.                                  |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-19   | The staging buffers do not fit beside the SRAM | minor    | The channels hold only the SRAM input and      | Floorplan                      |
-|         | pins.                                          |          | output registers and the address multiplexers. |                                |
-|         |                                                |          | Staging lies in the logic band.                |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-20   | Utilization depended on how it was measured.   | minor    | Utilization is the standard-cell area, taps    | Utilization measure of the     |
-|         |                                                |          | included and fill excluded, over the core less | floorplan check                |
-|         |                                                |          | the macros and their halos of at most 2 um.    |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-21   | The latency of a multi-beat completion was     | minor    | Latency counts from the last beat.             | ``+test=latency``              |
-|         | undefined.                                     |          |                                                |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
-| DR-22   | A chain under lane contention released every   | minor    | A chain keeps its lane until its last fragment | ``+test=stall``                |
-|         | other cycle.                                   |          | (DR-2).                                        |                                |
-+---------+------------------------------------------------+----------+------------------------------------------------+--------------------------------+
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| Finding | Failing case                             | Severity | Fix or reason                            | Cover                            | Status                         |
++=========+==========================================+==========+==========================================+==================================+================================+
+| DR-1    | The kit's SRAM model ORs a write into    | serious  | Every simulation uses the project's      | ``+test=order``                  | Passes. The run fails with an  |
+|         | the old word. Numbers 0 and 64 of one    |          | overwrite model of ``fakeram_256x128``.  |                                  | SRAM model that ORs writes     |
+|         | queue share a slot, and number 64 reads  |          | It keeps the unknown output after a      |                                  | into the old word.             |
+|         | back both words merged, and a reused     |          | cycle without ``ce_in`` and the unknown  |                                  |                                |
+|         | pool entry merges two next pointers.     |          | array after an unknown address.          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-2    | Number 5 of queue 32 takes lane 0 and    | serious  | A slice with any release in flight is    | ``+test=stall``                  | Passes.                        |
+|         | number 6 is granted lane 1 a cycle       |          | granted only that lane. A slice with     |                                  |                                |
+|         | later. ``rel0_ready`` falls while number |          | nothing in flight takes the least loaded |                                  |                                |
+|         | 5 is in the port 0 register, and number  |          | lane, and a chain keeps its lane to its  |                                  |                                |
+|         | 6 leaves first.                          |          | last fragment.                           |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-3    | Queue 5 has ready heads 8 (three beats)  | serious  | The chain flag cancels the pick of the   | Murphi pipeline model            | Pipeline model passes (712,792 |
+|         | and 9. The chain flag of slot 8 returns  |          | cycle in which it returns. A release     | (model/murphi/ore_pipeline.m),   | states). Order and stall runs  |
+|         | in the cycle in which number 9 is        |          | buffer of three entries takes the read   | ``+test=order``, ``+test=stall`` | pass.                          |
+|         | picked. Fragment and event then meet at  |          | data, reads are started only while it    |                                  |                                |
+|         | one output register. Apart from that, a  |          | has room, counting reads in flight, and  |                                  |                                |
+|         | slice that is not granted a lane loses   |          | a paused chain resumes from the captured |                                  |                                |
+|         | the read data it has already started,    |          | pointer.                                 |                                  |                                |
+|         | which becomes unknown.                   |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-4    | A 7-fragment chain is read while an      | serious  | Chain reads go first and fragment writes | ``+test=pool``                   | Passes.                        |
+|         | 8-beat completion arrives at the same    |          | wait in pool staging. A full pool        |                                  |                                |
+|         | slice, 14 accesses in 7 cycles on the    |          | staging buffer holds back the slice's    |                                  |                                |
+|         | single-port pool.                        |          | completion input, part-way through a     |                                  |                                |
+|         |                                          |          | completion if need be.                   |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-5    | Numbers 1 to 35 of queue 0 return first  | serious  | Pool credits are taken at the grant      | Deadlock check of the Murphi     | Deadlock check passes          |
+|         | as 8-beat completions and hold 245 pool  |          | (``FRAG_RESERVE`` per grant, 0 to 7,     | message model                    | (1,253,054 states). Pool run   |
+|         | entries. Number 36 finds no space and    |          | reset value 7), and no completion waits  | (model/murphi/ore_messages.m),   | passes.                        |
+|         | waits at port 0 with the head (number 0) |          | for the pool. Beats over the reservation | ``+test=pool``                   |                                |
+|         | behind it, so nothing is released and    |          | are discarded and counted. At 7 a slice  |                                  |                                |
+|         | port 0 stops for every slice. No pool    |          | holds at most 36 open numbers.           |                                  |                                |
+|         | size avoids it, since one queue can hold |          |                                          |                                  |                                |
+|         | 441 fragments before its head arrives.   |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-6    | Queue 5 has numbers 10 to 39 out with    | serious  | Every first beat is checked against the  | ``+test=core_reset``             | Passes.                        |
+|         | consumers when the core is reset. Number |          | outstanding numbers and ready bits of    |                                  |                                |
+|         | 17 returns after the reset, sets a ready |          | its queue, and a beat on a port with no  |                                  |                                |
+|         | bit in the new window, and the queue     |          | open completion is discarded. Numbers    |                                  |                                |
+|         | runs one lap out of step.                |          | granted before a core reset must not be  |                                  |                                |
+|         |                                          |          | returned after it, and requests not yet  |                                  |                                |
+|         |                                          |          | granted are dropped.                     |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-7    | With the outside capture at the ideal    | serious  | Port budgets count from the mean clock   | Sign-off timing and clocks       | Open. Flat setup passes with   |
+|         | pin edge, the grant register must be     |          | arrival at the port registers, because   | checks at the top, and the       | +73.9 ps at SS in ``func`` and |
+|         | clocked within about 410 ps of the pin,  |          | the chip balances its tree to the        | project's flat timing and clock  | hold with +1.8 ps at FF. The   |
+|         | while the slice registers are clocked up |          | block's insertion delay. The port        | checks                           | flat clock check fails with    |
+|         | to 540 ps after it and skew is limited   |          | registers of the top take the register   |                                  | 131 ps of skew at SS, because  |
+|         | to 100 ps.                               |          | latency of the slices. The trunk, 230 to |                                  | the SRAM clock pins are 50 to  |
+|         |                                          |          | 325 ps at SS, uses wide M6 and M7 wires. |                                  | 100 ps early. The registers    |
+|         |                                          |          |                                          |                                  | alone show 57 ps.              |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-8    | An in-order stream of one completion a   | minor    | Head-ready and next-head-ready are       | Murphi pipeline model,           | Pipeline model and order run   |
+|         | cycle sets ready[1] in the cycle in      |          | computed against the head after this     | ``+test=order``                  | pass.                          |
+|         | which the head leaves 0, and head-ready  |          | cycle's advance.                         |                                  |                                |
+|         | misses it.                               |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-9    | An APB access that overlaps a short core | minor    | The core reset is synchronized into      | ``+test=core_reset``             | Passes. The run found a write  |
+|         | reset ends without error, or is served   |          | ``pclk`` with asynchronous assertion and |                                  | applied after a short core     |
+|         | twice.                                   |          | ends a pending access with               |                                  | reset. The core side now waits |
+|         |                                          |          | ``apb_pslverr``. The core acts on a      |                                  | 32 ``clk`` cycles after a core |
+|         |                                          |          | request only after it has seen it low.   |                                  | reset before it acts on a      |
+|         |                                          |          |                                          |                                  | request.                       |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-10   | Clock gates stay closed during reset, so | minor    | Every clock gate is enabled while its    | Four-state reset simulation,     | Four-state reset check passes. |
+|         | gated flops keep stale state.            |          | domain is in reset.                      | ``+test=core_reset``             |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-11   | A parity error in a chain pointer can    | minor    | The walk stops after 7 fragments or at a | Open. A corrupted pointer cannot | Open. Not reachable from the   |
+|         | send the walk round a loop and livelock  |          | pointer parity error. The entries behind | be reached from the ports, and   | ports.                         |
+|         | the slice.                               |          | it stay in use until a core reset.       | the testbench does not reach     |                                |
+|         |                                          |          |                                          | inside the design. A unit case   |                                |
+|         |                                          |          |                                          | of the pool and walk with one    |                                |
+|         |                                          |          |                                          | pointer byte corrupted in the    |                                |
+|         |                                          |          |                                          | memory model is still to be      |                                |
+|         |                                          |          |                                          | written.                         |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-12   | A slice accesses at most two of its five | minor    | No fix is possible. The virus drives the | Bank duty of ``+test=virus``     | Bank duty 0.182, 7.3 of 40     |
+|         | macros a cycle, so the virus cannot      |          | highest reachable access rate and        |                                  | macros a cycle.                |
+|         | access every bank every cycle.           |          | reports the bank duty, and the IR        |                                  |                                |
+|         |                                          |          | analysis still books 3.0 mW for all 40   |                                  |                                |
+|         |                                          |          | macros.                                  |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-13   | Head-of-line blocking at the completion  | minor    | None needed. Four a cycle holds when     | ``+test=random +seed=1``,        | 1.1 to 1.7 beats a cycle with  |
+|         | ports limits uniform random traffic to   |          | each cycle's four front beats target     | ``+test=random +seed=2``         | random ready patterns. This is |
+|         | about 2.6 completions a cycle.           |          | four different slices, as in the         |                                  | not a saturated rate.          |
+|         |                                          |          | sustained run. The random-spread rate is |                                  |                                |
+|         |                                          |          | reported too. The plan now estimates     |                                  |                                |
+|         |                                          |          | about 3.3 for eight slices.              |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-14   | One grant a cycle cannot feed four       | minor    | No fix is possible, since the single     | ``+test=workload``               | 4.000 completions and 4.000    |
+|         | completions a cycle in the long run.     |          | grant port is given. The four-per-cycle  |                                  | releases a cycle.              |
+|         |                                          |          | rate is sustained from filled windows    |                                  |                                |
+|         |                                          |          | (about 2,700 cycles from 8,192 numbers   |                                  |                                |
+|         |                                          |          | with ``FRAG_RESERVE`` at 0) and measured |                                  |                                |
+|         |                                          |          | there, and the specification states the  |                                  |                                |
+|         |                                          |          | long-run limit.                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-15   | About 1,050 signals cross the spine, not | minor    | The spine is about 48 um high and the    | Floorplan check script           | Top floorplan 431.1 x 321.8 um |
+|         | the 910 first counted.                   |          | die about 440 x 316 um.                  |                                  | with a 49.7 um spine.          |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-16   | The channel mouth on the south edge      | minor    | The scan pins lie along the south edge   | Floorplan check script           | Top floorplan 431.1 x 321.8 um |
+|         | cannot hold 173 pins.                    |          | on M7 over slices 5 and 6.               |                                  | (DR-15).                       |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-17   | Against a clock referenced to the pin,   | minor    | Few are needed, because budgets count    | Placement and clock tree runs    | Counted in the placement runs  |
+|         | the inputs need about 9,000 hold         |          | from the mean register arrival (DR-7).   |                                  | from R01 on.                   |
+|         | buffers.                                 |          | Hold buffers are counted at the first    |                                  |                                |
+|         |                                          |          | placement.                               |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-18   | An early SRAM clock set at SS is only    | minor    | The offset is measured at FF and counted | Placement and clock tree runs    | Measured in the placement runs |
+|         | about 29 ps early at FF.                 |          | in the skew, and hold buffers on the     |                                  | from R01 on. The early SRAM    |
+|         |                                          |          | SRAM inputs are budgeted.                |                                  | clock is part of the open skew |
+|         |                                          |          |                                          |                                  | of DR-7.                       |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-19   | The staging buffers do not fit beside    | minor    | The channels hold only the SRAM input    | Floorplan                        | Floorplan check passes.        |
+|         | the SRAM pins.                           |          | and output registers and the address     |                                  |                                |
+|         |                                          |          | multiplexers. Staging lies in the logic  |                                  |                                |
+|         |                                          |          | band.                                    |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-20   | Utilization depended on how it was       | minor    | Utilization is the standard-cell area,   | Utilization measure of the       | Utilization 53.6% placed       |
+|         | measured.                                |          | taps included and fill excluded, over    | floorplan check                  | (R01).                         |
+|         |                                          |          | the core less the macros and their halos |                                  |                                |
+|         |                                          |          | of at most 2 um.                         |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-21   | The latency of a multi-beat completion   | minor    | Latency counts from the last beat.       | ``+test=latency``                | 11 cycles worst, counted from  |
+|         | was undefined.                           |          |                                          |                                  | the last beat.                 |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-22   | A chain under lane contention released   | minor    | A chain keeps its lane until its last    | ``+test=stall``                  | Stall run passes.              |
+|         | every other cycle.                       |          | fragment (DR-2).                         |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 
 2 Later Cases
 =============
@@ -135,41 +152,61 @@ A second reading of the plan after these fixes found the cases in the
 following table. Each led to a change of the plan, and each is covered by
 a testbench run. The status stays open until the covering run has passed.
 
-+------------------------------------------------------+----------+------------------------------------------------+----------------------+--------+
-| Case                                                 | Severity | Fix                                            | Cover                | Status |
-+======================================================+==========+================================================+======================+========+
-| Case 1. ``FRAG_RESERVE`` is written from 7 to 0      | serious  | A slice whose adopted value differs from the   | ``+test=pool``       | open   |
-| while slice 2 has 30 numbers open with 7 credits     |          | register holds new grants until every number   |                      |        |
-| each. Their last beats return credits reckoned with  |          | it has granted has had its last beat accepted, |                      |        |
-| the new value, so up to 210 credits never come back  |          | counted as open numbers, and then adopts the   |                      |        |
-| and the slice's grants stop for good. A write from 0 |          | new value. ``STATUS`` shows the pending bit of |                      |        |
-| to 7 hands back credits that were never taken, and   |          | each slice.                                    |                      |        |
-| the pool can overfill.                               |          |                                                |                      |        |
-+------------------------------------------------------+----------+------------------------------------------------+----------------------+--------+
-| Case 2. ``rel1_ready`` is low for 20 cycles while    | serious  | When a lane is idle and another is shared by   | ``+test=stall``      | open   |
-| slices 1 and 2 release on lane 1. From then on both  |          | backlogged slices, the arbiter stops granting  |                      |        |
-| keep a release in flight on lane 1, so they share it |          | one of them until its releases in flight have  |                      |        |
-| at half rate while lane 3 stays idle, and the block  |          | transferred and then moves it to the idle      |                      |        |
-| releases at most three a cycle for as long as they   |          | lane.                                          |                      |        |
-| stay backlogged.                                     |          |                                                |                      |        |
-+------------------------------------------------------+----------+------------------------------------------------+----------------------+--------+
-| Case 3. Number 9 of queue 20 is a three-beat         | serious  | A first beat for a number already received,    | ``+test=protocol``   | open   |
-| completion on port 0, and its ready bit is set only  |          | that is, accepted earlier and not yet          |                      |        |
-| after all parts are written. A duplicate first beat  |          | released, is discarded and counted, whether or |                      |        |
-| for number 9 arrives on port 2 in between. The check |          | not its ready bit is set.                      |                      |        |
-| on the ready bit passes it, and the duplicate        |          |                                                |                      |        |
-| overwrites the slot and starts a second chain.       |          |                                                |                      |        |
-+------------------------------------------------------+----------+------------------------------------------------+----------------------+--------+
-| Case 4. With R = 2 a consumer sends five beats for   | serious  | The last permitted beat (beat 1+R) is written  | ``+test=protocol``   | open   |
-| one number. The plan made the excess an error but    |          | as the end of the chain with no further entry. |                      |        |
-| said neither which beat ends the chain nor when the  |          | Later beats up to the one carrying ``last``    |                      |        |
-| number becomes ready, and beats 4 and 5 would take   |          | are discarded and counted, and the number      |                      |        |
-| entries that were never reserved.                    |          | becomes ready after that beat.                 |                      |        |
-+------------------------------------------------------+----------+------------------------------------------------+----------------------+--------+
-| Case 5. The flops that bring the core reset into     | serious  | The output passes two more ``pclk`` flops      | ``+test=core_reset`` | open   |
-| ``pclk`` are set asynchronously, and the APB logic   |          | before any APB logic uses it. An access to a   |                      |        |
-| used their output directly. A short reset pulse or   |          | core register is held open long enough to see  |                      |        |
-| its release can come at any time against ``pclk``.   |          | it, and an access whose window saw it high     |                      |        |
-| An access can then sample the signal while it        |          | ends with ``apb_pslverr``.                     |                      |        |
-| changes and end half in reset.                       |          |                                                |                      |        |
-+------------------------------------------------------+----------+------------------------------------------------+----------------------+--------+
++--------------------------------------------------+----------+----------------------------------------------+----------------------+--------------------------------+
+| Case                                             | Severity | Fix                                          | Cover                | Status                         |
++==================================================+==========+==============================================+======================+================================+
+| Case 1. ``FRAG_RESERVE`` is written from 7 to 0  | serious  | A slice whose adopted value differs from the | ``+test=pool``       | Fixed. The pool run passes.    |
+| while slice 2 has 30 numbers open with 7 credits |          | register holds new grants until every number |                      |                                |
+| each. Their last beats return credits reckoned   |          | it has granted has had its last beat         |                      |                                |
+| with the new value, so up to 210 credits never   |          | accepted, counted as open numbers, and then  |                      |                                |
+| come back and the slice's grants stop for good.  |          | adopts the new value. ``STATUS`` shows the   |                      |                                |
+| A write from 0 to 7 hands back credits that were |          | pending bit of each slice.                   |                      |                                |
+| never taken, and the pool can overfill.          |          |                                              |                      |                                |
++--------------------------------------------------+----------+----------------------------------------------+----------------------+--------------------------------+
+| Case 2. ``rel1_ready`` is low for 20 cycles      | serious  | When a lane is idle and another is shared by | ``+test=stall``      | Fixed. The stall run keeps     |
+| while slices 1 and 2 release on lane 1. From     |          | backlogged slices, the arbiter stops         |                      | 4.000 releases a cycle after   |
+| then on both keep a release in flight on lane 1, |          | granting one of them until its releases in   |                      | slices 4 to 7 have run dry.    |
+| so they share it at half rate while lane 3 stays |          | flight have transferred and then moves it to |                      |                                |
+| idle, and the block releases at most three a     |          | the idle lane.                               |                      |                                |
+| cycle for as long as they stay backlogged.       |          |                                              |                      |                                |
++--------------------------------------------------+----------+----------------------------------------------+----------------------+--------------------------------+
+| Case 3. Number 9 of queue 20 is a three-beat     | serious  | A first beat for a number already received,  | ``+test=protocol``   | Fixed. The protocol run        |
+| completion on port 0, and its ready bit is set   |          | that is, accepted earlier and not yet        |                      | passes.                        |
+| only after all parts are written. A duplicate    |          | released, is discarded and counted, whether  |                      |                                |
+| first beat for number 9 arrives on port 2 in     |          | or not its ready bit is set.                 |                      |                                |
+| between. The check on the ready bit passes it,   |          |                                              |                      |                                |
+| and the duplicate overwrites the slot and starts |          |                                              |                      |                                |
+| a second chain.                                  |          |                                              |                      |                                |
++--------------------------------------------------+----------+----------------------------------------------+----------------------+--------------------------------+
+| Case 4. With R = 2 a consumer sends five beats   | serious  | The last permitted beat (beat 1+R) is        | ``+test=protocol``   | Fixed. The protocol run        |
+| for one number. The plan made the excess an      |          | written as the end of the chain with no      |                      | passes.                        |
+| error but said neither which beat ends the chain |          | further entry. Later beats up to the one     |                      |                                |
+| nor when the number becomes ready, and beats 4   |          | carrying ``last`` are discarded and counted, |                      |                                |
+| and 5 would take entries that were never         |          | and the number becomes ready after that      |                      |                                |
+| reserved.                                        |          | beat.                                        |                      |                                |
++--------------------------------------------------+----------+----------------------------------------------+----------------------+--------------------------------+
+| Case 5. The flops that bring the core reset into | serious  | The output passes two more ``pclk`` flops    | ``+test=core_reset`` | Fixed. The core reset run      |
+| ``pclk`` are set asynchronously, and the APB     |          | before any APB logic uses it. An access to a |                      | passes. A core reset in about  |
+| logic used their output directly. A short reset  |          | core register is held open long enough to    |                      | the last 2 ``pclk`` cycles of  |
+| pulse or its release can come at any time        |          | see it, and an access whose window saw it    |                      | an access is not seen. The     |
+| against ``pclk``. An access can then sample the  |          | high ends with ``apb_pslverr``.              |                      | access then ends without       |
+| signal while it changes and end half in reset.   |          |                                              |                      | error, and the reset wipes its |
+|                                                  |          |                                              |                      | write.                         |
++--------------------------------------------------+----------+----------------------------------------------+----------------------+--------------------------------+
+
+3 Findings of the Model Checks
+==============================
+
+The Murphi models of the ordering protocol found the case in the following
+table in the plan as it then stood.
+
++----------------------------------------------+----------+--------------------------------------+------------------------------------------+--------------------------+
+| Finding                                      | Severity | Fix                                  | Cover                                    | Status                   |
++==============================================+==========+======================================+==========================================+==========================+
+| Rule (d) of the protocol errors as first     | serious  | The refused completion's further     | Message model, ``+test=protocol`` with   | Fixed in the RTL. The    |
+| worded. A first beat refused on a port with  |          | beats are discarded and counted up   | the case in                              | bench case is being      |
+| an open completion left its own further      |          | to the one carrying ``last``, and    | tests/cases/murphi_intruder_merge.txt    | added.                   |
+| beats to the open completion, which released |          | the open completion takes the beats  |                                          |                          |
+| them as its fragments and was closed early   |          | after it.                            |                                          |                          |
+| by the refused beat carrying ``last``.       |          |                                      |                                          |                          |
++----------------------------------------------+----------+--------------------------------------+------------------------------------------+--------------------------+

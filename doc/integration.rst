@@ -5,8 +5,7 @@ Samsun-ORE Integration Notes
 1 Block
 =======
 
-Samsun-ORE is delivered as one hard block, ``ore_top``, of about 440 x 316 um
-(estimate). It contains eight placed copies of the hardened slice
+Samsun-ORE is delivered as one hard block, ``ore_top``, of 431.1 x 321.8 um. It contains eight placed copies of the hardened slice
 ``ore_slice`` and 40 ``fakeram_256x128`` macros. Its ports, registers and
 behaviour are specified in the Samsun-ORE Interface Specification, and its
 floorplan, clocking and power grid in the Samsun-ORE Ordered-Release Engine
@@ -15,8 +14,10 @@ specification.
 2 Hand-off Views
 ================
 
-``make handoff`` builds the views under ``build/handoff/``. They are listed
-in the following table.
+``make slice-handoff`` builds the views of the slice under
+``build/handoff/ore_slice/``, and ``make top-handoff`` those of the block
+under ``build/handoff/ore_top/``. The views are listed in the following
+table. None of them has been signed off.
 
 +---------+----------------------------------------------------------+--------------------------------+
 | View    | Content                                                  | Corners or modes               |
@@ -74,7 +75,7 @@ of it in the SRAMs.
 
 The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]`` with
 one ``scan_en``. Chains 0 to 34 are clocked by ``clk`` and chain 35 by
-``pclk``, and no chain has more than about 1,200 flops. In ``shift`` mode
+``pclk``. The slice chains hold 1,367 flops and chains 32 to 34 about 1,677. In ``shift`` mode
 both clocks run at 10 ns. The SRAMs are disabled while ``scan_en`` is 1 and
 are not on the chains, nor are the reset synchronizer flops.
 
@@ -93,8 +94,8 @@ Specification, section 12. Two of them matter most at chip level:
 ============
 
 Nothing has been signed off yet. RTL freeze has not been declared and no
-full layout exists. The sizes, delays and power figures above are
-estimates. The following items are still to be shown on the final layout.
+full layout exists. The delays and power figures above are estimates. The
+following items are still to be shown on the final layout.
 
 - Setup and hold in both modes at both corners, at each level and flat
   across the hierarchy

@@ -155,9 +155,10 @@ A completion has one to eight beats, all on one port. The first beat has
 ``cmpN_first`` = 1 and the last has ``cmpN_last`` = 1, so a single beat has
 both. Every beat carries the same queue and number, and no beat of another
 completion comes between them on that port. Beats of different ports
-interleave freely. The block sends each beat to slice ``cmpN_queue[6:4]``,
-and it does not compare the local queue and number of later beats with
-those of the first.
+interleave freely. The block sends each beat to slice ``cmpN_queue[6:4]``.
+A beat with ``cmpN_first`` = 0 is matched to its completion by port and slice
+alone, and its local queue and number are not compared with those of the
+first beat.
 
 5.2 Kept Parts
 --------------
@@ -200,6 +201,9 @@ cycles, and a chain gives one part a cycle while its port is ready. A number
 whose completion has not been accepted holds back every later number of its
 queue.
 
+A core reset can cut a completion after any of its parts has been released.
+No further part of that completion follows.
+
 A release carries no queue or number. A consumer that needs them carries
 them in the event.
 
@@ -218,7 +222,14 @@ timing.
 |                                    | discarded as kind (b) and its following beats as kind (c),     |
 |                                    | whether or not the first completion is ready yet. Where the    |
 |                                    | two arrive on different ports, which one the slice takes first |
-|                                    | is free.                                                       |
+|                                    | is free. When the second arrives on the port of the first      |
+|                                    | while that completion is still open, it is refused as kind (d) |
+|                                    | instead.                                                       |
++------------------------------------+----------------------------------------------------------------+
+| First beat on a port with an open  | The first beat and its own further beats up to the one         |
+| completion                         | carrying ``last`` are discarded as kind (d). The open          |
+|                                    | completion then takes the beats that follow, and its data and  |
+|                                    | order do not change (section 8.1).                             |
 +------------------------------------+----------------------------------------------------------------+
 | Beats of several ports for one     | The slice takes one a cycle, round-robin over the ports. The   |
 | slice                              | order between ports is free, and the beats of one port keep    |
@@ -276,7 +287,8 @@ timing.
 A beat that breaks the completion rules is accepted like any other,
 discarded and counted once in ``PROTOCOL_ERRORS``, even where it fits more
 than one of the kinds in the following table. ``cmpN_ready`` is not held off
-for it, and it changes no other state.
+for it. Apart from the discarding state of kind (d), it changes no other
+state.
 
 +------+----------------------------------------------+------------------------------------------------+
 | Kind | Beat                                         | Effect                                         |
@@ -291,19 +303,27 @@ for it, and it changes no other state.
 | \(c) | beat with ``first`` = 0 on a port that has   | discarded                                      |
 |      | no open completion in that slice             |                                                |
 +------+----------------------------------------------+------------------------------------------------+
-| \(d) | first beat on a port whose completion in     | discarded, and the open completion stays open  |
-|      | that slice is still open                     | and takes the following beats with ``first`` = |
-|      |                                              | 0                                              |
+| \(d) | first beat on a port whose completion in     | discarded with its own further beats up to the |
+|      | that slice is still open                     | one carrying ``last``, and the open completion |
+|      |                                              | stays open                                     |
 +------+----------------------------------------------+------------------------------------------------+
 | \(e) | beat past the first 1+R beats of a           | discarded, and the number becomes ready after  |
 |      | completion, up to the one carrying ``last``  | the beat carrying ``last`` has been accepted   |
 +------+----------------------------------------------+------------------------------------------------+
 
-The beats that follow a discarded first beat of kind (a) or (b) on its port
-are of kind (c) and are counted one by one. Under kind (e) the last kept beat
-is written as the end of the chain, with no further entry allocated. With
-R = 0 only the first beat is kept. A discarded beat is counted within 16
-``clk`` cycles of its transfer at the port.
+A first beat of kind (d) that does not carry ``last`` starts discarding on
+its port in that slice. Every following beat there is discarded and counted
+once, up to and including the next beat that carries ``last``. A first beat
+that arrives while the port is discarding is refused as kind (d) again, and
+discarding goes on. After the discarded completion's last beat, the open
+completion takes the beats with ``first`` = 0 that follow. A core reset clears
+the discarding state with the open completion.
+
+The beats that follow a first beat discarded as kind (a) or (b) on a port
+with no open completion are of kind (c) and are counted one by one. Under
+kind (e) the last kept beat is written as the end of the chain, with no
+further entry allocated. With R = 0 only the first beat is kept. A discarded
+beat is counted within 16 ``clk`` cycles of its transfer at the port.
 
 8.2 Parity Errors
 -----------------
@@ -505,8 +525,17 @@ what section 8 discards.
   9.5).
 - The beats of one completion arrive on one port, one after another, with
   the same queue and number (section 5.1).
-- Every granted number is returned. An unreturned number stops its queue
-  and holds a ``FRAG_RESERVE`` change at its slice.
+- Every granted number is returned once, with a beat carrying ``last``. An
+  unreturned number stops its queue and holds a ``FRAG_RESERVE`` change at
+  its slice. A completion that is never finished keeps its port's context
+  open in that slice. Every later first beat on that port for the slice is
+  then discarded as kind (d), and the number holds back its queue until a
+  core reset.
+- A second return of a number is refused only until the first return has
+  been released. After the number has been granted again, a late second
+  return is taken as the completion of the new grant. A stale number after a
+  core reset is taken in the same way when it is outstanding in the new
+  window.
 - The APB requester starts no access during an APB reset or at the first
   edge after it (section 9.3).
 - Both clocks run while their resets are asserted, and ``scan_en`` is 0 in

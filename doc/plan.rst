@@ -47,10 +47,14 @@ The main figures are listed in the following table.
 +--------------------+--------------------------------------------------------------+
 | Cells (estimate)   | 20,800 per slice, 16,000 in the top, 182,400 in all          |
 +--------------------+--------------------------------------------------------------+
+| Cells (synthesis)  | 19,521 per slice, 16,952 in the top, 173,120 in all          |
++--------------------+--------------------------------------------------------------+
 | Peak rate          | 4 completions and 4 releases per cycle, at most 1 of each    |
 |                    | per slice                                                    |
 +--------------------+--------------------------------------------------------------+
 | Die (estimate)     | 440 x 316 um                                                 |
++--------------------+--------------------------------------------------------------+
+| Die (floorplan)    | 431.1 x 321.8 um                                             |
 +--------------------+--------------------------------------------------------------+
 
 2 Units and Pipeline
@@ -63,10 +67,13 @@ Slice s (0 to 7) owns ordered queues 16s to 16s+15. The slice is
 queue[6:4] and the local queue is queue[3:0]. For each local queue the
 slice keeps a tail (the next number to grant) and a head (the next number
 to release) in flops. Both are 7 bits wide, a 6-bit number and a wrap bit,
-and the window is full when tail - head = 64. Each of the 1,024 slots of a
-slice has a ready bit in flops. A number counts as received from its
-accepted first beat until its release. The check reads the ready bit, the
-bank staging and the open completions, and no separate bit is kept.
+and the window is full when tail - head = 64 (tail XOR head = 64). Each of
+the 1,024 slots of a slice has a ready bit in flops. A number counts as
+received from its accepted first beat until its release. No received bit is
+kept per slot. A first beat is compared instead with the ready bit and the
+pending ready bits, the staging of bank seq[1:0], the four open port contexts
+and the beat just ahead of it. The comparison cost 1,164 cells at
+``STAGE_DEPTH`` 3, where an array of received bits would take about 4,000.
 
 The units of a slice are listed in the following table, one module a file.
 
@@ -98,28 +105,69 @@ The units of a slice are listed in the following table, one module a file.
 | ``ore_clock_gate``   | wrapper of ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``     |
 +----------------------+------------------------------------------------------------------+
 
+A beat passes the stages in the following table. A single beat reaches
+``rel_valid`` 6 cycles after its transfer at the slice pin, and the last
+beat of a multi-beat completion 7 cycles after its transfer. The grant output
+buffer has two entries. The slice contains 28 clock gates at ``STAGE_DEPTH``
+4, all enabled in reset.
+
++------------------+------------------------------------------------------------------+
+| Stage            | Work                                                             |
++==================+==================================================================+
+| Input buffer     | two entries for beats and two for requests, ready registered     |
++------------------+------------------------------------------------------------------+
+| Stage A          | lookups of tail, head, ready bits and the port context           |
++------------------+------------------------------------------------------------------+
+| Stage B          | protocol and duplicate checks, pool allocation, slot and         |
+|                  | fragment writes issued                                           |
++------------------+------------------------------------------------------------------+
+| Bank write       | staged write reaches its SRAM, ready bit set                     |
++------------------+------------------------------------------------------------------+
+| Pick and read    | head-ready, round-robin pick, head advance, bank or pool read    |
++------------------+------------------------------------------------------------------+
+| Release buffer   | read data captured and checked for parity, three entries, entry  |
+|                  | 0 is the output register                                         |
++------------------+------------------------------------------------------------------+
+
 The grant path takes a request for a local queue, checks the window and the
 pool credits, and returns tail[5:0] as the number. A grant takes
 ``FRAG_RESERVE`` credits (R, 0 to 7) from the slice's 256. A completion
-therefore does not wait for pool space once it reaches the slice.
+therefore does not wait for pool space once it reaches the slice. The credit
+and open-number counts take grants and returns a cycle late. To cover this,
+the credit check asks for 2R free credits in the cycle after a grant, and
+``POOL_STATUS_s`` lags a grant by a cycle.
 
 The completion path accepts one beat a cycle. A first beat is checked
 against its queue's outstanding and received numbers and written to its
 slot. Its pool entries were reserved at the grant. The entry for the next
 fragment is allocated one beat ahead, and each part is written once, with
-its fragment or next pointer already known. The ready bit is set only when
-the slot and all kept fragments have been written to their SRAMs.
+its fragment or next pointer already known. A multi-beat completion holds
+its slot word in the port context and writes it last, at the beat carrying
+``last``, after its last kept fragment is in the pool. The ready bit is set
+in the cycle in which that slot write reaches its bank. A port context that
+refuses a first beat under protocol rule (d) keeps one more flop, which
+discards the refused completion's further beats up to its last (Samsun-ORE
+Interface Specification, section 8.1).
 
 Completion writes wait in the staging buffer of their bank while the release
-walk reads that bank. ``STAGE_DEPTH`` sets the number of entries (3 planned,
-2 to 4 accepted). Fewer entries mean more stalls when a write and a release
-meet on one bank. A bank whose staging buffer is full writes its oldest
-entry ahead of the read, and the walk then picks a queue whose head lies in
-another bank. Because a slice takes one beat a cycle and each beat writes
-one bank or the pool, a bank staging buffer does not hold back the input. On
-the pool, chain reads go first and fragment writes wait in a pool staging
-buffer of two entries. When that buffer is full, the slice's
-completion input is held back, part-way through a completion if need be.
+walk reads that bank. ``STAGE_DEPTH`` sets the number of entries (4 as
+built, 2 to 4 accepted). Fewer entries mean more stalls when a write and a
+release meet on one bank. A bank whose staging buffer is full writes its
+oldest entry ahead of the read. The walk picks no queue whose head lies in a
+bank whose staging buffer is full at the start of the cycle. Because a slice
+takes one beat a cycle and each beat writes one bank or the pool, a bank
+staging buffer does not hold back the input. On the pool, chain reads go
+first and fragment writes wait in a pool staging buffer of two entries. When
+that buffer is full at the start of a cycle, a beat with ``first`` = 0 waits
+in the input skid, part-way through a completion if need be. The slice's
+beat ready is the skid being empty, registered.
+
+The value 4 of ``STAGE_DEPTH`` was chosen at the first synthesis as the
+depth whose size came nearest the estimate of 20,800 cells. The slice came
+to 17,203, 18,258 and 19,424 cells at depths 2, 3 and 4, with registers
+kept. The discarding flag of protocol rule (d) brought it to 19,521 cells.
+The slice is 1,279 cells under the estimate, and no logic was added to close
+that gap.
 
 The release walk keeps a registered head-ready bit per queue and also looks
 up the ready bit at head+1, so a queue can release on consecutive cycles.
@@ -127,17 +175,26 @@ Both bits are computed against the head as it will be after this cycle's
 advance, and they include a ready bit set in this cycle. One queue a cycle is
 picked by round-robin, its head advances and its bank is read. Read data is
 captured in the cycle after the read, checked for parity and put into a
-release buffer of three entries. The walk starts a read only while the
-buffer has room for it, counting reads in flight. No read data is lost
-while the output waits. Three entries keep one read a cycle going across the
-read and capture latency.
+release buffer of three entries. A read is started only while the entries
+at the start of the cycle, the read in flight and the reads already issued
+in the cycle leave room for it. A release leaving in the same cycle is not
+credited, and a chain read is counted ahead of the pick. No read data is
+lost while the output waits. Three entries keep one read a cycle going
+across the read and capture latency. A released pool entry returns to the
+free map, and its credit to the count, in the cycle in which its data enter
+the buffer.
 
-A slot whose chain flag is set cancels the pick made in the cycle its data
-returns, and its fragments follow one a cycle. The pool's read data gives
-the next address in the same cycle, and after a pause the captured pointer
-gives it. The walk stops after 7 fragments or after a part whose pointer or
-flag fails parity. Released entries return to the free map. Entries behind a
-failed pointer are neither released nor freed.
+A slot whose raw chain flag is set cancels the pick made in the cycle its
+data returns, and its fragments follow one a cycle. Every returning fragment
+is followed by a pool read at its own next pointer, decided from registers,
+while fewer than 7 fragments have been read and the buffer has room. The
+pool's own pointer enters at the last multiplexer before the macro. If the
+fragment turns out not to link on, the read is dropped, and its entry is
+neither released nor freed. The pick pauses while a fragment that may link
+on is returning, which costs one idle cycle after a chain of 1 to 6
+fragments. The walk stops after 7 fragments or after a part whose pointer or
+flag fails parity. Entries behind a failed pointer are neither released nor
+freed.
 
 2.2 Top
 -------
@@ -170,43 +227,77 @@ The units of the top are listed in the following table.
 +------------------------------+--------------------------------------------------------------+
 
 The crossbar is distributed along the spine. Each of the four completion
-buses runs the length of the spine, and each slice selects one port a cycle
-by round-robin. The release arbiter grants up to four slices a cycle, and
-each granted slice drives one of four lanes that run east to the release
-ports. A slice with a release anywhere between its output and a port
-transfer, skid entries included, is granted only that lane. The releases
-of a queue then leave in order. A slice with nothing in flight takes the least
-loaded lane. A chain keeps its lane until its last fragment, and lanes are
-otherwise shared round-robin. When a lane is idle while another is shared by
-slices with releases waiting, the arbiter stops granting one of them until
-its releases in flight have transferred and then moves it to the idle lane.
+buses runs the length of the spine. The port for each slice is chosen by
+round-robin at the west end, against two credits per slice for a two-entry
+buffer at the slice column. No ready signal crosses the spine.
+
+The release arbiter grants up to four slices a cycle, and each granted slice
+drives one of four lanes that run east to the release ports. A slice is
+bound to a lane while any of its releases is moving to or waiting in that
+lane's port, skid entries included, or while it has a chain open. The
+releases of a queue then leave in order. An unbound slice takes the lane
+with the fewest bound slices. When a lane has no bound slices and a waiting
+slice shares another lane, the arbiter moves one slice at a time to it, and
+never a slice with an open chain. The lane choice does not look at
+back-pressure, and after a reset the slices are bound at about one a cycle.
 
 Sequence requests are routed to slice queue[6:4] and granted in request
-order across the whole block. A request that waits at its slice therefore
-holds back every later request.
+order across the whole block, through an 8-entry queue of slice numbers. A
+request that waits at its slice therefore holds back every later request.
+The top raises ``gnt_ready`` to a slice a cycle ahead.
+
+Each top unit clears its registers one cycle before the slices and leaves
+reset in the same cycle. Only a 4-bit register index and 3 data bits cross
+from the APB side to the core. The top contains 44 clock gates.
+
+The top came to 16,952 cells and 5,086 registers in the flow. Its units are
+listed in the following table from the synthesis count, which gives 16,935
+cells with the slices as black boxes. About 4,700 cells are inverters on
+flop outputs, because the DFFHQN flops of the kit give only an inverted
+output.
+
++----------------------+-----------+
+| Unit                 | Cells     |
++======================+===========+
+| Crossbar             | 7,075     |
++----------------------+-----------+
+| Release arbiter      | 6,184     |
++----------------------+-----------+
+| Completion ports     | 4 x 615   |
++----------------------+-----------+
+| Core registers       | 663       |
++----------------------+-----------+
+| Sequence routing     | 367       |
++----------------------+-----------+
+| APB slave            | 159       |
++----------------------+-----------+
 
 2.3 Latency
 -----------
 
-The latency budget is given in the following table. It counts cycles from
-the transfer of a completion's last beat at the west port to the release
-valid at the east port, on an empty queue without contention.
+The latency is counted in cycles from the transfer of a completion's last
+beat at the west port to the release valid at the east port, on an empty
+queue without contention. The specification allows 12. The planned and
+built counts are given in the following table. The slice takes three
+cycles more than planned for its input buffer and the split of the checks
+into stages A and B. The parts are counted at the boundaries of each unit,
+and the totals are those measured by the testbench.
 
-+-----------------------------------------------------+--------+
-| Stage                                               | Cycles |
-+=====================================================+========+
-| Port register, crossbar stage, slice input register | 3      |
-+-----------------------------------------------------+--------+
-| Bank write and ready bit                            | 1      |
-+-----------------------------------------------------+--------+
-| Head-ready, queue pick and bank read start          | 1      |
-+-----------------------------------------------------+--------+
-| SRAM read, parity check, slice output register      | 1      |
-+-----------------------------------------------------+--------+
-| Release lane, port register                         | 2      |
-+-----------------------------------------------------+--------+
-| Total (12 allowed)                                  | 8      |
-+-----------------------------------------------------+--------+
++-----------------------------------------------------+--------+-----------+
+| Stage                                               | Plan   | As built  |
++=====================================================+========+===========+
+| Port register, crossbar stage, slice input register | 3      | 3         |
++-----------------------------------------------------+--------+-----------+
+| Slice pin to ``rel_valid``, single beat             | 3      | 6         |
++-----------------------------------------------------+--------+-----------+
+| Slice pin to ``rel_valid``, last of several beats   | 3      | 7         |
++-----------------------------------------------------+--------+-----------+
+| Release lane, port register                         | 2      | 2         |
++-----------------------------------------------------+--------+-----------+
+| Total measured, single beat                         | 8      | 10        |
++-----------------------------------------------------+--------+-----------+
+| Total measured, worst from the last beat            | 8      | 11        |
++-----------------------------------------------------+--------+-----------+
 
 2.4 Throughput Limits
 ---------------------
@@ -350,8 +441,14 @@ access to a core register that overlaps it ends with ``apb_pslverr``. For
 this, ``rst_n`` is also synchronized into ``pclk`` by an ``ore_reset_sync``
 with asynchronous assertion, and its output passes two more ``pclk`` flops
 before the APB logic uses it. The APB side holds an access open long enough
-to see that signal. The core side acts on a request only after it has seen
-the request low after its reset.
+to see that signal. After a core reset the core side waits 32 ``clk`` cycles
+(``SETTLE_CYCLES``, sized for ``pclk`` at 10 ns) and acts on a request only
+after it has seen the request low. Without the wait, a write was applied
+although its access ended with ``apb_pslverr`` after a core reset pulse of
+two cycles. A core reset in about the last 2 ``pclk`` cycles of an access is
+not seen. That access ends without error and the reset wipes its write,
+which lies within the tolerance of 3 ``pclk`` cycles in the Samsun-ORE
+Interface Specification, section 9.4.
 
 An APB reset alone leaves the engine running with its registers unchanged.
 The APB side and its half of the handshake return to idle, and an access in
@@ -375,7 +472,7 @@ The two modes are listed in the following table.
 ============
 
 ``ore_slice`` is hardened once and placed eight times. ``ore_top`` is flat
-apart from the slices. The parameter ``STAGE_DEPTH`` keeps its default of 3
+apart from the slices. The parameter ``STAGE_DEPTH`` keeps its default of 4
 in every instance. The two sign-off levels are listed in the following
 table.
 
@@ -428,6 +525,11 @@ between facing pin edges and the gaps between backs, which sets a width of
 about 104 um. The height is then 13,730 / 104 = 132 um, of which 84 um is the
 macro row and 48 um the logic band. The slice outline is about 104 x 132 um.
 
+As built, the slice floorplan is 101.95 x 136.08 um. At ``STAGE_DEPTH`` 4 the
+slice synthesized to 5,468 registers and 3,070.4 um2 of cells, against
+4,500 flops and 2,947 um2 in the estimate. Placed utilization was 53.6% at
+``STAGE_DEPTH`` 3 (R01) and 52.6% at 4 (R03).
+
 The macros face pin edge to pin edge across narrow channels. The channels
 hold only the SRAM input and output registers and the address multiplexers.
 Staging buffers, queue state, the ready table and the port logic lie in the
@@ -473,6 +575,9 @@ the following table.
 +-----------+------------------------------------------+
 | Aspect    | 440 / 316 = 1.39                         |
 +-----------+------------------------------------------+
+
+The floorplan as built is 431.1 x 321.8 um (aspect 1.34), with a spine of
+49.68 um and a west margin and channel of 11.66 um each.
 
 The west margin carries the clock root and reset. The channel lies between
 slices 1 and 2 in the north row and between slices 5 and 6 in the south row,
@@ -616,12 +721,16 @@ The known critical structures are listed in the following table.
 |                   | one cycle. The registered head-ready and next-head-ready bits of |
 |                   | section 2.1 split the loop.                                      |
 +-------------------+------------------------------------------------------------------+
-| Pool next pointer | Read data drives the pool's address in the same cycle, a         |
-|                   | macro-to-macro path of about 450 ps. It stays short because      |
-|                   | ``rd_out`` and ``addr_in`` lie on one edge.                      |
+| Pool next pointer | Read data drove the pool's address and the next pick in the same |
+|                   | cycle, and missed setup by 71.6 ps (R02). The walk now reads at  |
+|                   | a returning fragment's own next pointer, decided from registers, |
+|                   | and the pool's pointer enters at the last multiplexer before the |
+|                   | macro. The path from ``rd_out`` to ``addr_in`` has 4 cells and   |
+|                   | 568 ps of slack (R03).                                           |
 +-------------------+------------------------------------------------------------------+
-| Chain flag        | A slot's chain flag cancels the same cycle's pick, a path from   |
-|                   | bank output to bank enable of about 400 ps.                      |
+| Chain flag        | A returning slot's raw chain flag cancels the same cycle's pick, |
+|                   | a path from bank output to bank enable of about 400 ps           |
+|                   | (estimate).                                                      |
 +-------------------+------------------------------------------------------------------+
 | Clock root        | The root shares the west end of the spine with the completion    |
 |                   | port registers and the first crossbar stage.                     |
@@ -639,15 +748,18 @@ are listed in the following table.
 +----------+------------------------+-------------+------------------------------------------+
 | Chains   | Domain                 | Flops       | Ports                                    |
 +==========+========================+=============+==========================================+
-| 0 to 31  | slice s, chains 4s to  | about 1,125 | ``scan_in[4s+3:4s]``,                    |
+| 0 to 31  | slice s, chains 4s to  | 1,367       | ``scan_in[4s+3:4s]``,                    |
 |          | 4s+3, ``clk``          |             | ``scan_out[4s+3:4s]``                    |
 +----------+------------------------+-------------+------------------------------------------+
-| 32 to 34 | top, ``clk``           | up to 1,200 | ``scan_in[34:32]``, ``scan_out[34:32]``  |
+| 32 to 34 | top, ``clk``           | about 1,677 | ``scan_in[34:32]``, ``scan_out[34:32]``  |
 +----------+------------------------+-------------+------------------------------------------+
 | 35       | top, ``pclk``          | up to 1,200 | ``scan_in[35]``, ``scan_out[35]``        |
 +----------+------------------------+-------------+------------------------------------------+
 
-A chain does not mix clocks and holds about 1,200 flops or fewer. Clock gates
+A chain does not mix clocks. The target of about 1,200 flops a chain is not
+met by the slice chains or by chains 32 to 34, because the slice has 5,468
+registers and the top 5,086, against 4,500 flops in the slice estimate.
+Clock gates
 take ``scan_en`` on their test enable, and SRAM enables are held off while
 ``scan_en`` is 1. The scan outputs are tied to 0 in the RTL and are joined
 when the chains are stitched.
@@ -702,13 +814,69 @@ listed in the following table. Each run ends in ``BENCH PASS`` or
 +------------------------------------------+--------------------------------------------------------------+
 
 The release order and the slice pipeline are model-checked in Murphi
-(``make model``) at the smallest size at which requests collide. The
-message model (model/murphi/ore_messages.m) covers grants, completions,
-releases and pool credits, treats an unexpected message as an error, and
-checks deadlock under pool credits. The pipeline model
-(model/murphi/ore_pipeline.m) follows the release walk cycle by cycle with
-its tables and only the stalls and bypasses stated in section 2.1. Both
-check ownership, data, order and deadlock.
+(``make model``). The message model (model/murphi/ore_messages.m) covers
+grants, completions with every kind of protocol error, releases, pool
+credits, ``FRAG_RESERVE`` changes, pointer parity errors and core resets. It
+treats an unexpected beat as an error and checks data, order, pool ownership,
+credits and deadlock under pool credits. The pipeline model
+(model/murphi/ore_pipeline.m) follows one slice cycle by cycle, with the
+ready table, head-ready bypass, bank and pool staging, the release buffer
+and the chain walk, and checks data, order, lost read data, one fragment a
+cycle and deadlock. Each check was seen to fail on a seeded fault. The
+models run at the smallest sizes at which requests meet, given in the
+following table. A window of 4 did not finish within 300 s.
+
++------------------------+-----------------+----------------+-----------------+
+| Parameter              | Message model   | Pipeline model | Design          |
++========================+=================+================+=================+
+| Ordered queues         | 2               | 2              | 16 per slice    |
++------------------------+-----------------+----------------+-----------------+
+| Window                 | 2               | 2              | 64              |
++------------------------+-----------------+----------------+-----------------+
+| Completion ports       | 2               | 1              | 4               |
++------------------------+-----------------+----------------+-----------------+
+| Beats per completion   | 1 to 3          | 1 to 3         | 1 to 8          |
++------------------------+-----------------+----------------+-----------------+
+| Pool entries           | 3               | 4              | 256             |
++------------------------+-----------------+----------------+-----------------+
+| ``FRAG_RESERVE``       | 0 to 2, reset 2 | 2              | 0 to 7, reset 7 |
++------------------------+-----------------+----------------+-----------------+
+| Slot banks             | none            | 2              | 4               |
++------------------------+-----------------+----------------+-----------------+
+| Bank staging entries   | none            | 1 or 2         | 4               |
++------------------------+-----------------+----------------+-----------------+
+| Pool staging entries   | none            | 1 or 2         | 2               |
++------------------------+-----------------+----------------+-----------------+
+| Release buffer entries | none            | 3              | 3               |
++------------------------+-----------------+----------------+-----------------+
+
+Both models pass. The results of the last run, on 4 threads of a shared
+host, are given in the following table.
+
++----------+-----------+-------------+-------+--------+--------+
+| Model    | States    | Rules fired | Time  | Memory | Result |
++==========+===========+=============+=======+========+========+
+| Message  | 1,253,054 | 25,151,710  | 140 s | 107 MB | pass   |
++----------+-----------+-------------+-------+--------+--------+
+| Pipeline | 712,792   | 3,169,120   | 95 s  | 56 MB  | pass   |
++----------+-----------+-------------+-------+--------+--------+
+
+The models hold one slice and leave out the crossbar, the release arbiter
+and its lanes, windows of more than two numbers, more than three beats, the
+walk's stop after 7 fragments, the grant handshake, the counters and the
+APB path. The pipeline model leaves out protocol errors, core reset, parity,
+a second port and staging depths of 3 and 4. It holds the chain walk as
+planned, without the follow read and pause of section 2.1, which are
+covered by the testbench runs alone. The message model found the first
+wording of protocol rule (d) wrong, and the rule was changed (Samsun-ORE
+Interface Specification, section 8.1).
+
+All twelve testbench runs pass in the simulator and in Verilator. Eight
+copies of the RTL, each with one fault, were each caught by their covering
+run. Parity paths, the stop of a chain at a pointer error and counter
+saturation cannot be reached from the ports. Clearing a counter while
+errors arrive and port starvation are not tested, and ``STATUS`` and
+``POOL_STATUS_s`` are checked only when settled.
 
 Further checks of the project are a four-state reset simulation in which no
 control output is unknown after reset, a scan shift simulation through all
@@ -719,8 +887,27 @@ layers. The last netlist of the flow is proved equivalent to the RTL.
 15 Status
 =========
 
-RTL freeze has not been declared. No run has been made yet, and the figures
-in this specification are plan values or estimates. The sizes, results
-and omissions of the two Murphi models will be added to section 14 when they
-have run. The covering case of DR-11 (a corrupted pool pointer) cannot be
-reached from the ports and is still open.
+RTL freeze has not been declared. Figures from the flow are named by their
+run (R01, R02 and so on) in the run list, and figures not so named are plan
+values or estimates. The measured figures so far are given in the following
+table.
+
++------------------------------------+-----------+------------------------+
+| Figure                             | Value     | Source                 |
++====================================+===========+========================+
+| Slice cells after synthesis        | 19,521    | with the rule (d) flag |
++------------------------------------+-----------+------------------------+
+| Slice placed worst setup slack, SS | +110.8 ps | R03, commit beac675    |
++------------------------------------+-----------+------------------------+
+| Top placed worst setup slack, SS   | +13.4 ps  | R03                    |
++------------------------------------+-----------+------------------------+
+| ``completions_per_cycle``          | 4.000     | testbench              |
++------------------------------------+-----------+------------------------+
+| ``releases_per_cycle``             | 4.000     | testbench              |
++------------------------------------+-----------+------------------------+
+| ``empty_latency_cycles``           | 11        | testbench              |
++------------------------------------+-----------+------------------------+
+
+The covering case of DR-11 (a corrupted pool pointer) cannot be reached from
+the ports and is still open. The flat clock skew at the top misses its limit
+(Samsun-ORE Design Review, DR-7).
