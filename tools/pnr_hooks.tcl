@@ -1,0 +1,44 @@
+# ============================================================================
+# pnr_hooks.tcl    Place-and-route commands behind plain step names
+# ============================================================================
+
+# The layout stages call these procedures, so that only this file holds
+# commands that laypnr has beside OpenROAD's.
+
+# ----------------------------------------------------------------------------
+# Placement and clock tree
+# ----------------------------------------------------------------------------
+
+# Sign-off holds nets to Liberty's slew limits, not to crosstalk, so the
+# repairs of nets that neighbours could throw stay off. The setting is kept
+# in the database.
+proc crosstalk_repairs_off {} {
+    set_signoff_parts -noise_cures 0
+}
+
+proc keep_net_layers {layers net} {
+    set_net_routing -layers $layers $net
+}
+
+proc even_clock_trees {max_skew max_slew} {
+    repair_clock_tree -max_skew $max_skew -max_slew $max_slew
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Markers left after the router's own mending, and opens of the wiring
+proc route_faults {} {
+    set markers [finish_route]
+    list $markers [wiring_opens]
+}
+
+proc wiring_opens {} {
+    check_wiring
+}
+
+proc repair_on_routes {seed bottom top} {
+    repair_routed_timing -hold_margin 0 -extract_args {-for_timing} \
+        -route_args [list -or_seed $seed -bottom_routing_layer $bottom -top_routing_layer $top]
+}
