@@ -50,8 +50,10 @@ set_input_delay  {*}$core -max 680 [get_ports seq_gnt_ready]
 set_output_delay {*}$core -max 680 [get_ports {seq_gnt_valid seq_gnt_num*}]
 
 # scan chains 0 to 34 and the enable
-set_input_delay  {*}$core -max 625 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 625 [get_ports scan_out[*]]
+set core_scan_in  [delete_from_list [get_ports scan_in[*]]  [get_ports scan_in[35]]]
+set core_scan_out [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[35]]]
+set_input_delay  {*}$core -max 625 [concat [get_ports scan_en] $core_scan_in]
+set_output_delay {*}$core -max 625 $core_scan_out
 
 # ----------------------------------------------------------------------------
 # pclk interfaces
@@ -63,11 +65,10 @@ set apb [at_mean_arrival pclk]
 set_input_delay  {*}$apb -max 4000 [get_ports -filter "direction == input"  apb_*]
 set_output_delay {*}$apb -max 4000 [get_ports -filter "direction == output" apb_*]
 
-# Chain 35 holds the pclk registers, so its ports move to the APB clock and
-# budget. scan_en also reaches pclk registers and takes both clocks.
+# Chain 35 holds the pclk registers, so its ports take the APB clock and
+# budget.
 set_input_delay  {*}$apb -max 4000 [get_ports scan_in[35]]
 set_output_delay {*}$apb -max 4000 [get_ports scan_out[35]]
-set_input_delay  {*}$apb -max 4000 -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Early side of every clocked port
@@ -82,7 +83,11 @@ set_input_delay  {*}$core -min 0 [delete_from_list $clocked_inputs $pclk_inputs]
 set_output_delay {*}$core -min 0 [delete_from_list [all_outputs] $pclk_outputs]
 set_input_delay  {*}$apb  -min 0 $pclk_inputs
 set_output_delay {*}$apb  -min 0 $pclk_outputs
-set_input_delay  {*}$apb  -min 0 -add_delay [get_ports scan_en]
+
+# scan_en also reaches the pclk registers, so it takes the APB clock beside
+# clk. These come last, since a delay set without -add_delay would drop them.
+set_input_delay  {*}$apb -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb -min 0    -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

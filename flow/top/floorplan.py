@@ -16,6 +16,7 @@ import design  # noqa: E402
 HEIGHT_STEP = 2.16
 WIDTH_STEP = 0.432
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064), "M7": (0.016, 0.064)}
+PIN_DEPTH = 0.288
 
 
 def up(value, step):
@@ -29,6 +30,82 @@ def down(value, step):
 def on_track(value, layer):
     offset, pitch = TRACKS[layer]
     return round(offset + round((value - offset) / pitch) * pitch, 4)
+
+
+def scan_target(name, slices, placements, lefs, settings, die_width):
+    """Where along the south edge a scan pin would be nearest its chain.
+
+    A slice's chains sit at its own scan pins. The top's clk chains take the
+    spine in thirds from west to east, and the pclk chain and the enable sit
+    at the channel mouth with the APB logic.
+    """
+    match = re.fullmatch(r"scan_(in|out)\[(\d+)\]", name)
+    per_slice = settings["scan_block_chains"]
+    if match and int(match.group(2)) < per_slice * len(slices):
+        index = int(match.group(2))
+        inst = slices[index // per_slice]
+        place = next(m for m in placements if m["name"] == inst.name)
+        return place["x"] + lef_pin_x(lefs, inst.master, f"scan_{match.group(1)}[{index % per_slice}]")
+    chains = settings["scan_chains_clk"]
+    chains = [int(c) for c in (chains.split() if isinstance(chains, str) else chains)]
+    if match and int(match.group(2)) in chains:
+        third = chains.index(int(match.group(2)))
+        return die_width * (2 * third + 1) / (2 * len(chains))
+    return die_width / 2
+
+
+LEF_TEXT = {}
+
+
+def lef_pin_x(lefs, master, pin):
+    """Centre in x of a block pin's first shape, from its LEF."""
+    for path in lefs:
+        text = LEF_TEXT.setdefault(path, Path(path).read_text())
+        body = re.search(rf"^MACRO\s+{re.escape(master)}\b(.*?)^END\s+{re.escape(master)}", text, re.S | re.M)
+        if not body:
+            continue
+        shape = re.search(rf"PIN\s+{re.escape(pin)}\s.*?RECT\s+([-\d.]+)\s+[-\d.]+\s+([-\d.]+)", body.group(1), re.S)
+        if shape:
+            return (float(shape.group(1)) + float(shape.group(2))) / 2
+    sys.exit(f"floorplan: no shape for {master}/{pin} in the LEF files")
+
+
+def place_near(names, targets, start, end, holes, pitch, layer, edge):
+    """Pins in the order of their targets, each as near its own as the pitch
+    allows, within [start, end] and outside the holes."""
+    segments = []
+    left = start
+    for low, high in sorted(holes):
+        if high <= left or low >= end:
+            continue
+        if low > left:
+            segments.append((left, low))
+        left = max(left, high)
+    if left < end:
+        segments.append((left, end))
+
+    def squeeze(x):
+        return sum(min(max(x - a, 0.0), b - a) for a, b in segments)
+
+    def expand(u):
+        for a, b in segments:
+            if u <= b - a:
+                return a + u
+            u -= b - a
+        return segments[-1][1]
+
+    length = sum(b - a for a, b in segments)
+    order = sorted(names, key=lambda name: targets[name])
+    if (len(order) - 1) * pitch > length:
+        sys.exit(f"floorplan: {len(order)} pins do not fit at {pitch} um on the {edge} edge")
+    places = [squeeze(targets[name]) for name in order]
+    for k in range(1, len(places)):
+        places[k] = max(places[k], places[k - 1] + pitch)
+    places[-1] = min(places[-1], length)
+    for k in range(len(places) - 2, -1, -1):
+        places[k] = min(places[k], places[k + 1] - pitch)
+    return [{"name": name, "edge": edge, "layer": layer, "along": on_track(expand(u), layer)}
+            for name, u in zip(order, places)]
 
 
 def spread(names, start, end, layers, edge):
@@ -131,23 +208,30 @@ def main():
     pins += spread(release, spine_bottom + edge_margin, spine_top - edge_margin, layers, "east")
     pins += spread(south, mouth[0] + edge_margin, mouth[1] - edge_margin, [settings["south_layer"]], "south")
     pins += spread(corner, edge_margin, margin - edge_margin, [settings["south_layer"]], "south")
-    # Scan pins run under slices 5 and 6, clear of the channel mouth.
-    scan_start = columns[1] + edge_margin
-    scan_end = columns[2] + width - edge_margin
-    scan_pins = spread(scan, scan_start, scan_end - (mouth[1] - mouth[0]) - 2 * edge_margin,
-                       [settings["scan_layer"]], "south")
-    for pin in scan_pins:
-        if pin["along"] >= mouth[0] - edge_margin:
-            pin["along"] = on_track(pin["along"] + (mouth[1] - mouth[0]) + 2 * edge_margin, pin["layer"])
-    pins += scan_pins
+
+    # Scan pins run under slices 5 and 6, clear of the channel mouth, each as
+    # near its chain as the pitch allows. Their routes climb over the south
+    # slices on M7, and the budget of a functional-mode scan path is short.
+    # A pin under an M7 strap could only leave on M6, which the slice
+    # blocks, so the straps, every half strap pitch, are kept clear.
+    targets = {name: scan_target(name, slices, placements, args.lef, settings, die_width) for name in scan}
+    step = settings["strap_m7_pitch"] / 2
+    clear = settings["strap_m7_width"] / 2 + settings["scan_strap_gap"]
+    holes = [(mouth[0] - edge_margin, mouth[1] + edge_margin)]
+    holes += [(k * step - clear, k * step + clear) for k in range(int(die_width / step) + 2)]
+    pins += place_near(scan, targets, columns[1] + edge_margin, columns[2] + width - edge_margin, holes,
+                       settings["scan_pin_pitch"], settings["scan_layer"], "south")
 
     placed = {pin["name"] for pin in pins}
     missing = [bit for _, names in netlist.ports.values() for bit in names if bit not in placed]
     if missing:
         sys.exit(f"floorplan: ports without a place: {missing[:8]}")
+    # Pin shapes are centred on their location, so each stands half its depth
+    # inside the die edge.
+    inset = PIN_DEPTH / 2
     for pin in pins:
-        pin["x"] = {"west": 0.0, "east": die_width}.get(pin["edge"], pin["along"])
-        pin["y"] = pin["along"] if pin["edge"] in ("west", "east") else 0.0
+        pin["x"] = {"west": inset, "east": round(die_width - inset, 4)}.get(pin["edge"], pin["along"])
+        pin["y"] = pin["along"] if pin["edge"] in ("west", "east") else inset
 
     plan = {"design": args.top, "width": die_width, "height": die_height, "halo": settings["macro_halo"],
             "spine_bottom": spine_bottom, "spine_top": spine_top, "spine_height": spine,

@@ -20,16 +20,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M1 rails, M5 and M6 straps feed the top's own rows in the spine, margin and
 # channel. M7 joins M8 to the slices and the rows. M8 and M9 carry the bump
-# supply: each strap pair sits on a bump column or row, 50 um apart, and the
-# two nets alternate, so each net has a strap every half bump pitch.
+# supply: a strap of each net runs under every bump row and column, so the
+# nets alternate every half bump pitch and each repeats at the bump pitch.
+source $::env(BUMPS)
 set half_bump [expr {$bump_pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 2}]
-add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $bump_pitch -spacing [expr {$half_bump - $strap_m8_width}] -offset $half_bump
-add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $bump_pitch -spacing [expr {$half_bump - $strap_m9_width}] -offset $half_bump
+add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $bump_pitch -starts_with POWER \
+    -spacing [expr {$half_bump - $strap_m8_width}] -offset $bump_origin_y
+# A second set of M8 straps, halfway between the bump rows and fed by M9,
+# shortens the way along M7 to the slices' M6 pins.
+add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $bump_pitch -starts_with POWER \
+    -spacing [expr {$half_bump - $strap_m8_width}] -offset [expr {$bump_origin_y + $half_bump / 2}]
+add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $bump_pitch -starts_with POWER \
+    -spacing [expr {$half_bump - $strap_m9_width}] -offset $bump_origin_x
 add_pdn_connect -grid core -layers [list $rail_layer M5]
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays between M6 and M7, and between M8 and M9, stand
@@ -45,7 +52,79 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells ore_slice -halo {0 0 0 0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
+# ----------------------------------------------------------------------------
+# Rows under the channel's mouth
+# ----------------------------------------------------------------------------
+
+# The sequence and APB pins fill the channel's mouth on M5, so no strap can
+# reach the lowest rows there. Those rows and their taps go.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu $mouth_clearance]
+set west [ord::microns_to_dbu $west_margin]
+set cut {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $reach && [$box xMin] >= $west} {
+        lappend cut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbRow_destroy $row
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $cut {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+}
+puts "rows under the channel mouth removed: [llength $cut]"
+
 pdngen
+
+# ----------------------------------------------------------------------------
+# Every bump centred on an M9 and an M8 strap of its own net
+# ----------------------------------------------------------------------------
+
+set straps [dict create]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {$layer in {M8 M9}} {
+                dict lappend straps $net,$layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+set missed {}
+foreach bump $bump_list {
+    lassign $bump net x y
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    foreach layer {M8 M9} {
+        set found 0
+        foreach box [dict get $straps $net,$layer] {
+            lassign $box x0 y0 x1 y1
+            set inside [expr {$layer eq "M9" ? abs(2 * $x - $x0 - $x1) < ($x1 - $x0) / 2 && $y >= $y0 && $y <= $y1
+                                           : abs(2 * $y - $y0 - $y1) < ($y1 - $y0) / 2 && $x >= $x0 && $x <= $x1}]
+            if {$inside} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            lappend missed "$bump $layer"
+        }
+    }
+}
+if {[llength $missed]} {
+    error "[llength $missed] bumps have no strap of their net under them, such as [lrange $missed 0 3]"
+}
+puts "bumps: [llength $bump_list], each on M8 and M9 straps of its net"
 
 check_supplies
 save_stage 2_pdn

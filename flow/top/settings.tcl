@@ -19,6 +19,8 @@ set channel_fence      0
 set side_layers        {M4 M6}
 set south_layer        M5
 set scan_layer         M7
+set scan_pin_pitch     0.96
+set scan_strap_gap     0.15
 set pin_margin         1.0
 set corner_reach       12.0
 set tap_cell           TAPCELL_ASAP7_75t_R
@@ -28,17 +30,28 @@ set tap_distance       25
 # Power grid
 # ----------------------------------------------------------------------------
 
+# M5 stands at half the slice's pitch, since the spine's clock and port
+# cells draw the most current per area. M7 alone joins the bump straps to
+# the slices' M6 pins, so its straps repeat every 3.6 um.
 set rail_layer         M1
 set rail_width         0.018
 set strap_m5_width     0.12
-set strap_m5_pitch     10.8
+set strap_m5_pitch     5.4
 set strap_m6_width     0.288
 set strap_m6_pitch     10.8
 set strap_m7_width     0.544
-set strap_m7_pitch     10.8
-set strap_m8_width     1.6
-set strap_m9_width     1.6
+set strap_m7_pitch     3.6
+set strap_m8_width     2.0
+set strap_m9_width     2.0
+set mouth_clearance    1.08
+
+# Bumps of both nets share one lattice of half the pitch, centred on the
+# die. Each bump stands on an M9 and an M8 strap of its own net.
 set bump_pitch         50.0
+set bump_pad           16.0
+set bump_edge          1.0
+set bump_layer         M9
+set bump_feed_step     2.0
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -50,6 +63,7 @@ set scan_chains_pclk   {35}
 set scan_block_chains  4
 set scan_out_buffer    BUFx2_ASAP7_75t_R
 set scan_end_avoid     {stage_q}
+set scan_port_buffer   BUFx4f_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -59,3 +73,46 @@ set place_density      0.60
 set min_routing_layer  M2
 set max_routing_layer  M7
 set place_seed         1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The trunk runs on wide M6 and M7 from the southwest pin up the west margin
+# and along the spine to four column taps, with a repeater at least every
+# trunk step.
+set clock_port         clk
+set clock_slice_pin    clk
+set clock_trunk_cell   BUFx16f_ASAP7_75t_SL
+set clock_tap_cell     BUFx16f_ASAP7_75t_SL
+set clock_trunk_step   110.0
+set clock_trunk_layers M6-M7
+set clock_leaf_cells   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew     40
+set clock_max_slew     50
+
+# The flow's hold slack at FF ran 3 to 4 ps above the sign-off timer's, so
+# hold is repaired to 10 ps.
+set hold_margin        10
+set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# FRAG_RESERVE is the only writable field, so write data bits 31 to 3 have
+# no load.
+set unread_inputs      {apb_pwdata*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Over the slices only M7 is free, so the spine's own layers carry the buses.
+set route_adjustment   {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_seed         1
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+set filler_cells       {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+set supply_volts       0.7

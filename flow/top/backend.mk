@@ -1,0 +1,144 @@
+# ============================================================================
+# backend.mk    Top clock tree, routing, ECO, GDS and hand-off
+# ============================================================================
+
+# Targets that make the routed slice's views and its GDS
+TOP_SLICE_VIEWS ?= slice-views
+TOP_SLICE_GDS   ?= slice-gds
+
+TOP_SHIFT_SDC   := $(PROJECT_DIR)/constraints/ore_top.shift.sdc
+TOP_OPEN        := $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/top/open.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+TOP_HANDOFF     := $(BUILD_DIR)/handoff/ore_top
+SLICE_GDS       := $(SLICE)/final.gds
+CELL_GDS        ?= $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+KLAYOUT_TECH    ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The slices draw the power of their own sign-off run in the flow's drop
+# analysis, where that run has been made.
+SLICE_POWER_MW = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+                     $(BUILD_DIR)/signoff/ore_slice/report.json 2>/dev/null)
+
+# The back end runs at the slow and fast corners in one session, so the
+# libraries go by corner and the shared opener reads none of its own.
+TOP_ENV += BUMPS=$(TOP)/bumps.tcl
+TOP_BACKEND_ENV = $(TOP_ENV) LIB_FILES= MACRO_LIB_FILES= BUMPS_STEM=$(TOP)/bumps SLICE_POWER_MW="$(SLICE_POWER_MW)" \
+                  PNR_HOOKS=$(TOOLS_DIR)/pnr_hooks.tcl \
+                  SLOW_LIB_FILES="$(LIB_FILES) $(SLICE)/views/ore_slice_slow.lib" \
+                  FAST_LIB_FILES="$(LIB_FILES_FF) $(SLICE)/views/ore_slice_fast.lib"
+
+.PHONY: top-bumps top-bumps-check top-cts top-groute top-route top-eco top-final top-gds top-handoff
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+
+top-bumps: top-plan
+	@$(STAMP) $(TOP)/bumps --in $(TOP)/plan.json $(TOP_SETTINGS) $(FLOW_DIR)/top/bumps.py $(FLOW_DIR)/common/design.py \
+	    --out $(TOP)/bumps.tcl $(TOP)/bumps.json $(TOP)/power_sources.toml -- \
+	    $(PYTHON) $(FLOW_DIR)/top/bumps.py --plan $(TOP)/plan.json --settings $(TOP_SETTINGS) --tcl $(TOP)/bumps.tcl \
+	    --json $(TOP)/bumps.json --sources $(TOP)/power_sources.toml --vsrc $(TOP)/bumps
+
+top-pdn: top-bumps
+
+# The sign-off configuration must carry the feed points of the bumps as
+# they stand in the build.
+BUMPS_CHECK = $(PYTHON) $(FLOW_DIR)/top/bumps.py --plan $(TOP)/plan.json --settings $(TOP_SETTINGS) \
+    --tcl $(TOP)/bumps.tcl --json $(TOP)/bumps.json --sources $(TOP)/power_sources.toml --vsrc $(TOP)/bumps \
+    --check $(PROJECT_DIR)/signoff/ore_top.toml
+
+top-bumps-check:
+	$(BUMPS_CHECK)
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+top-cts: top-place $(TOP_SLICE_VIEWS)
+	@$(STAMP) $(TOP)/cts --in $(TOP)/5_placed.odb $(TOP)/plan.tcl $(TOP_SETTINGS) $(TOP_SDC) $(SLICE_VIEWS) \
+	    $(TOP_OPEN) $(FLOW_DIR)/top/cts.tcl --out $(TOP)/6_cts.odb $(TOP)/6_cts.def -- \
+	    env $(TOP_BACKEND_ENV) $(PNR_RUN) $(FLOW_DIR)/top/cts.tcl
+	@cat $(TOP)/6_cts.metrics.json $(TOP)/6_cts.clock.rpt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+top-groute: top-cts
+	@$(STAMP) $(TOP)/groute --in $(TOP)/6_cts.odb $(TOP_SETTINGS) $(TOP_SDC) $(SLICE_VIEWS) $(TOP_OPEN) \
+	    $(FLOW_DIR)/top/global_route.tcl --out $(TOP)/7_groute.odb $(TOP)/7_groute.def -- \
+	    env $(TOP_BACKEND_ENV) $(PNR_RUN) $(FLOW_DIR)/top/global_route.tcl
+	@cat $(TOP)/7_groute.metrics.json
+
+top-route: top-groute
+	@$(STAMP) $(TOP)/route --in $(TOP)/7_groute.odb $(TOP_SETTINGS) $(TOP_SDC) $(SLICE_VIEWS) $(TOP_OPEN) \
+	    $(FLOW_DIR)/top/detail_route.tcl --out $(TOP)/8_route.odb $(TOP)/8_route.def -- \
+	    env $(TOP_BACKEND_ENV) $(PNR_RUN) $(FLOW_DIR)/top/detail_route.tcl
+	@cat $(TOP)/8_route.metrics.json
+
+top-eco: top-route
+	@$(STAMP) $(TOP)/eco --in $(TOP)/8_route.odb $(TOP_SETTINGS) $(TOP_SDC) $(SLICE_VIEWS) $(TOP_OPEN) \
+	    $(FLOW_DIR)/top/eco.tcl --out $(TOP)/9_eco.odb $(TOP)/9_eco.def -- \
+	    env $(TOP_BACKEND_ENV) $(PNR_RUN) $(FLOW_DIR)/top/eco.tcl
+	@grep '^eco:' $(TOP)/eco.log
+	@cat $(TOP)/9_eco.metrics.json
+
+# ----------------------------------------------------------------------------
+# Final layout, shift-mode timing and picture
+# ----------------------------------------------------------------------------
+
+top-final: top-eco
+	@$(STAMP) $(TOP)/final --in $(TOP)/9_eco.odb $(TOP_SETTINGS) $(TOP_SDC) $(SLICE_VIEWS) $(TOP_OPEN) \
+	    $(TOP)/bumps.tcl $(FLOW_DIR)/top/final.tcl \
+	    --out $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef -- \
+	    env $(TOP_BACKEND_ENV) $(PNR_RUN) $(FLOW_DIR)/top/final.tcl
+	@$(STAMP) $(TOP)/final_shift --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SHIFT_SDC) $(SLICE_VIEWS) $(TOP_OPEN) \
+	    $(FLOW_DIR)/top/shift_timing.tcl --out $(TOP)/final_shift.metrics.json -- \
+	    env $(TOP_BACKEND_ENV) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) $(PNR_RUN) $(FLOW_DIR)/top/shift_timing.tcl
+	@$(STAMP) $(TOP)/final_image --in $(TOP)/final.def $(FLOW_DIR)/common/image.tcl --out $(TOP)/final.png -- \
+	    env MACRO_LEFS="$(SLICE)/views/ore_slice.lef" IMAGE_DEF=$(TOP)/final.def IMAGE_FILE=$(TOP)/final.png \
+	    IMAGE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_DIR)/common/image.tcl
+	@cat $(TOP)/final.metrics.json $(TOP)/final_shift.metrics.json $(TOP)/final.clock.rpt
+	$(BUMPS_CHECK)
+
+# ----------------------------------------------------------------------------
+# GDS with the slice's own layout
+# ----------------------------------------------------------------------------
+
+top-gds: top-final $(TOP_SLICE_GDS)
+	@test -f $(SLICE_GDS) || { echo "top-gds: $(SLICE_GDS) is missing; the slice's GDS must be built before the top's"; exit 1; }
+	@$(STAMP) $(TOP)/gds --in $(TOP)/final.def $(SLICE_GDS) $(SLICE)/views/ore_slice.lef $(FLOW_DIR)/top/merge_gds.py \
+	    --out $(TOP)/final.gds -- \
+	    $(PYTHON) $(FLOW_DIR)/top/merge_gds.py --def $(TOP)/final.def --tech $(KLAYOUT_TECH) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE)/views/ore_slice.lef --gds $(CELL_GDS) $(SLICE_GDS) \
+	    --allow-empty 'fakeram_.*' --out $(TOP)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+TOP_VIEW_ENV = $(TOP_ENV) HANDOFF_DIR=$(TOP_HANDOFF)
+
+top-handoff: top-gds
+	@$(STAMP) $(TOP)/handoff_lef --in $(TOP)/final.odb $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top.lef -- \
+	    env $(TOP_VIEW_ENV) VIEW=lef $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	@$(STAMP) $(TOP)/handoff_func --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(FLOW_DIR)/top/handoff.tcl \
+	    --out $(TOP_HANDOFF)/ore_top.func.sdc -- \
+	    env $(TOP_VIEW_ENV) VIEW=sdc MODE=func $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	@$(STAMP) $(TOP)/handoff_shift --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SHIFT_SDC) $(FLOW_DIR)/top/handoff.tcl \
+	    --out $(TOP_HANDOFF)/ore_top.shift.sdc -- \
+	    env $(TOP_VIEW_ENV) VIEW=sdc MODE=shift SDC_FILE=$(TOP_SHIFT_SDC) $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	@$(STAMP) $(TOP)/handoff_slow --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(SLICE_VIEWS) \
+	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_slow.lib -- \
+	    env $(TOP_VIEW_ENV) VIEW=lib CORNER=slow $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	@$(STAMP) $(TOP)/handoff_typical --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(SLICE_VIEWS) \
+	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_typical.lib -- \
+	    env $(TOP_VIEW_ENV) VIEW=lib CORNER=typical LIB_FILES="$(LIB_FILES_TT)" \
+	    MACRO_LIB_FILES=$(SLICE)/views/ore_slice_typical.lib $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	@$(STAMP) $(TOP)/handoff_fast --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(SLICE_VIEWS) \
+	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_fast.lib -- \
+	    env $(TOP_VIEW_ENV) VIEW=lib CORNER=fast LIB_FILES="$(LIB_FILES_FF)" \
+	    MACRO_LIB_FILES=$(SLICE)/views/ore_slice_fast.lib $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	cp $(TOP)/final.gds $(TOP_HANDOFF)/ore_top.gds
+	cp $(TOP)/final.v $(TOP_HANDOFF)/ore_top.v
+	cp $(TOP)/final.spef $(TOP_HANDOFF)/ore_top.spef
+	@ls -l $(TOP_HANDOFF)
