@@ -200,7 +200,7 @@ TOP_ENV = DESIGN=ore_top RESULTS=$(TOP) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_
 
 .PHONY: top-synth top-plan top-floorplan top-pdn top-scan top-global top-place top-image top-check
 
-top-synth: slice-abstract
+top-synth: slice-views
 	@$(STAMP) $(TOP)/synth --in $(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(SDC_HELPER) $(SLICE)/views/ore_slice_slow.lib \
 	    --var "$(LIB_FILES)" "$(DONT_USE)" --out $(TOP)/synth.v -- \
 	    env $(TOP_ENV) SYNTH_DIR=$(TOP)/synth SYNTH_NETLIST=$(TOP)/synth.v RTL_FILES="$(TOP_RTL)" \
@@ -250,3 +250,10 @@ top-image: top-place
 top-check: top-global
 	$(FLOORPLAN_CHECK) --level top --def $(TOP)/4_global.def --settings $(TOP_SETTINGS) --plan $(TOP)/plan.json \
 	    --lef $(CELL_LEFS) $(SLICE)/views/ore_slice.lef
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, ECO, GDS and views
+# ----------------------------------------------------------------------------
+
+-include $(FLOW_DIR)/slice/backend.mk
+-include $(FLOW_DIR)/top/backend.mk

@@ -29,6 +29,32 @@ foreach place $macro_places {
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
+
+# Macros that stand back to back are snapped to the site grid one by one, which
+# can leave a sliver between their M4 obstructions narrower than the M4
+# spacing, a violation that no router can mend. Such a sliver is closed by
+# moving the eastern macro onto its neighbour: shapes that touch need no
+# spacing, while a gap would need the 72 nm of wide metal.
+set layer [[[ord::get_db] getTech] findLayer M4]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [[$inst getBBox] xMin] $inst]
+    }
+}
+set macros [lmap item [lsort -integer -index 0 $macros] {lindex $item 1}]
+foreach west [lrange $macros 0 end-1] east [lrange $macros 1 end] {
+    set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+    set spacing [$layer getSpacing [[$west getBBox] dx] [[$west getBBox] dy]]
+    if {$gap > 0 && $gap < $spacing && [[$east getBBox] yMin] < [[$west getBBox] yMax] && [[$west getBBox] yMin] < [[$east getBBox] yMax]} {
+        set status [$east getPlacementStatus]
+        lassign [$east getOrigin] x y
+        $east setPlacementStatus PLACED
+        $east setOrigin [expr {$x - $gap}] $y
+        $east setPlacementStatus $status
+        puts [format "macro %s moved %.3f um west onto %s" [$east getName] [ord::dbu_to_microns $gap] [$west getName]]
+    }
+}
 puts "macros placed: [check_macros]"
 
 # ----------------------------------------------------------------------------

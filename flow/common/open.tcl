@@ -7,8 +7,21 @@ set_thread_count $::env(FLOW_THREADS)
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-    read_liberty $lib
+
+# CORNERS names the corners that are timed together, each with its own list
+# of libraries in LIB_FILES_<CORNER>. Without it the session has one corner,
+# from LIB_FILES.
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib [concat $::env(LIB_FILES_[string toupper $corner]) $::env(MACRO_LIB_FILES)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+        read_liberty $lib
+    }
 }
 
 source $::env(SETTINGS)

@@ -11,6 +11,34 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE)
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port must meet a buffer before any logic. buffer_ports
+# leaves out the inputs under case analysis, scan enable among them, so
+# those get theirs one by one.
+if {[info exists port_buffers] && $port_buffers} {
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        set name [regsub -all {[][]} [$bterm getName] _]
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+            -buffer_name ${name}_port_buffer -net_name ${name}_port
+        puts "port buffer on [$bterm getName]"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legalize
 # ----------------------------------------------------------------------------
 

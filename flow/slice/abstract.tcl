@@ -3,8 +3,12 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
-load_stage 5_placed
 
+# The placed stage gives an early abstract for the top, the final stage the
+# one that is handed off, with parasitics from the routed wires.
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "5_placed"}]
+set routed [expr {$stage ne "5_placed"}]
+load_stage $stage
 set corner $::env(CORNER)
 
 # The views must not count the port's driving cell into every arc, so they
@@ -20,11 +24,21 @@ set channel [open $sdc w]
 puts -nonewline $channel $text
 close $channel
 
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_constraints $sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 file mkdir $results/views
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $results/views/ore_slice_$corner.spef
+    read_spef $results/views/ore_slice_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
+
 write_timing_model -library_name ore_slice_$corner -cell_name ore_slice $results/views/ore_slice_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/views/ore_slice.lef

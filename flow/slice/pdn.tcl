@@ -16,14 +16,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
-# Core grid: M1 rails, M5 and M6 straps, pins on M6 for the top
+# Core grid: M1 and M2 rails, M5 and M6 straps, pins on M6 for the top
 # ----------------------------------------------------------------------------
 
-define_pdn_grid -name core -voltage_domains CORE -pins M6
-add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
+# Each M1 rail has an M2 rail above it, as in the platform's own grid. The
+# pair halves the rail resistance, and the M2 rail caps the rail vias, which
+# alone broke the corner spacing of V1 against signal vias beside the
+# straps (V1.S.3 in the layout deck).
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+foreach layer $rail_layers {
+    add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
+}
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}]
-add_pdn_connect -grid core -layers [list $rail_layer M5]
+add_pdn_connect -grid core -layers $rail_layers
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M5]
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
@@ -40,6 +47,28 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # ----------------------------------------------------------------------------
 
 pdngen
+
+# The grid also makes pins of every rail and strap end on the outline. The
+# top joins the slice from M7 alone, so only the M6 shapes stay pins.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    set kept {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq $supply_pin_layer} {
+                lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    foreach shape $kept {
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin {*}$shape
+        $bpin setPlacementStatus FIRM
+    }
+    puts "$name pins: [llength $kept] on $supply_pin_layer"
+}
 
 check_supplies
 save_stage 2_pdn

@@ -10,7 +10,7 @@ set utilization        0.54
 set buffer_growth      1.08
 set macro_halo         1.0
 set channel_density    0.55
-set channel_min_width  4.0
+set channel_min_width  5.0
 set bank_pattern       {bank\D*(\d+)}
 set pool_pattern       {pool}
 set channel_fence      1
@@ -25,8 +25,9 @@ set tap_distance       25
 # Power grid
 # ----------------------------------------------------------------------------
 
-set rail_layer         M1
+set rail_layers        {M1 M2}
 set rail_width         0.018
+set supply_pin_layer   M6
 set strap_m5_width     0.12
 set strap_m5_pitch     10.8
 set strap_m6_width     0.288
@@ -50,3 +51,39 @@ set place_density      0.60
 set min_routing_layer  M2
 set max_routing_layer  M6
 set place_seed         1
+set port_buffers       1
+set port_buffer_cell   BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_port         clk
+set clock_wire_layer   M5
+set cts_buffers        {BUFx12_ASAP7_75t_SL}
+set cts_root_buffer    BUFx16f_ASAP7_75t_SL
+set macro_clock_pin    clk
+set macro_clock_buffer BUFx12_ASAP7_75t_SL
+set macro_clock_scene  fast
+set macro_clock_lead   10
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+set setup_margin       10
+set hold_margin        10
+set slew_margin        5
+set cap_margin         5
+set eco_setup_margin   5
+set eco_hold_margin    5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set min_clock_layer    M4
+set route_adjustment   0.25
+set route_gate_setup   25
+set route_gate_hold    5
+set fill_cells         {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,211 @@
+# ============================================================================
+# cts.tcl    Clock tree, timing repair and legal placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
+load_stage 5_placed
+read_constraints $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE)
+
+# The platform prices clock wires at about 51 ohm/um, while the tree is
+# routed on M5 at about 19.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# Left on the clock net, the SRAMs would get a tree of their own that the
+# builder balances apart from the registers. Their pins go back onto the
+# register tree once it stands.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $macro_clock_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "macro [$inst getName] has no clock on $macro_clock_pin"
+    }
+    lappend macro_clocks $iterm
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer
+report_cts -out_file $results/6_cts.tree.rpt
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on buffers of their own
+# ----------------------------------------------------------------------------
+
+# Nets of the tree reached from the clock port through buffers alone, each
+# as {net depth}. Clock gates and inverters end the walk.
+proc ungated_tree {port} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue [list [list [[$block findBTerm $port] getNet] 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net depth
+        lappend found $item
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend queue [list [[[$iterm getInst] findITerm Y] getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_distance {net x y} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [$iterm getBBox]
+            return [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    }
+    return 1e12
+}
+
+proc pin_middle {pin scene} {
+    set arrival [clock_arrival $pin $scene]
+    if {![llength $arrival]} {
+        error "no clock reaches [get_full_name $pin] at $scene"
+    }
+    expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}
+}
+
+# The SRAM clock pins lie at the far end of the pin edge, some 85 um from the
+# logic band, and each has 25 fF. A leaf net stretched that far gave a slew
+# of 160 ps at the pin, so each pin gets a buffer beside it, fed from the net
+# of the tree that brings it closest to the wanted lead over the registers.
+# The lead is measured at the fast corner, where a wire weighs most.
+estimate_parasitics -placement
+set register_pins [lindex [clock_sinks] 0]
+set register_mean [dict get [latency_figures $register_pins $macro_clock_scene] mean]
+set tree [ungated_tree $clock_port]
+set db [ord::get_db]
+set index 0
+foreach iterm $macro_clocks {
+    set macro [$iterm getInst]
+    set pin [$iterm getBBox]
+    set edge [$macro getBBox]
+    set master [$db findMaster $macro_clock_buffer]
+    if {[$pin xMin] >= [$edge xMax] - [ord::microns_to_dbu 0.1]} {
+        set x [expr {[$edge xMax] + [ord::microns_to_dbu $macro_halo]}]
+    } else {
+        set x [expr {[$edge xMin] - [ord::microns_to_dbu $macro_halo] - [$master getWidth]}]
+    }
+    set y [expr {[$pin yMin] - [ord::microns_to_dbu 1.0]}]
+
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $buffer
+            }
+        }
+    }
+
+    # The three nearest nets of each depth are tried. The port's own net is
+    # left out, to keep a long wire off the slice's clock pin.
+    set candidates {}
+    foreach item $tree {
+        lassign $item tree_net depth
+        if {!$depth} continue
+        dict lappend candidates $depth [list [driver_distance $tree_net [$pin xMin] [$edge yMin]] $tree_net]
+    }
+    set best ""
+    set input [$buffer findITerm A]
+    dict for {depth nets} $candidates {
+        foreach candidate [lrange [lsort -real -index 0 $nets] 0 2] {
+            $input connect [lindex $candidate 1]
+            estimate_parasitics -placement
+            set lead [expr {$register_mean - [pin_middle [get_pins [$macro getName]/$macro_clock_pin] $macro_clock_scene]}]
+            set miss [expr {abs($lead - $macro_clock_lead)}]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+                set best [list $miss [lindex $candidate 1] $lead]
+            }
+            $input disconnect
+        }
+    }
+    $input connect [lindex $best 1]
+    puts [format "macro clock %s from %s, %.1f ps ahead of the registers at %s" [$macro getName] \
+        [[lindex $best 1] getName] [lindex $best 2] $macro_clock_scene]
+    incr index
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Scan enable is held by case analysis in the functional constraints, and
+# repairs leave a held net as it is, though sign-off holds its slew to the
+# limit in every mode. Its tree is repaired with the case analysis lifted,
+# and the constraints read below set it again.
+unset_case_analysis [get_ports $scan_enable]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+report_stage 6_cts_tree $macro_halo
+report_check_types -min_delay -violators -format end > $results/6_cts.hold_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair, both corners
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and figures
+# ----------------------------------------------------------------------------
+
+puts "macros: [check_macros]"
+check_supplies
+check_constrained $results/6_cts.check_setup.rpt
+
+estimate_parasitics -placement
+report_stage 6_cts $macro_halo
+report_clock_skew -digits 1 > $results/6_cts.skew.rpt
+foreach scene [scene_names] {
+    report_checks -scene $scene -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 \
+        -fields {fanout cap slew} > $results/6_cts.$scene.setup.rpt
+    report_checks -scene $scene -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
+        -fields {fanout cap slew} > $results/6_cts.$scene.hold.rpt
+}
+
+save_stage 6_cts

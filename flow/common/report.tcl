@@ -1,0 +1,180 @@
+# ============================================================================
+# report.tcl    Stage figures for timing, clock tree and area
+# ============================================================================
+
+proc scene_names {} {
+    lmap scene [sta::scenes] {$scene name}
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Extraction reaches the timer only through a SPEF file, which every scene
+# reads for itself. Extraction also drops the router's patches from the
+# database, so a stage saves its database first.
+proc extract_to_timer {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef_scenes $spef
+}
+
+proc read_spef_scenes {spef} {
+    foreach scene [scene_names] {
+        read_spef -corner $scene $spef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrival
+# ----------------------------------------------------------------------------
+
+# Rising-edge arrival at a clock pin as {early late}, derates included, or
+# nothing where the clock does not reach it.
+proc clock_arrival {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [list $early $late]
+    }
+    return {}
+}
+
+# Latency figures of a set of clock pins at one scene: earliest, latest,
+# mean of the midpoints and spread of the midpoints.
+proc latency_figures {pins scene} {
+    set early {}
+    set late {}
+    set middle {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin $scene]
+        if {![llength $arrival]} continue
+        lassign $arrival first last
+        lappend early $first
+        lappend late $last
+        lappend middle [expr {($first + $last) / 2.0}]
+    }
+    if {![llength $middle]} {
+        return {}
+    }
+    set low  [tcl::mathfunc::min {*}$middle]
+    set high [tcl::mathfunc::max {*}$middle]
+    dict create count [llength $middle] \
+        min [tcl::mathfunc::min {*}$early] max [tcl::mathfunc::max {*}$late] \
+        mean [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}] spread [expr {$high - $low}]
+}
+
+# Register clock pins apart from macros and clock gates, and macro clock pins.
+proc clock_sinks {} {
+    set block [ord::get_db_block]
+    set registers {}
+    set macros {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $pin
+        } elseif {![regexp {^ICG} [[$inst getMaster] getName]]} {
+            lappend registers $pin
+        }
+    }
+    list $registers $macros
+}
+
+# ----------------------------------------------------------------------------
+# Area and cells
+# ----------------------------------------------------------------------------
+
+# Cells and taps over the core less the macros and their halos, as in the
+# placement report. Fill and decap are left out.
+proc area_figures {halo_um} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set dbu   [$block getDbUnitsPerMicron]
+    set halo  [ord::microns_to_dbu $halo_um]
+    set area 0.0
+    set count 0
+    set slvt 0
+    set blocked {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set box [$inst getBBox]
+            lappend blocked [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
+                [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
+            continue
+        }
+        if {[$master isFiller] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        incr count
+        if {[regexp {_SL$} [$master getName]]} {
+            incr slvt
+        }
+    }
+    set xs [lsort -integer -unique [concat {*}[lmap b $blocked {list [lindex $b 0] [lindex $b 2]}]]]
+    set ys [lsort -integer -unique [concat {*}[lmap b $blocked {list [lindex $b 1] [lindex $b 3]}]]]
+    set blocked_area 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set cx [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+            set cy [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+            foreach b $blocked {
+                if {$cx > [lindex $b 0] && $cx < [lindex $b 2] && $cy > [lindex $b 1] && $cy < [lindex $b 3]} {
+                    set blocked_area [expr {$blocked_area + double([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
+                    break
+                }
+            }
+        }
+    }
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    dict create cells $count cell_area_um2 [expr {$area / $dbu / $dbu}] \
+        utilization [expr {$area / ($core_area - $blocked_area)}] slvt_share [expr {double($slvt) / $count}]
+}
+
+# ----------------------------------------------------------------------------
+# Stage summary
+# ----------------------------------------------------------------------------
+
+# Timing of every scene, the clock tree where one is built, the area and
+# any figures given in extra, written to STAGE.metrics.json and printed.
+proc report_stage {stage {halo_um 0} {extra {}}} {
+    set figures [dict merge [dict create design $::env(DESIGN) stage $stage] $extra]
+    foreach scene [scene_names] {
+        dict set figures $scene setup_wns_ps [format %.1f [expr {min(0.0, [worst_slack -max -scene $scene])}]]
+        dict set figures $scene setup_worst_ps [format %.1f [worst_slack -max -scene $scene]]
+        dict set figures $scene setup_tns_ps [format %.1f [total_negative_slack -max -scene $scene]]
+        dict set figures $scene hold_worst_ps [format %.1f [worst_slack -min -scene $scene]]
+        dict set figures $scene hold_tns_ps [format %.1f [total_negative_slack -min -scene $scene]]
+    }
+    if {[llength [get_clocks -quiet *]] && [get_property [lindex [all_clocks] 0] is_propagated]} {
+        lassign [clock_sinks] registers macros
+        foreach scene [scene_names] {
+            foreach {kind pins} [list registers $registers macros $macros] {
+                dict for {name value} [latency_figures $pins $scene] {
+                    dict set figures $scene latency_$kind $name [expr {$name eq "count" ? $value : [format %.1f $value]}]
+                }
+            }
+        }
+    }
+    dict for {name value} [area_figures $halo_um] {
+        dict set figures $name [expr {[string is integer $value] ? $value : [format %.4f $value]}]
+    }
+
+    set channel [open $::results/$stage.metrics.json w]
+    puts $channel [json_text $figures]
+    close $channel
+    puts "$stage figures: [json_text $figures]"
+    return $figures
+}
+
+proc json_text {value} {
+    if {[string is double -strict $value]} {
+        return $value
+    }
+    if {[llength $value] > 1 && [llength $value] % 2 == 0 && ![catch {dict size $value}]} {
+        set items {}
+        dict for {name item} $value {
+            lappend items "\"$name\": [json_text $item]"
+        }
+        return "\{[join $items {, }]\}"
+    }
+    return "\"$value\""
+}
