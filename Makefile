@@ -1,0 +1,55 @@
+# ============================================================================
+# Makefile    Samsun-ORE build, checks and hand-off
+# ============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include flow/flow.mk
+-include model/model.mk
+include scripts/checks.mk
+
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT   := $(BUILD_DIR)/signoff
+
+.PHONY: all test test-function test-flow test-early handoff signoff signoff-slice signoff-top clean
+
+all: slice-final top-final
+
+handoff: slice-handoff top-handoff
+
+# ----------------------------------------------------------------------------
+# Test suite (continuous integration)
+# ----------------------------------------------------------------------------
+
+test: test-function test-flow test-early
+
+test-function:
+	$(SIGNOFF) run signoff/ore_slice.toml -j $(SIGNOFF_CORES) --only lock,design \
+	    --out $(SIGNOFF_OUT)/ci_slice_function
+	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	    --out $(SIGNOFF_OUT)/ci_top_function
+
+test-flow: flow-ci
+
+test-early: slice-global top-synth
+	$(SIGNOFF) run signoff/ore_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE)/4_global.def \
+	    --out $(SIGNOFF_OUT)/ci_slice_early
+	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/synth.v \
+	    --out $(SIGNOFF_OUT)/ci_top_early
+
+# ----------------------------------------------------------------------------
+# Sign-off, one level at a time
+# ----------------------------------------------------------------------------
+
+signoff: signoff-slice signoff-top
+
+signoff-slice:
+	$(SIGNOFF) run signoff/ore_slice.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-slice
+	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf $(BUILD_DIR)/ore_slice $(BUILD_DIR)/ore_top $(BUILD_DIR)/signoff

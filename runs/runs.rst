@@ -1,0 +1,53 @@
+===============
+Samsun-ORE Runs
+===============
+
+1 Table of Runs
+===============
+
+Every run that decided something is listed in the following table, failed
+ones too. A run is named by the commit of its inputs. Setup and hold are the
+worst slack at SS and FF in ps, from the flow's own timing with propagated
+clocks after the clock tree and ideal clocks before it. Overflow is the
+global router's count of edges over the adjusted capacity. Area is the
+standard-cell area in um2, after synthesis for R01 and after the stage named for the others.
+
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| Run | Commit    | Level     | Stage reached    | WNS     | TNS    | Hold SS / FF   | Overflow | DRC   | Area   |
++=====+===========+===========+==================+=========+========+================+==========+=======+========+
+| R01 | 21fa0ba   | slice     | detailed place   | +23.3   | 0      | -8.0 (ideal)   |          |       | 2,838  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R01 | 21fa0ba   | top       | detailed place   | +83.6   | 0      | -7.4 (ideal)   |          |       | 2,570  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R02 | 21fa0ba + | slice     | detailed place   | -71.6   | -627.5 | -8.0 (ideal)   |          |       | 3,693  |
+|     | depth 4   |           |                  |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R03 | beac675   | slice     | detailed place   | +110.8  | 0      | -6.6 (ideal)   |          |       | 3,672  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R04 | c7d99c3   | slice     | clock tree       | +59.4   | 0      | +21.2 / +8.4   |          |       | 3,853  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R04 | c7d99c3   | slice     | global route     | +131.6  | 0      | +37.8 / +11.2  | 58       |       | 3,956  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R04 | c7d99c3   | slice     | routed, ECO, GDS | +142.1  | 0      | +35.9 / +8.6   |          | 0     | 3,956  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R05 | 6411f79   | top       | clock tree       | met     | 0      | +30.8 / +10.0  |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R05 | 6411f79   | top       | global route     | met     | 0      | +31.4 / +10.0  | 8        |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R05 | 6411f79   | top       | routed, ECO, GDS | met     | 0      | +31.1 / +9.9   |          | 0     | 3,609  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R06 | c7d99c3   | slice     | whole sign-off   | +143.9  | 0      | +36.2 / +10.2  |          | 0     | 3,956  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R06 | 6411f79   | flat      | own flat timing  | +85.1   | 0      | +31.1 / +9.9   |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+
+The DRC column gives the router's own markers, and for R06 the kit's DRC
+deck in the sign-off command, beyond the classes a stock block also has.
+
+2 Records
+=========
+
+The runs that decided something have short records.
+
+- R01 to R03: STAGE_DEPTH 4 and the pool read-data path (r02_depth4_pool_path.rst).
+- R04 to R06: first layouts to GDS, the slice's sign-off run and the own checks (r04_first_signoff.rst).
