@@ -58,14 +58,14 @@ Figures from the flow are named by their run (R01, R02 and so on).
 |         |                                          |          | returned after it, and requests not yet  |                                  |                                |
 |         |                                          |          | granted are dropped.                     |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
-| DR-7    | With the outside capture at the ideal    | serious  | Port budgets count from the mean clock   | Sign-off timing and clocks       | Open. Flat setup passes with   |
-|         | pin edge, the grant register must be     |          | arrival at the port registers, because   | checks at the top, and the       | +73.9 ps at SS in ``func`` and |
-|         | clocked within about 410 ps of the pin,  |          | the chip balances its tree to the        | project's flat timing and clock  | hold with +1.8 ps at FF. The   |
-|         | while the slice registers are clocked up |          | block's insertion delay. The port        | checks                           | flat clock check fails with    |
-|         | to 540 ps after it and skew is limited   |          | registers of the top take the register   |                                  | 131 ps of skew at SS, because  |
-|         | to 100 ps.                               |          | latency of the slices. The trunk, 230 to |                                  | the SRAM clock pins are 50 to  |
-|         |                                          |          | 325 ps at SS, uses wide M6 and M7 wires. |                                  | 100 ps early. The registers    |
-|         |                                          |          |                                          |                                  | alone show 57 ps.              |
+| DR-7    | With the outside capture at the ideal    | serious  | Port budgets count from the mean clock   | Sign-off timing and clocks       | Own checks pass (R06): flat    |
+|         | pin edge, the grant register must be     |          | arrival at the port registers, because   | checks at the top, and the       | setup +85.1 ps at SS, hold     |
+|         | clocked within about 410 ps of the pin,  |          | the chip balances its tree to the        | project's flat timing and clock  | +9.9 ps at FF, skew 89 ps with |
+|         | while the slice registers are clocked up |          | block's insertion delay. The port        | checks                           | the SRAM clock pins (131 ps    |
+|         | to 540 ps after it and skew is limited   |          | registers of the top take the register   |                                  | before each SRAM got its own   |
+|         | to 100 ps.                               |          | latency of the slices. The trunk, 230 to |                                  | clock buffer). Open until the  |
+|         |                                          |          | 325 ps at SS, uses wide M6 and M7 wires. |                                  | top's whole sign-off run.      |
+|         |                                          |          |                                          |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 | DR-8    | An in-order stream of one completion a   | minor    | Head-ready and next-head-ready are       | Murphi pipeline model,           | Pipeline model and order run   |
 |         | cycle sets ready[1] in the cycle in      |          | computed against the head after this     | ``+test=order``                  | pass.                          |
