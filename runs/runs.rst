@@ -51,3 +51,13 @@ The runs that decided something have short records.
 
 - R01 to R03: STAGE_DEPTH 4 and the pool read-data path (r02_depth4_pool_path.rst).
 - R04 to R06: first layouts to GDS, the slice's sign-off run and the own checks (r04_first_signoff.rst).
+
+3 Test Suite
+============
+
+R07 ran ``make test`` through ``.ci/run`` on a clean clone of commit
+66656d2 with an empty home folder. It passed in 21 min 41 s, of which the
+top's mutants took 807 s (all bars met) and the bench 127 s. The slice's
+global placement passed the floorplan check, with the chain lengths
+printed as open, and its netlist was proved equivalent to the RTL. The
+early sign-off passed its checks at both levels.
