@@ -421,7 +421,9 @@ whose window overlaps the core reset, however short, ends with
 ``apb_pslverr`` = 1 and read data 0, and a write is dropped. Where an end of
 the core reset lies within three ``pclk`` cycles of an end of the window,
 either outcome is allowed. An access that ends without ``apb_pslverr`` has
-taken full effect.
+taken full effect, and a read that so ends returns the value that the
+register held when the core side took the access, even where a core reset
+followed it.
 
 9.5 Numbers Granted Before a Core Reset
 ---------------------------------------

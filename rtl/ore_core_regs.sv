@@ -235,12 +235,19 @@ module ore_core_regs
   always_ff @(posedge access_clock) begin
     if (in_reset) begin
       frag_reserve_q <= RESERVE_BITS'(RESERVE_RESET);
-      response_q     <= '0;
-    end else begin
+    end else if (write_access & (request_index == INDEX_FRAG_RESERVE)) begin
+      frag_reserve_q <= request_data;
+    end
+  end
+
+  // The response has no reset: a core reset that begins after the
+  // acknowledge has left must not change the data that the APB side takes
+  // with it two pclk edges later. It loads only on an access, since the
+  // gate is also open during reset. The APB side passes it on only when it
+  // finishes an access, so its value before the first access is never seen.
+  always_ff @(posedge access_clock) begin
+    if (access) begin
       response_q <= read_data;
-      if (write_access & (request_index == INDEX_FRAG_RESERVE)) begin
-        frag_reserve_q <= request_data;
-      end
     end
   end
 
