@@ -137,7 +137,7 @@ slice-global: slice-scan
 
 slice-place: slice-global
 	@$(STAMP) $(SLICE)/place --in $(SLICE)/4_global.odb $(SLICE_SETTINGS) $(SLICE_SDC) $(COMMON_TCL) \
-	    $(FLOW_DIR)/common/place_detail.tcl --out $(SLICE)/5_placed.odb $(SLICE)/5_placed.def -- \
+	    $(FLOW_DIR)/common/place_detail.tcl $(FLOW_DIR)/common/report.tcl --out $(SLICE)/5_placed.odb $(SLICE)/5_placed.def -- \
 	    env $(SLICE_ENV) $(PNR_RUN) $(FLOW_DIR)/common/place_detail.tcl
 	@cat $(SLICE)/5_placed.metrics.json
 	@head -12 $(SLICE)/5_placed.worst.rpt
@@ -237,7 +237,7 @@ top-global: top-scan
 
 top-place: top-global
 	@$(STAMP) $(TOP)/place --in $(TOP)/4_global.odb $(TOP_SETTINGS) $(TOP_SDC) $(COMMON_TCL) \
-	    $(FLOW_DIR)/common/place_detail.tcl --out $(TOP)/5_placed.odb $(TOP)/5_placed.def -- \
+	    $(FLOW_DIR)/common/place_detail.tcl $(FLOW_DIR)/common/report.tcl --out $(TOP)/5_placed.odb $(TOP)/5_placed.def -- \
 	    env $(TOP_ENV) $(PNR_RUN) $(FLOW_DIR)/common/place_detail.tcl
 	@cat $(TOP)/5_placed.metrics.json
 	@head -12 $(TOP)/5_placed.worst.rpt

@@ -222,7 +222,16 @@ def check_halos(failures, layout, boxes, limit):
 
 
 def utilization(layout, masters, boxes, halo):
-    x0, y0, x1, y1 = layout["die"]
+    # The core is the rows' extent, which may lie inside the die.
+    rows = layout["rows"]
+    if not rows:
+        raise ValueError("the layout has no rows")
+    ys = sorted({y for _, y, _ in rows})
+    row_height = min((b - a for a, b in zip(ys, ys[1:])), default=None)
+    if row_height is None:
+        raise ValueError("the layout has a single row height, so the core's top is unknown")
+    x0, y0 = min(x for x, _, _ in rows), ys[0]
+    x1, y1 = max(x + width for x, _, width in rows), ys[-1] + row_height
     area = 0.0
     for comp in layout["components"].values():
         master = masters.get(comp["master"])

@@ -91,7 +91,11 @@ proc pin_middle {pin scene} {
 # logic band, and each has 25 fF. A leaf net stretched that far gave a slew
 # of 160 ps at the pin, so each pin gets a buffer beside it, fed from the net
 # of the tree that brings it closest to the wanted lead over the registers.
-# The lead is measured at the fast corner, where a wire weighs most.
+# The lead is set at the slow corner, where skew is judged. Measured at the
+# fast corner instead, a 10 ps lead became 40 to 60 ps at the slow corner
+# after routing (R08), because buffers slow down more than wires. Routed
+# wires also bring the SRAM pins 3 to 20 ps earlier than the placement
+# estimate here, so the slice asks for a small lag.
 estimate_parasitics -placement
 set register_pins [lindex [clock_sinks] 0]
 set register_mean [dict get [latency_figures $register_pins $macro_clock_scene] mean]

@@ -13,8 +13,11 @@ source $::env(PLAN)
 # Outline and tracks
 # ----------------------------------------------------------------------------
 
+# A plan may move the core's south and north edges inside the die's.
 set outline [list 0 0 $die_width $die_height]
-initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
+set core_box [list 0 [expr {[info exists core_south] ? $core_south : 0}] \
+    $die_width [expr {$die_height - ([info exists core_north] ? $core_north : 0)}]]
+initialize_floorplan -die_area $outline -core_area $core_box -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -27,7 +30,19 @@ foreach place $macro_places {
     if {[$block findInst $name] eq "NULL"} {
         error "macro $name of the plan is not in the netlist"
     }
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    # place_macro keeps macros inside the core, and a slice's macros stand
+    # above its north core edge, so those are placed through the database.
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    set core [$block getCoreArea]
+    set top [expr {[ord::microns_to_dbu $y] + ($orient in {R90 R270 MXR90 MYR90} ? [$master getWidth] : [$master getHeight])}]
+    if {$top <= [$core yMax]} {
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient
+    } else {
+        $inst setOrient $orient
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus FIRM
+    }
 }
 
 # Macros that stand back to back are snapped to the site grid one by one, which

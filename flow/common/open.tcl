@@ -76,7 +76,7 @@ proc read_constraints {file} {
 # and apart from the others.
 proc check_macros {} {
     set block [ord::get_db_block]
-    set core  [$block getCoreArea]
+    set die   [$block getDieArea]
     set grid  [[[ord::get_db] getTech] getManufacturingGrid]
     set boxes {}
     foreach inst [$block getInsts] {
@@ -86,9 +86,9 @@ proc check_macros {} {
             error "macro $name is not fixed ([$inst getPlacementStatus])"
         }
         set box [$inst getBBox]
-        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
-            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-            error "macro $name lies outside the core"
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            error "macro $name lies outside the die"
         }
         lassign [$inst getOrigin] x y
         if {$x % $grid || $y % $grid} {

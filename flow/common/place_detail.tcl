@@ -94,48 +94,12 @@ close $channel
 # Utilization: cells and taps over the core less macros and halos
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set dbu   [$block getDbUnitsPerMicron]
-set halo  [ord::microns_to_dbu $macro_halo]
-set cell_area 0.0
-set cell_count 0
-set blocked {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set box [$inst getBBox]
-        lappend blocked [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
-            [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
-    } elseif {![$master isFiller]} {
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-        incr cell_count
-    }
-}
-
-# Halos of neighbours overlap, so the blocked area is measured on a grid of
-# the boxes' own edges.
-set xs [lsort -integer -unique [concat {*}[lmap b $blocked {list [lindex $b 0] [lindex $b 2]}]]]
-set ys [lsort -integer -unique [concat {*}[lmap b $blocked {list [lindex $b 1] [lindex $b 3]}]]]
-set blocked_area 0.0
-for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-        set cx [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
-        set cy [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
-        foreach b $blocked {
-            if {$cx > [lindex $b 0] && $cx < [lindex $b 2] && $cy > [lindex $b 1] && $cy < [lindex $b 3]} {
-                set blocked_area [expr {$blocked_area + double([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
-                break
-            }
-        }
-    }
-}
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {$cell_area / ($core_area - $blocked_area)}]
+source $::env(FLOW_DIR)/common/report.tcl
+set area [area_figures $macro_halo]
 
 set summary [format {{"design": "%s", "stage": "placed", "worst_slack_ps": %.1f, "wns_ps": %.1f, "tns_ps": %.1f, "hold_ps": %.1f, "cells": %d, "cell_area_um2": %.1f, "core_um2": %.1f, "blocked_um2": %.1f, "utilization": %.4f}} \
-    $::env(DESIGN) $wns [expr {min(0.0, $wns)}] $tns $hold $cell_count [expr {$cell_area / $dbu / $dbu}] \
-    [expr {$core_area / $dbu / $dbu}] [expr {$blocked_area / $dbu / $dbu}] $utilization]
+    $::env(DESIGN) $wns [expr {min(0.0, $wns)}] $tns $hold [dict get $area cells] [dict get $area cell_area_um2] \
+    [dict get $area core_um2] [dict get $area blocked_um2] [dict get $area utilization]]
 set channel [open $results/5_placed.metrics.json w]
 puts $channel $summary
 close $channel

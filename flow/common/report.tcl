@@ -126,6 +126,7 @@ proc area_figures {halo_um} {
     }
     set core_area [expr {double([$core dx]) * [$core dy]}]
     dict create cells $count cell_area_um2 [expr {$area / $dbu / $dbu}] \
+        core_um2 [expr {$core_area / $dbu / $dbu}] blocked_um2 [expr {$blocked_area / $dbu / $dbu}] \
         utilization [expr {$area / ($core_area - $blocked_area)}] slvt_share [expr {double($slvt) / $count}]
 }
 

@@ -108,11 +108,15 @@ def main():
     # Height from the utilization target
     # ------------------------------------------------------------------------
 
-    # Macros stand flush with the north edge, so only their south and pin
-    # side halos take row area.
+    # Macros stand flush with the die's north edge, above the core's, so
+    # only their south and pin side halos and the part inside the core take
+    # row area.
     blocked_width = 5 * macro_width + 4 * halo
-    blocked = blocked_width * (macro_height + halo)
-    height = up((placed_area / settings["utilization"] + blocked) / width, HEIGHT_STEP)
+    blocked = blocked_width * (macro_height - settings["core_north"] + halo)
+    routed_area = placed_area * settings["route_growth"]
+    core_south = settings["core_south"]
+    core_north = settings["core_north"]
+    height = up((routed_area / settings["utilization"] + blocked) / width + core_south + core_north, HEIGHT_STEP)
 
     placements = []
     x = 0.0
@@ -128,7 +132,7 @@ def main():
         {"name": "pool", "x0": placements[4]["x"] + macro_width, "x1": width},
     ]
     for entry in channels:
-        entry.update(y0=round(height - macro_height - halo, 4), y1=height)
+        entry.update(y0=round(height - macro_height - halo, 4), y1=round(height - core_north, 4))
 
     # ------------------------------------------------------------------------
     # Pins on the south edge in data-flow order
@@ -176,7 +180,8 @@ def main():
 
     plan = {"design": args.top, "width": width, "height": height, "halo": halo,
             "std_cell_area": round(area, 1), "scan_growth": round(scan_growth, 1),
-            "expected_placed_area": round(placed_area, 1), "macros": placements,
+            "expected_placed_area": round(placed_area, 1), "expected_routed_area": round(routed_area, 1),
+            "core_south": core_south, "core_north": core_north, "macros": placements,
             "channels": channels, "pins": pins}
     Path(args.json).write_text(json.dumps(plan, indent=1) + "\n")
     write_tcl(Path(args.tcl), plan)
@@ -189,6 +194,8 @@ def write_tcl(path, plan):
         "# Written by floorplan.py from the netlist and the settings",
         f"set die_width  {plan['width']}",
         f"set die_height {plan['height']}",
+        f"set core_south {plan['core_south']}",
+        f"set core_north {plan['core_north']}",
         f"set macro_halo {plan['halo']}",
         "set macro_places {",
     ]

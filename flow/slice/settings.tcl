@@ -6,8 +6,19 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The core is sized for the utilization after routing. Scan and placement
+# repair add about 8% to the synthesized cell area, and the clock tree and
+# hold repair about 7% more (R04: 52.9% placed, 56.7% routed).
 set utilization        0.54
 set buffer_growth      1.08
+set route_growth       1.07
+# The core's south and north edges stand two rows inside the die's, so
+# that the outer supply rails lie wholly inside the core and get their vias
+# (R06: the VSS rail on the south edge was reached by only two straps, and
+# R08 found the same on the north edge of the channels). The macros stay
+# flush with the die's north edge.
+set core_south         0.54
+set core_north         0.54
 set macro_halo         1.0
 set channel_density    0.55
 set channel_min_width  5.0
@@ -29,9 +40,11 @@ set rail_layers        {M1 M2}
 set rail_width         0.018
 set supply_pin_layer   M6
 set strap_m5_width     0.12
-set strap_m5_pitch     10.8
+set strap_m5_pitch     5.4
+set strap_m5_offset    1.35
 set strap_m6_width     0.288
 set strap_m6_pitch     10.8
+set strap_m6_spacing   0.5
 set macro_m5_width     0.12
 set macro_m5_pitch     5.4
 
@@ -64,8 +77,8 @@ set cts_buffers        {BUFx12_ASAP7_75t_SL}
 set cts_root_buffer    BUFx16f_ASAP7_75t_SL
 set macro_clock_pin    clk
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
-set macro_clock_scene  fast
-set macro_clock_lead   10
+set macro_clock_scene  slow
+set macro_clock_lead   -5
 
 # ----------------------------------------------------------------------------
 # Timing repair
