@@ -31,7 +31,7 @@
   "bench": {
     "top": "ore_top_tb",
     "files": ["model/ore_ref_model.sv", "tb/ore_top_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -30,7 +30,7 @@
       "model/ore_ref_model.sv",
       "tb/ore_top_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "instance": "dut.u_slice0",
     "seconds": 40,
     "timescale": "1ns/1ps",
