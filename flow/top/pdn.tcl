@@ -19,13 +19,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # M1 rails, M5 and M6 straps feed the top's own rows in the spine, margin and
-# channel. M7 joins M8 to the slices and the rows. M8 and M9 carry the bump
+# channel. Each M1 rail has an M2 rail above it, as in the slice: a bare
+# rail via broke the corner spacing of V1 against signal vias beside it
+# (V1.S.3, 39 markers in the spine before R09). M7 joins M8 to the slices and the rows. M8 and M9 carry the bump
 # supply: a strap of each net runs under every bump row and column, so the
 # nets alternate every half bump pitch and each repeats at the bump pitch.
 source $::env(BUMPS)
 set half_bump [expr {$bump_pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer $rail_layer -width $rail_width -followpins
+foreach layer $rail_layers {
+    add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
+}
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 2}]
@@ -37,7 +41,8 @@ add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $bump_pitch -s
     -spacing [expr {$half_bump - $strap_m8_width}] -offset [expr {$bump_origin_y + $half_bump / 2}]
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $bump_pitch -starts_with POWER \
     -spacing [expr {$half_bump - $strap_m9_width}] -offset $bump_origin_x
-add_pdn_connect -grid core -layers [list $rail_layer M5]
+add_pdn_connect -grid core -layers $rail_layers
+add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M5]
 add_pdn_connect -grid core -layers {M5 M6}
 # The default via arrays between M6 and M7, and between M8 and M9, stand
 # closer than the kit's cut spacing allows.

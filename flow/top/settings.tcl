@@ -33,7 +33,7 @@ set tap_distance       25
 # M5 stands at half the slice's pitch, since the spine's clock and port
 # cells draw the most current per area. M7 alone joins the bump straps to
 # the slices' M6 pins, so its straps repeat every 3.6 um.
-set rail_layer         M1
+set rail_layers        {M1 M2}
 set rail_width         0.018
 set strap_m5_width     0.12
 set strap_m5_pitch     5.4
