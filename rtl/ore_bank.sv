@@ -161,8 +161,17 @@ module ore_bank #(
     end
   end
 
+  // The assertions are judged from the first reset on, since the state
+  // before it is arbitrary. The flag loads nothing else, so synthesis
+  // removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | reset;
+  end
+
   // Enqueue only with room
-  assert property (@(posedge clk) disable iff (reset) stage_valid |-> stage_room);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) stage_valid |-> stage_room);
 
   // --------------------------------------------------------------------------
   // Duplicate lookup

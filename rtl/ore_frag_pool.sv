@@ -174,9 +174,18 @@ module ore_frag_pool (
     assign entry_word[entry]  = word_q;
   end
 
+  // The assertions are judged from the first reset on, since the state
+  // before it is arbitrary. The flag loads nothing else, so synthesis
+  // removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | reset;
+  end
+
   // Enqueue only with room, allocate only a found entry
-  assert property (@(posedge clk) disable iff (reset) stage_valid |-> stage_room);
-  assert property (@(posedge clk) disable iff (reset) alloc_take |-> alloc_valid);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) stage_valid |-> stage_room);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) alloc_take |-> alloc_valid);
 
   // Chain reads take the pool first
   logic       chain_read;
@@ -190,7 +199,7 @@ module ore_frag_pool (
   assign write_sure = entry_valid[read_pointer] & ~follow_request & ~read_possible;
 
   // Every chain read foreseen
-  assert property (@(posedge clk) disable iff (reset) read_request |-> read_possible);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) read_request |-> read_possible);
 
   // Write notice per staging entry. A write that only a returning slot's
   // chain flag allows is announced a cycle late, which keeps that flag off

@@ -162,8 +162,17 @@ module ore_release_walk (
     end
   end
 
+  // The assertions are judged from the first reset on, since the state
+  // before it is arbitrary. The flag loads nothing else, so synthesis
+  // removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | reset;
+  end
+
   // Returned data always finds a free entry
-  assert property (@(posedge clk) disable iff (reset) return_valid |-> buffer_target != 2'd3);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) return_valid |-> buffer_target != 2'd3);
 
   assign rel_valid = buffer_valid[0];
   assign rel_event = buffer_event[0];
