@@ -13,7 +13,7 @@ SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := $(BUILD_DIR)/signoff
 
-.PHONY: all test test-function test-flow test-early handoff signoff signoff-slice signoff-top clean
+.PHONY: all test test-function test-flow test-early handoff signoff signoff-slice signoff-top doc-images clean
 
 all: slice-final top-final
 
@@ -28,7 +28,7 @@ test: test-function test-flow test-early
 test-function:
 	$(SIGNOFF) run signoff/ore_slice.toml -j $(SIGNOFF_CORES) --only lock,design \
 	    --out $(SIGNOFF_OUT)/ci_slice_function
-	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/ci_top_function
 
 test-flow: flow-ci
@@ -50,6 +50,18 @@ signoff-slice:
 
 signoff-top: signoff-slice
 	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES)
+
+# ----------------------------------------------------------------------------
+# Layout pictures of the documents, reduced from the flow's own
+# ----------------------------------------------------------------------------
+
+DOC_IMAGES := doc/images
+
+doc-images: slice-image slice-final top-image top-final
+	convert $(SLICE)/placed.png -resize 400x -colors 256 $(DOC_IMAGES)/ore_slice_placed.png
+	convert $(SLICE)/final.png -resize 400x -colors 256 $(DOC_IMAGES)/ore_slice_final.png
+	convert $(TOP)/placed.png -resize 640x -colors 256 $(DOC_IMAGES)/ore_top_placed.png
+	convert $(TOP)/final.png -resize 640x -colors 256 $(DOC_IMAGES)/ore_top_final.png
 
 clean:
 	rm -rf $(BUILD_DIR)/ore_slice $(BUILD_DIR)/ore_top $(BUILD_DIR)/signoff
