@@ -83,7 +83,9 @@ def read_def(path):
             (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
     rows = [(int(x) / units, int(y) / units, int(n) * int(sx) / units)
             for x, y, n, sx in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
-    return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets, "rows": rows}
+    routed = re.search(r"^\s*\+ ROUTED ", section("NETS"), re.M) is not None
+    return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets, "rows": rows,
+            "routed": routed}
 
 
 def edge_of(pin, die, slack=0.5):
@@ -368,11 +370,17 @@ def slice_rules(failures, layout, masters, settings, target, plan):
     for box in boxes:
         failures.check(box["y1"] >= layout["die"][3] - 2.0, f"macro {box['name']} is not on the north edge")
     check_halos(failures, layout, boxes, target["halo"])
+    # The target holds after routing. Before it, the clock tree and the
+    # repairs are still to come, which the settings put at route_growth.
     value = utilization(layout, masters, boxes, settings["macro_halo"])
-    print(f"  utilization {100 * value:.1f}%")
-    failures.check(abs(value - target["utilization"]) <= target["tolerance"],
+    expected = target["utilization"]
+    if not layout["routed"]:
+        expected /= settings.get("route_growth", 1.0)
+    print(f"  utilization {100 * value:.1f}%, expected {100 * expected:.1f}% "
+          f"({'routed' if layout['routed'] else 'before routing'})")
+    failures.check(abs(value - expected) <= target["tolerance"],
                    f"utilization {100 * value:.1f}% is not within {100 * target['tolerance']:.0f} points "
-                   f"of {100 * target['utilization']:.0f}%")
+                   f"of {100 * expected:.1f}%")
     check_chains(failures, layout, chain_indices(settings), r"DFFASRHQN")
 
 
