@@ -58,14 +58,14 @@ Figures from the flow are named by their run (R01, R02 and so on).
 |         |                                          |          | returned after it, and requests not yet  |                                  |                                |
 |         |                                          |          | granted are dropped.                     |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
-| DR-7    | With the outside capture at the ideal    | serious  | Port budgets count from the mean clock   | Sign-off timing and clocks       | Own checks pass (R06): flat    |
-|         | pin edge, the grant register must be     |          | arrival at the port registers, because   | checks at the top, and the       | setup +85.1 ps at SS, hold     |
-|         | clocked within about 410 ps of the pin,  |          | the chip balances its tree to the        | project's flat timing and clock  | +9.9 ps at FF, skew 89 ps with |
-|         | while the slice registers are clocked up |          | block's insertion delay. The port        | checks                           | the SRAM clock pins (131 ps    |
-|         | to 540 ps after it and skew is limited   |          | registers of the top take the register   |                                  | before each SRAM got its own   |
-|         | to 100 ps.                               |          | latency of the slices. The trunk, 230 to |                                  | clock buffer). Open until the  |
-|         |                                          |          | 325 ps at SS, uses wide M6 and M7 wires. |                                  | top's whole sign-off run.      |
-|         |                                          |          |                                          |                                  |                                |
+| DR-7    | With the outside capture at the ideal    | serious  | Port budgets count from the mean clock   | Sign-off timing and clocks       | Own checks on R09 pass: flat   |
+|         | pin edge, the grant register must be     |          | arrival at the port registers, because   | checks at the top, and the       | setup +42.9 ps at SS, hold     |
+|         | clocked within about 410 ps of the pin,  |          | the chip balances its tree to the        | project's flat timing and clock  | +9.8 ps at FF, flat skew 41 ps |
+|         | while the slice registers are clocked up |          | block's insertion delay. The port        | checks                           | with the SRAM clock pins (115  |
+|         | to 540 ps after it and skew is limited   |          | registers of the top take the register   |                                  | ps before the SRAM clock lead  |
+|         | to 100 ps.                               |          | latency of the slices. The trunk, 230 to |                                  | was set at the slow corner,    |
+|         |                                          |          | 325 ps at SS, uses wide M6 and M7 wires. |                                  | R08). The top's whole sign-off |
+|         |                                          |          |                                          |                                  | run is recorded in R09.        |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 | DR-8    | An in-order stream of one completion a   | minor    | Head-ready and next-head-ready are       | Murphi pipeline model,           | Pipeline model and order run   |
 |         | cycle sets ready[1] in the cycle in      |          | computed against the head after this     | ``+test=order``                  | pass.                          |
@@ -82,14 +82,14 @@ Figures from the flow are named by their run (R01, R02 and so on).
 | DR-10   | Clock gates stay closed during reset, so | minor    | Every clock gate is enabled while its    | Four-state reset simulation,     | Four-state reset check passes. |
 |         | gated flops keep stale state.            |          | domain is in reset.                      | ``+test=core_reset``             |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
-| DR-11   | A parity error in a chain pointer can    | minor    | The walk stops after 7 fragments or at a | Open. A corrupted pointer cannot | Open. Not reachable from the   |
-|         | send the walk round a loop and livelock  |          | pointer parity error. The entries behind | be reached from the ports, and   | ports.                         |
-|         | the slice.                               |          | it stay in use until a core reset.       | the testbench does not reach     |                                |
-|         |                                          |          |                                          | inside the design. A unit case   |                                |
-|         |                                          |          |                                          | of the pool and walk with one    |                                |
-|         |                                          |          |                                          | pointer byte corrupted in the    |                                |
-|         |                                          |          |                                          | memory model is still to be      |                                |
-|         |                                          |          |                                          | written.                         |                                |
+| DR-11   | A parity error in a chain pointer can    | minor    | The walk stops after 7 fragments or at a | ``+test=registers``: a flipped   | Passes (R09). The chains stop  |
+|         | send the walk round a loop and livelock  |          | pointer parity error. The entries behind | pointer bit, a flipped           | after the faulty part,         |
+|         | the slice.                               |          | it stay in use until a core reset.       | chain-flag parity bit and a      | PARITY_ERRORS reads 3, the 7   |
+|         |                                          |          |                                          | flipped pointer parity bit are   | entries behind the breaks stay |
+|         |                                          |          |                                          | planted through the SRAM model's | in use until a core reset, and |
+|         |                                          |          |                                          | fault signature, while a         | the slice keeps releasing. The |
+|         |                                          |          |                                          | neighbour queue of the slice     | 7-fragment limit itself is not |
+|         |                                          |          |                                          | releases.                        | reached by a test.             |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 | DR-12   | A slice accesses at most two of its five | minor    | No fix is possible. The virus drives the | Bank duty of ``+test=virus``     | Bank duty 0.182, 7.3 of 40     |
 |         | macros a cycle, so the virus cannot      |          | highest reachable access rate and        |                                  | macros a cycle.                |
@@ -123,19 +123,22 @@ Figures from the flow are named by their run (R01, R02 and so on).
 |         | buffers.                                 |          | Hold buffers are counted at the first    |                                  |                                |
 |         |                                          |          | placement.                               |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
-| DR-18   | An early SRAM clock set at SS is only    | minor    | The offset is measured at FF and counted | Placement and clock tree runs    | Measured in the placement runs |
-|         | about 29 ps early at FF.                 |          | in the skew, and hold buffers on the     |                                  | from R01 on. The early SRAM    |
-|         |                                          |          | SRAM inputs are budgeted.                |                                  | clock is part of the open skew |
-|         |                                          |          |                                          |                                  | of DR-7.                       |
+| DR-18   | An early SRAM clock set at SS is only    | minor    | The offset is set at SS, where skew is   | Placement and clock tree runs    | Set at SS since R08: each SRAM |
+|         | about 29 ps early at FF.                 |          | judged, and counted in the skew. Hold    |                                  | clock buffer takes the tree    |
+|         |                                          |          | buffers on the SRAM inputs are budgeted. |                                  | net nearest a 5 ps lag at SS,  |
+|         |                                          |          |                                          |                                  | and routing brings the SRAMs 3 |
+|         |                                          |          |                                          |                                  | to 20 ps earlier. Slice skew   |
+|         |                                          |          |                                          |                                  | 18 ps with the SRAM pins (own  |
+|         |                                          |          |                                          |                                  | check, R09).                   |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 | DR-19   | The staging buffers do not fit beside    | minor    | The channels hold only the SRAM input    | Floorplan                        | Floorplan check passes.        |
 |         | the SRAM pins.                           |          | and output registers and the address     |                                  |                                |
 |         |                                          |          | multiplexers. Staging lies in the logic  |                                  |                                |
 |         |                                          |          | band.                                    |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
-| DR-20   | Utilization depended on how it was       | minor    | Utilization is the standard-cell area,   | Utilization measure of the       | Utilization 53.6% placed       |
-|         | measured.                                |          | taps included and fill excluded, over    | floorplan check                  | (R01).                         |
-|         |                                          |          | the core less the macros and their halos |                                  |                                |
+| DR-20   | Utilization depended on how it was       | minor    | Utilization is the standard-cell area,   | Utilization measure of the       | Utilization 50.2% placed and   |
+|         | measured.                                |          | taps included and fill excluded, over    | floorplan check                  | 55.0% routed (own check, R08), |
+|         |                                          |          | the core less the macros and their halos |                                  | inside 54% +- 2.               |
 |         |                                          |          | of at most 2 um.                         |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 | DR-21   | The latency of a multi-beat completion   | minor    | Latency counts from the last beat.       | ``+test=latency``                | 11 cycles worst, counted from  |
@@ -148,9 +151,10 @@ Figures from the flow are named by their run (R01, R02 and so on).
 2 Later Cases
 =============
 
-A second reading of the plan after these fixes found the cases in the
-following table. Each led to a change of the plan, and each is covered by
-a testbench run. The status stays open until the covering run has passed.
+A second reading of the plan after these fixes found cases 1 to 5 in the
+following table, and a testbench sweep of core resets across APB reads
+found case 6. Each led to a change of the plan, and each is covered by a
+testbench run. The status stays open until the covering run has passed.
 
 +--------------------------------------------------+----------+----------------------------------------------+----------------------+--------------------------------+
 | Case                                             | Severity | Fix                                          | Cover                | Status                         |
@@ -193,6 +197,12 @@ a testbench run. The status stays open until the covering run has passed.
 | signal while it changes and end half in reset.   |          |                                              |                      | error, and the reset wipes its |
 |                                                  |          |                                              |                      | write.                         |
 +--------------------------------------------------+----------+----------------------------------------------+----------------------+--------------------------------+
+| Case 6. A core reset begins while the            | serious  | The held response has no reset and loads     | ``+test=core_reset`` | Fixed. The run sweeps the      |
+| acknowledge of a read of ``FRAG_RESERVE`` is in  |          | only on an access, so a read that ends       |                      | reset start over 0 to 63       |
+| the ``pclk`` synchronizer. The reset clears the  |          | without ``apb_pslverr`` returns the value    |                      | ``clk`` cycles into the read.  |
+| held response, and the read ends without         |          | that the core side took.                     |                      | Found by that sweep at offset  |
+| ``apb_pslverr`` and returns 0.                   |          |                                              |                      | 9 before the fix.              |
++--------------------------------------------------+----------+----------------------------------------------+----------------------+--------------------------------+
 
 3 Findings of the Model Checks
 ==============================
@@ -203,10 +213,10 @@ table in the plan as it then stood.
 +----------------------------------------------+----------+--------------------------------------+------------------------------------------+--------------------------+
 | Finding                                      | Severity | Fix                                  | Cover                                    | Status                   |
 +==============================================+==========+======================================+==========================================+==========================+
-| Rule (d) of the protocol errors as first     | serious  | The refused completion's further     | Message model, ``+test=protocol`` with   | Fixed in the RTL. The    |
-| worded. A first beat refused on a port with  |          | beats are discarded and counted up   | the case in                              | bench case is being      |
-| an open completion left its own further      |          | to the one carrying ``last``, and    | tests/cases/murphi_intruder_merge.txt    | added.                   |
-| beats to the open completion, which released |          | the open completion takes the beats  |                                          |                          |
-| them as its fragments and was closed early   |          | after it.                            |                                          |                          |
+| Rule (d) of the protocol errors as first     | serious  | The refused completion's further     | Message model, ``+test=order`` with the  | Fixed in the RTL. The    |
+| worded. A first beat refused on a port with  |          | beats are discarded and counted up   | case in                                  | order run passes the     |
+| an open completion left its own further      |          | to the one carrying ``last``, and    | tests/cases/murphi_intruder_merge.txt,   | case, with the six       |
+| beats to the open completion, which released |          | the open completion takes the beats  | and ``+test=protocol``                   | pipeline cases of        |
+| them as its fragments and was closed early   |          | after it.                            |                                          | tests/cases beside it.   |
 | by the refused beat carrying ``last``.       |          |                                      |                                          |                          |
 +----------------------------------------------+----------+--------------------------------------+------------------------------------------+--------------------------+

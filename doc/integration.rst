@@ -5,8 +5,9 @@ Samsun-ORE Integration Notes
 1 Block
 =======
 
-Samsun-ORE is delivered as one hard block, ``ore_top``, of 431.1 x 321.8 um. It contains eight placed copies of the hardened slice
-``ore_slice`` and 40 ``fakeram_256x128`` macros. Its ports, registers and
+Samsun-ORE is delivered as one hard block, ``ore_top``, of 443.2 x 334.8 um.
+It contains eight placed copies of the hardened slice ``ore_slice`` and 40
+``fakeram_256x128`` macros. Its ports, registers and
 behaviour are specified in the Samsun-ORE Interface Specification, and its
 floorplan, clocking and power grid in the Samsun-ORE Ordered-Release Engine
 specification.
@@ -17,7 +18,8 @@ specification.
 ``make slice-handoff`` builds the views of the slice under
 ``build/handoff/ore_slice/``, and ``make top-handoff`` those of the block
 under ``build/handoff/ore_top/``. The views are listed in the following
-table. None of them has been signed off.
+table. They are built from the layouts that passed the sign-off command at
+both levels in run R09.
 
 +---------+----------------------------------------------------------+--------------------------------+
 | View    | Content                                                  | Corners or modes               |

@@ -47,14 +47,14 @@ The main figures are listed in the following table.
 +--------------------+--------------------------------------------------------------+
 | Cells (estimate)   | 20,800 per slice, 16,000 in the top, 182,400 in all          |
 +--------------------+--------------------------------------------------------------+
-| Cells (synthesis)  | 19,521 per slice, 16,952 in the top, 173,120 in all          |
+| Cells (synthesis)  | 19,521 per slice, 17,085 in the top, 173,253 in all          |
 +--------------------+--------------------------------------------------------------+
 | Peak rate          | 4 completions and 4 releases per cycle, at most 1 of each    |
 |                    | per slice                                                    |
 +--------------------+--------------------------------------------------------------+
 | Die (estimate)     | 440 x 316 um                                                 |
 +--------------------+--------------------------------------------------------------+
-| Die (floorplan)    | 431.1 x 321.8 um                                             |
+| Die (floorplan)    | 443.2 x 334.8 um (R08)                                       |
 +--------------------+--------------------------------------------------------------+
 
 2 Units and Pipeline
@@ -250,7 +250,8 @@ Each top unit clears its registers one cycle before the slices and leaves
 reset in the same cycle. Only a 4-bit register index and 3 data bits cross
 from the APB side to the core. The top contains 44 clock gates.
 
-The top came to 16,952 cells and 5,086 registers in the flow. Its units are
+The top came to 16,952 cells and 5,086 registers in the first flow runs, and
+to 17,085 cells after the change to the held APB response (R09). Its units are
 listed in the following table from the synthesis count, which gives 16,935
 cells with the slices as black boxes. About 4,700 cells are inverters on
 flop outputs, because the DFFHQN flops of the kit give only an inverted
@@ -525,10 +526,16 @@ between facing pin edges and the gaps between backs, which sets a width of
 about 104 um. The height is then 13,730 / 104 = 132 um, of which 84 um is the
 macro row and 48 um the logic band. The slice outline is about 104 x 132 um.
 
-As built, the slice floorplan is 101.95 x 136.08 um. At ``STAGE_DEPTH`` 4 the
-slice synthesized to 5,468 registers and 3,070.4 um2 of cells, against
-4,500 flops and 2,947 um2 in the estimate. Placed utilization was 53.6% at
-``STAGE_DEPTH`` 3 (R01) and 52.6% at 4 (R03).
+As built, the slice outline is 104.98 x 142.56 um (14,965 um2) and the die
+443.23 x 334.80 um (0.148 mm2, aspect 1.32), from R08. At ``STAGE_DEPTH`` 4
+the slice synthesized to 5,472 registers and 3,075.0 um2 of cells, against
+4,500 flops and 2,947 um2 in the estimate. The floorplan sizes the core for
+54% after routing: the synthesized area with scan flops, 8% more for
+placement repair and 7% more for the clock tree and hold repair. The last
+layout was at 50.2% placed and 55.0% routed (R08). The core's south and
+north edges stand two rows (0.54 um) inside the die, so that the outer
+supply rails lie wholly in the core, and the macros stand flush with the
+die's north edge.
 
 The macros face pin edge to pin edge across narrow channels. The channels
 hold only the SRAM input and output registers and the address multiplexers.
@@ -576,8 +583,8 @@ the following table.
 | Aspect    | 440 / 316 = 1.39                         |
 +-----------+------------------------------------------+
 
-The floorplan as built is 431.1 x 321.8 um (aspect 1.34), with a spine of
-49.68 um and a west margin and channel of 11.66 um each.
+The floorplan as built is 443.2 x 334.8 um (aspect 1.32, R08), with a spine
+of 49.68 um and a west margin and channel of 11.66 um each.
 
 The west margin carries the clock root and reset. The channel lies between
 slices 1 and 2 in the north row and between slices 5 and 6 in the south row,
@@ -635,9 +642,13 @@ utilization rises by up to about 4 points.
 
 Bumps at 50 um pitch over the whole block alternate VDD and VSS. M9 and M8
 carry power from them, and M7 joins M8 to the slices' M6 pins and to the
-top's own rows. The slice grid uses M1 rails and M5 and M6 straps, with M5
-straps over the macros' M4 rails. The strap pitch over the bank pin channels
-is kept open enough for the bank routing on M5 and M6.
+top's own rows. The slice grid uses M1 and M2 rails and M5 and M6 straps,
+with M5 straps over the macros' M4 rails. M5 straps are 0.12 um wide at a
+pitch of 5.4 um, and the M6 straps are pairs of 0.288 um at 10.8 um, spread
+evenly from the core's south edge to its north edge. The M6 straps are the
+slice's supply pins. In R08 the slice's own drop at the virus power was
+0.51% on VDD and 0.56% on VSS, with the hot spots at the clock buffers
+beside the SRAM clock pins at the top of the channels.
 
 The specification allows 3% drop per rail at 1.25 times the virus power.
 Static drop scales with current, so each level is judged at the virus power
@@ -887,27 +898,50 @@ layers. The last netlist of the flow is proved equivalent to the RTL.
 15 Status
 =========
 
-RTL freeze has not been declared. Figures from the flow are named by their
-run (R01, R02 and so on) in the run list, and figures not so named are plan
-values or estimates. The measured figures so far are given in the following
-table.
+The RTL is frozen at commit a0d30aa. Its last changes were the held APB
+response, which a core reset no longer clears (found by the core reset
+run), and assertions that wait for the first reset (found by the top's
+gate-level run on the final netlist). A later RTL change needs a reason from
+a report, a review or a failing test, and the sign-off runs of both levels
+are repeated after it. Coverage of the RTL by the testbench is part of the
+test suite from the freeze on.
 
-+------------------------------------+-----------+------------------------+
-| Figure                             | Value     | Source                 |
-+====================================+===========+========================+
-| Slice cells after synthesis        | 19,521    | with the rule (d) flag |
-+------------------------------------+-----------+------------------------+
-| Slice placed worst setup slack, SS | +110.8 ps | R03, commit beac675    |
-+------------------------------------+-----------+------------------------+
-| Top placed worst setup slack, SS   | +13.4 ps  | R03                    |
-+------------------------------------+-----------+------------------------+
-| ``completions_per_cycle``          | 4.000     | testbench              |
-+------------------------------------+-----------+------------------------+
-| ``releases_per_cycle``             | 4.000     | testbench              |
-+------------------------------------+-----------+------------------------+
-| ``empty_latency_cycles``           | 11        | testbench              |
-+------------------------------------+-----------+------------------------+
+Figures from the flow are named by their run (R01, R02 and so on) in the
+run list, and figures not so named are plan values or estimates. The main
+measured figures are given in the following table.
 
-The covering case of DR-11 (a corrupted pool pointer) cannot be reached from
-the ports and is still open. The flat clock skew at the top misses its limit
-(Samsun-ORE Design Review, DR-7).
++------------------------------------+------------------+------------------------+
+| Figure                             | Value            | Source                 |
++====================================+==================+========================+
+| Slice cells after synthesis        | 19,521           | R08                    |
++------------------------------------+------------------+------------------------+
+| Top cells after synthesis          | 17,085           | R09                    |
++------------------------------------+------------------+------------------------+
+| Slice outline                      | 104.98 x 142.56  | R08                    |
+|                                    | um               |                        |
++------------------------------------+------------------+------------------------+
+| Die                                | 443.2 x 334.8 um | R08                    |
++------------------------------------+------------------+------------------------+
+| Slice setup and hold slack         | +151.7 ps SS,    | R09, sign-off          |
+|                                    | +6.7 ps FF       |                        |
++------------------------------------+------------------+------------------------+
+| Flat setup and hold slack          | +42.9 ps SS,     | R09, own check         |
+|                                    | +9.8 ps FF       |                        |
++------------------------------------+------------------+------------------------+
+| Slice IR at the virus power        | 0.51% VDD,       | R08, sign-off          |
+|                                    | 0.56% VSS        |                        |
++------------------------------------+------------------+------------------------+
+| Top IR at the virus power          | 1.28% VDD,       | R09, sign-off          |
+|                                    | 1.28% VSS        |                        |
++------------------------------------+------------------+------------------------+
+| ``completions_per_cycle``          | 4.000            | testbench              |
++------------------------------------+------------------+------------------------+
+| ``releases_per_cycle``             | 4.000            | testbench              |
++------------------------------------+------------------+------------------------+
+| ``empty_latency_cycles``           | 11               | testbench              |
++------------------------------------+------------------+------------------------+
+| Lines and branches covered         | 100% and 100%    | R09, sign-off          |
++------------------------------------+------------------+------------------------+
+
+The sign-off verdicts and the open items are kept in the README and in
+``signoff/pending``.

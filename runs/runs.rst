@@ -40,9 +40,28 @@ standard-cell area in um2, after synthesis for R01 and after the stage named for
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 | R06 | 6411f79   | flat      | own flat timing  | +85.1   | 0      | +31.1 / +9.9   |          |       |        |
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R08 | 923da6f   | slice     | clock tree       | +77.9   | 0      | +26.1 / +9.1   |          |       | 3,965  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R08 | 923da6f   | slice     | global route     | +127.3  | 0      | +32.8 / +11.1  | 201      |       | 4,053  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R08 | 923da6f   | slice     | routed, ECO, GDS | +139.1  | 0      | +26.8 / +7.6   |          | 0     | 4,053  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R09 | 5a845aa   | slice     | whole sign-off   | +151.7  | 0      | +19.7 / +6.7   |          | 0     | 3,974  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R09 | 8853f07   | top       | clock tree       | met     | 0      | +31.3 / +10.0  |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R09 | 8853f07   | top       | global route     | met     | 0      | +29.1 / +10.0  | 2        |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R09 | 8853f07   | top       | routed, ECO, GDS | met     | 0      | +29.3 / +9.8   |          | 0     | 3,630  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R09 | a0d30aa   | slice     | whole sign-off   | +151.7  | 0      | +19.7 / +6.7   |          | 0     | 3,974  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R09 | a0d30aa   | top       | whole sign-off   | +61.4   | 0      | +30.9 / +9.3   |          | 0     | 3,630  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 
-The DRC column gives the router's own markers, and for R06 the kit's DRC
-deck in the sign-off command, beyond the classes a stock block also has.
+The DRC column gives the router's own markers, and for the sign-off rows
+the kit's DRC deck in the sign-off command, beyond the classes a stock
+block also has.
 
 2 Records
 =========
@@ -51,6 +70,8 @@ The runs that decided something have short records.
 
 - R01 to R03: STAGE_DEPTH 4 and the pool read-data path (r02_depth4_pool_path.rst).
 - R04 to R06: first layouts to GDS, the slice's sign-off run and the own checks (r04_first_signoff.rst).
+- R08: the slice's power grid, SRAM clock lead and utilization (r08_slice_grid_and_clock.rst).
+- R09: the whole sign-off runs of both levels (r09_signoff.rst).
 
 3 Test Suite
 ============

@@ -18,32 +18,44 @@ are listed in `tools/README.rst`. The runs are recorded in `runs/`.
 
 ## Status
 
-**Not signed off.** The sign-off command's verdict is FAIL at both levels;
-every miss is listed in `signoff/pending` and `tb/pending` with its figure
-and cause. RTL freeze has not been declared.
+**SIGNOFF PASS at both levels.** The sign-off command passed the slice
+`ore_slice` and the block `ore_top` (R09), each in a whole run of every
+check, both recorded in `runs/signoff.csv`. The release bars
+(`signoff run --release`) were not run. One item of the project's own
+checks stays open and is listed in `signoff/pending` with its figure and
+cause: the scan chains are longer than the plan's about 1,200 flops (slice
+1,368, top 1,677), because the registers exceed the plan's estimate and the
+chain count is fixed by the ports.
+
+RTL freeze is declared at commit a0d30aa (see `doc/plan.rst`, section 15).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 The targets are the specification's. Each figure names the run that made it
-(see `runs/runs.rst`).
+(see `runs/runs.rst`). "Sign-off" marks a figure of the sign-off command,
+"own" one of the project's own checks (`make checks`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,250 ps | slice +143.9 ps (sign-off); flat top with slices +85.1 ps (own check) | R06 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | slice +10.2 ps (sign-off); flat +9.9 ps (own check) | R06 |
-| Both modes (func, shift) | clean | slice clean in both at SS, TT, FF (sign-off); flat shift +379 ps setup | R06 |
-| Sustained throughput | 4 completions and 4 releases a cycle (locked goal 3.96) | 4.000 and 4.000 (RTL bench; not yet on the final netlist) | R06 |
-| Completion to release, empty queue | at most 12 cycles | 11 (10 single-beat) | R06 |
-| Clock insertion from the `clk` pin | at most 595 ps | slice 207 ps, top 463 ps, flat 462 ps | R06 |
-| Clock skew, both levels | at most 100 ps | slice 70 ps (21.9 over registers), top 37 ps, flat 89 ps | R06 |
-| SLVT share at each level | at most 35% | slice 1.3%, top 4.1% | R06 |
-| Static IR at 1.25 times the virus power, whole block | at most 3% per rail (0.75% slice, 2.25% top) | **missed**: slice alone 1.23% VDD, 6.25% VSS at the virus power; top not measured with slice power on the final grid | R06 |
-| Slice utilization | 54% | **56.7%** after routing (52.9% placed) | R04 |
-| Top channels | at most 12 um | 11.66 um | R05 |
-| Cells, slice (estimate) | about 20,800 | 19,521 after synthesis (STAGE_DEPTH 4) | R04 |
-| Cells, top's own (estimate) | about 16,000 | 16,952 after synthesis | R05 |
-| Virus against sustained standard-cell power | virus higher | 50.2 against 45.6 mW (estimate at TT, on the layouts before R04) | R04 |
-| Sign-off verdict | SIGNOFF PASS at every level | slice FAIL (mutants, ir, record); top not run whole | R06 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,250 ps | slice +151.7 ps, top +61.4 ps (sign-off); flat top with slices +42.9 ps (own) | R09 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | slice +6.7 ps, top +9.3 ps (sign-off); flat +9.8 ps (own) | R09 |
+| Both modes (func, shift) | clean | clean at SS, TT and FF in both modes at both levels (sign-off) | R09 |
+| Sustained throughput | 4 completions and 4 releases a cycle (locked goal 3.96) | 4.000 and 4.000; the workload run fails below 3.96 and passes on the final netlists (sign-off gatesim) | R09 |
+| Completion to release, empty queue | at most 12 cycles | 11 (10 single-beat) | R09 |
+| Clock insertion from the `clk` pin | at most 595 ps | slice 191 ps, top 453 ps, flat 452 ps (own, SS) | R09 |
+| Clock skew, both levels | at most 100 ps | slice 18 ps, top 35 ps, flat 41 ps, SRAM clock pins included (own, SS) | R09 |
+| SLVT share at each level | at most 35% | slice 1.3%, top 5.2% (own) | R09 |
+| Static IR at 1.25 times the virus power, whole block | at most 3% per rail | VDD 2.23%, VSS 2.30% (own: slice 0.51% / 0.56% plus top 1.28% / 1.28% from sign-off, times 1.25) | R09 |
+| Slice IR at the virus power | 0.6% (share of the 3%) | VDD 0.51%, VSS 0.56% (sign-off; 1.23% and 6.25% in R06) | R08 |
+| Top IR at the virus power, slices drawing 31.0 mW each | 1.8% (share of the 3%) | VDD 1.28%, VSS 1.28% (sign-off) | R09 |
+| Slice utilization | 54% | 55.0% after routing, 50.2% placed (own) | R08 |
+| Top channels | at most 12 um | 11.66 um | R09 |
+| Virus against sustained standard-cell power | virus higher | 50.5 against 45.8 mW (own, estimate at TT) | R09 |
+| Cells, slice (estimate) | about 20,800 | 19,521 after synthesis (STAGE_DEPTH 4), reported, not padded | R08 |
+| Cells, top's own (estimate) | about 16,000 | 17,085 after synthesis | R09 |
+| Outline | slice at 54%, die about 1.4:1 | slice 104.98 x 142.56 um, die 443.2 x 334.8 um (1.32:1) | R08 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | R09 |
 
 ## Use
 
@@ -51,10 +63,10 @@ The test suite, which continuous integration runs, is
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-layout flow of the slice through global placement with the floorplan check
-and the equivalence proof of that netlist, and the early sign-off of both
-levels. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the layout flow of the slice through global placement with the
+floorplan check and the equivalence proof of that netlist, and the early
+sign-off of both levels. Other targets:
 
 | Target            | What it does                                                        |
 |-------------------|---------------------------------------------------------------------|
@@ -64,6 +76,7 @@ levels. Other targets:
 | `make signoff`    | the sign-off command on the slice, then on the top                  |
 | `make checks`     | the project's own checks beside sign-off (`checks-bad` shows each fail) |
 | `make model`      | the Murphi models (needs the Debian package rumur; outside CI)      |
+| `make doc-images` | the layout pictures of the documents, from the flow's own          |
 
 ## Tools
 
