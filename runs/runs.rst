@@ -82,3 +82,12 @@ top's mutants took 807 s (all bars met) and the bench 127 s. The slice's
 global placement passed the floorplan check, with the chain lengths
 printed as open, and its netlist was proved equivalent to the RTL. The
 early sign-off passed its checks at both levels.
+
+R10 ran ``make test`` in the same way on a clean clone of commit 866def3,
+with coverage now in the suite. It passed in 16 min 22 s: bench 96 s,
+coverage 339 s (100% of lines and branches), mutants 639 s (28 of 30 and
+20 of 20 at the top). A first try on commit 2e201d8 failed in the
+floorplan check, which still held the global placement to 54% after the
+core had been sized for 54% after routing (50.1% placed). The check was
+mended in b7508c6. The lock check is not applicable in a clone with no
+locked copies beside it.
