@@ -44,7 +44,7 @@ foreach blackbox $env(SYNTH_BLACKBOXES) {
 }
 read_rtl {*}$options {*}$env(RTL_FILES)
 
-read_sdc -read_dir [file dirname $env(SDC_HELPER)] $env(SDC_FILE)
+read_sdc -read_dir [file dirname $env(SDC_PROCS)] $env(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Build and write
