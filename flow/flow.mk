@@ -16,7 +16,7 @@ RTL_ROOT     ?= $(PROJECT_DIR)
 PYTHON       ?= python3
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-SDC_HELPER   ?= /opt/signoff/sdc.tcl
+SDC_PROCS    ?= /opt/signoff/sdc.tcl
 FLOW_THREADS := 8
 STAMP        := $(PYTHON) $(FLOW_DIR)/common/stamp.py
 
@@ -48,7 +48,7 @@ SRAM_LIB  := $(LIB_DIR)/fakeram_256x128.lib
 # clock gates come only from the RTL and the scan swap.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-export FLOW_DIR FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_FILES DONT_USE SDC_HELPER
+export FLOW_DIR FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_FILES DONT_USE SDC_PROCS
 
 design_files = $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
@@ -77,7 +77,7 @@ SLICE_ENV = DESIGN=ore_slice RESULTS=$(SLICE) SETTINGS=$(SLICE_SETTINGS) SDC_FIL
 # ----------------------------------------------------------------------------
 
 slice-synth:
-	@$(STAMP) $(SLICE)/synth --in $(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) $(SDC_HELPER) \
+	@$(STAMP) $(SLICE)/synth --in $(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) $(SDC_PROCS) \
 	    --var "$(LIB_FILES)" "$(DONT_USE)" "$(SLICE_PARAMS)" --out $(SLICE)/synth.v -- \
 	    env $(SLICE_ENV) SYNTH_DIR=$(SLICE)/synth SYNTH_NETLIST=$(SLICE)/synth.v RTL_FILES="$(SLICE_RTL)" \
 	    SYNTH_PARAMETERS="$(SLICE_PARAMS)" SYNTH_BLACKBOXES="" $(SYNTH_RUN)
@@ -201,7 +201,7 @@ TOP_ENV = DESIGN=ore_top RESULTS=$(TOP) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_
 .PHONY: top-synth top-plan top-floorplan top-pdn top-scan top-global top-place top-image top-check
 
 top-synth: slice-views
-	@$(STAMP) $(TOP)/synth --in $(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(SDC_HELPER) $(SLICE)/views/ore_slice_slow.lib \
+	@$(STAMP) $(TOP)/synth --in $(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(SDC_PROCS) $(SLICE)/views/ore_slice_slow.lib \
 	    --var "$(LIB_FILES)" "$(DONT_USE)" --out $(TOP)/synth.v -- \
 	    env $(TOP_ENV) SYNTH_DIR=$(TOP)/synth SYNTH_NETLIST=$(TOP)/synth.v RTL_FILES="$(TOP_RTL)" \
 	    SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="ore_slice" $(SYNTH_RUN)

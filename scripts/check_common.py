@@ -1,5 +1,5 @@
 # ============================================================================
-# check_common.py    Result, command and netlist helpers of the checks
+# check_common.py    Result, command and netlist procedures of the checks
 # ============================================================================
 
 import json

@@ -1,5 +1,5 @@
 # ============================================================================
-# open.tcl    Libraries, settings and helpers for every stage
+# open.tcl    Libraries, settings and procedures for every stage
 # ============================================================================
 
 set_thread_count $::env(FLOW_THREADS)

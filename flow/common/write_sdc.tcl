@@ -11,5 +11,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 extract_to_timer $results/sdc_$::env(MODE).spef
 
 # The reference pins that the port budgets take from the tree are written
-# out as plain constraints, so that the file reads without the helper.
+# out as plain constraints, so that the file reads without the sign-off
+# procedures.
 write_sdc -digits 3 $::env(SDC_OUT)
