@@ -90,4 +90,5 @@ coverage 339 s (100% of lines and branches), mutants 639 s (28 of 30 and
 floorplan check, which still held the global placement to 54% after the
 core had been sized for 54% after routing (50.1% placed). The check was
 mended in b7508c6. The lock check is not applicable in a clone with no
-locked copies beside it.
+locked copies beside it. The suite passed again on commit db10cdf, the last of
+the session, in 16 min 14 s.
