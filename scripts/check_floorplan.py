@@ -83,9 +83,10 @@ def read_def(path):
             (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
     rows = [(int(x) / units, int(y) / units, int(n) * int(sx) / units)
             for x, y, n, sx in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
+    row_site = re.search(r"^ROW \S+ (\S+) ", text, re.M)
     routed = re.search(r"^\s*\+ ROUTED ", section("NETS"), re.M) is not None
     return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets, "rows": rows,
-            "routed": routed}
+            "row_site": row_site.group(1) if row_site else None, "routed": routed}
 
 
 def edge_of(pin, die, slack=0.5):
@@ -223,17 +224,33 @@ def check_halos(failures, layout, boxes, limit):
                                                     f"a keep-out over {limit} um")
 
 
-def utilization(layout, masters, boxes, halo):
-    # The core is the rows' extent, which may lie inside the die.
+def union_area(rects):
+    """Area covered by a set of rectangles, measured on a grid of their own edges."""
+    xs = sorted({r[0] for r in rects} | {r[2] for r in rects})
+    ys = sorted({r[1] for r in rects} | {r[3] for r in rects})
+    area = 0.0
+    for i in range(len(xs) - 1):
+        for j in range(len(ys) - 1):
+            cx, cy = (xs[i] + xs[i + 1]) / 2, (ys[j] + ys[j + 1]) / 2
+            if any(r[0] < cx < r[2] and r[1] < cy < r[3] for r in rects):
+                area += (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
+    return area
+
+
+def core_of(layout, sites):
+    """The core as the rows' extent, which may lie inside the die."""
     rows = layout["rows"]
     if not rows:
         raise ValueError("the layout has no rows")
-    ys = sorted({y for _, y, _ in rows})
-    row_height = min((b - a for a, b in zip(ys, ys[1:])), default=None)
-    if row_height is None:
-        raise ValueError("the layout has a single row height, so the core's top is unknown")
-    x0, y0 = min(x for x, _, _ in rows), ys[0]
-    x1, y1 = max(x + width for x, _, width in rows), ys[-1] + row_height
+    if layout["row_site"] not in sites:
+        raise ValueError(f"the rows' site {layout['row_site']} is not in the LEF files")
+    row_height = sites[layout["row_site"]][1]
+    return (min(x for x, _, _ in rows), min(y for _, y, _ in rows),
+            max(x + width for x, _, width in rows), max(y for _, y, _ in rows) + row_height)
+
+
+def utilization(layout, masters, sites, boxes, halo):
+    x0, y0, x1, y1 = core_of(layout, sites)
     area = 0.0
     for comp in layout["components"].values():
         master = masters.get(comp["master"])
@@ -243,15 +260,7 @@ def utilization(layout, masters, boxes, halo):
             area += master.area
     rects = [(max(b["x0"] - halo, x0), max(b["y0"] - halo, y0), min(b["x1"] + halo, x1), min(b["y1"] + halo, y1))
              for b in boxes]
-    xs = sorted({r[0] for r in rects} | {r[2] for r in rects})
-    ys = sorted({r[1] for r in rects} | {r[3] for r in rects})
-    blocked = 0.0
-    for i in range(len(xs) - 1):
-        for j in range(len(ys) - 1):
-            cx, cy = (xs[i] + xs[i + 1]) / 2, (ys[j] + ys[j + 1]) / 2
-            if any(r[0] < cx < r[2] and r[1] < cy < r[3] for r in rects):
-                blocked += (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
-    return area / ((x1 - x0) * (y1 - y0) - blocked)
+    return area / ((x1 - x0) * (y1 - y0) - union_area(rects))
 
 
 def chain_miss_listed():
@@ -362,7 +371,7 @@ def check_block_chains(failures, layout, boxes, settings):
 # Levels
 # ----------------------------------------------------------------------------
 
-def slice_rules(failures, layout, masters, settings, target, plan):
+def slice_rules(failures, layout, masters, sites, settings, target, plan):
     check_settings(failures, settings, target)
     check_pins(failures, layout, masters, target, [(r".*", lambda pin, side: side == "south")])
     boxes = check_macros(failures, layout, masters, "west", channel_limit=12.0)
@@ -372,7 +381,7 @@ def slice_rules(failures, layout, masters, settings, target, plan):
     check_halos(failures, layout, boxes, target["halo"])
     # The target holds after routing. Before it, the clock tree and the
     # repairs are still to come, which the settings put at route_growth.
-    value = utilization(layout, masters, boxes, settings["macro_halo"])
+    value = utilization(layout, masters, sites, boxes, settings["macro_halo"])
     expected = target["utilization"]
     if not layout["routed"]:
         expected /= settings.get("route_growth", 1.0)
@@ -384,7 +393,7 @@ def slice_rules(failures, layout, masters, settings, target, plan):
     check_chains(failures, layout, chain_indices(settings), r"DFFASRHQN")
 
 
-def top_rules(failures, layout, masters, settings, target, plan):
+def top_rules(failures, layout, masters, sites, settings, target, plan):
     check_settings(failures, settings, target)
     x0, y0, x1, y1 = layout["die"]
     spine = (plan["spine_bottom"], plan["spine_top"])
@@ -433,13 +442,13 @@ def main():
     failures = Failures()
     try:
         settings = design.read_settings(args.settings)
-        masters, _ = design.read_lef(args.lef)
+        masters, sites = design.read_lef(args.lef)
         layout = read_def(args.layout)
         rules = slice_rules if args.level == "slice" else top_rules
         plan = json.loads(Path(args.plan).read_text()) if args.plan else None
         if args.level == "top" and plan is None:
             raise ValueError("the top needs --plan")
-        rules(failures, layout, masters, settings, TARGETS[args.level], plan)
+        rules(failures, layout, masters, sites, settings, TARGETS[args.level], plan)
     except (ValueError, KeyError, OSError, AttributeError, TypeError) as error:
         failures.append(f"cannot check: {error!r}")
     for failure in failures[:40]:

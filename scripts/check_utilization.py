@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 from check_common import Check, Unmet, design
-from check_floorplan import read_def
+from check_floorplan import core_of, read_def, union_area
 
 TARGET_PCT = 54.0
 TOLERANCE_PCT = 2.0
@@ -41,29 +41,12 @@ def boxes_of(placed, masters):
     return boxes
 
 
-def union_area(rects):
-    """Area covered by a set of rectangles."""
-    xs = sorted({r[0] for r in rects} | {r[2] for r in rects})
-    ys = sorted({r[1] for r in rects} | {r[3] for r in rects})
-    area = 0.0
-    for i in range(len(xs) - 1):
-        for j in range(len(ys) - 1):
-            cx, cy = (xs[i] + xs[i + 1]) / 2, (ys[j] + ys[j + 1]) / 2
-            if any(r[0] < cx < r[2] and r[1] < cy < r[3] for r in rects):
-                area += (xs[i + 1] - xs[i]) * (ys[j + 1] - ys[j])
-    return area
-
-
 def slice_utilization(check, path, masters, sites, halo):
     placed = layout(check, path, "slice DEF")
-    if not placed["rows"]:
-        raise Unmet(f"{path} has no rows")
-    site = re.search(r"^ROW \S+ (\S+) ", Path(path).read_text(), re.M)
-    if site is None or site.group(1) not in sites:
-        raise Unmet(f"{path}: the rows' site is not in the LEF files")
-    row_height = sites[site.group(1)][1]
-    core = (min(x for x, _, _ in placed["rows"]), min(y for _, y, _ in placed["rows"]),
-            max(x + width for x, _, width in placed["rows"]), max(y for _, y, _ in placed["rows"]) + row_height)
+    try:
+        core = core_of(placed, sites)
+    except ValueError as error:
+        raise Unmet(f"{path}: {error}")
 
     cells = 0.0
     count = 0
