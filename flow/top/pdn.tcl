@@ -21,9 +21,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 rails, M5 and M6 straps feed the top's own rows in the spine, margin and
 # channel. Each M1 rail has an M2 rail above it, as in the slice: a bare
 # rail via broke the corner spacing of V1 against signal vias beside it
-# (V1.S.3, 39 markers in the spine before R09). M7 joins M8 to the slices and the rows. M8 and M9 carry the bump
-# supply: a strap of each net runs under every bump row and column, so the
-# nets alternate every half bump pitch and each repeats at the bump pitch.
+# (V1.S.3, 39 markers in the spine before R09). M7 joins M8 to the slices
+# and the rows. M8 and M9 carry the bump supply: a strap of each net runs
+# under every bump row and column, so the nets alternate every half bump
+# pitch and each repeats at the bump pitch.
 source $::env(BUMPS)
 set half_bump [expr {$bump_pitch / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
