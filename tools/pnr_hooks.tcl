@@ -9,6 +9,26 @@
 # Placement and clock tree
 # ----------------------------------------------------------------------------
 
+proc place_seeded {density seed} {
+    global_placement -timing_driven -density $density -random_seed $seed
+}
+
+# Delay cells serve hold repair only, so that setup repair never takes them
+# for buffers.
+proc hold_repair_cells {cells} {
+    unset_dont_use $cells
+    set_hold_only $cells
+}
+
+# Ports held by case analysis still get their buffer trees.
+proc repair_design_held_ports {} {
+    repair_design -case_ports
+}
+
+proc repair_missed_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # Sign-off holds nets to Liberty's slew limits, not to crosstalk, so the
 # repairs of nets that neighbours could throw stay off. The setting is kept
 # in the database.
@@ -22,6 +42,24 @@ proc keep_net_layers {layers net} {
 
 proc even_clock_trees {max_skew max_slew} {
     repair_clock_tree -max_skew $max_skew -max_slew $max_slew
+}
+
+# ----------------------------------------------------------------------------
+# Extraction and reports
+# ----------------------------------------------------------------------------
+
+proc extraction_rules {file} {
+    set_extraction_rules_file $file
+}
+
+proc extract_for_timing {} {
+    extract_parasitics -for_timing
+}
+
+# Periods and port delays shrink together until setup fails, since the
+# port delays are shares of the period.
+proc report_min_period {file} {
+    report_clock_min_period -scale_port_delays > $file
 }
 
 # ----------------------------------------------------------------------------
