@@ -76,7 +76,7 @@ proc wiring_opens {} {
     check_wiring
 }
 
-proc repair_on_routes {seed bottom top} {
-    repair_routed_timing -hold_margin 0 -extract_args {-for_timing} \
+proc repair_on_routes {seed bottom top hold_margin} {
+    repair_routed_timing -hold_margin $hold_margin -extract_args {-for_timing} \
         -route_args [list -or_seed $seed -bottom_routing_layer $bottom -top_routing_layer $top]
 }
