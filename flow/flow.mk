@@ -19,6 +19,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_PROCS    ?= /opt/signoff/sdc.tcl
 FLOW_THREADS := 8
 STAMP        := $(PYTHON) $(FLOW_DIR)/common/stamp.py
+PNR_HOOKS    := $(TOOLS_DIR)/pnr_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Libraries at the slow corner
@@ -48,7 +49,7 @@ SRAM_LIB  := $(LIB_DIR)/fakeram_256x128.lib
 # clock gates come only from the RTL and the scan swap.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-export FLOW_DIR FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_FILES DONT_USE SDC_PROCS
+export FLOW_DIR FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_FILES DONT_USE SDC_PROCS PNR_HOOKS
 
 design_files = $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
@@ -63,7 +64,7 @@ SLICE_SDC      := $(PROJECT_DIR)/constraints/ore_slice.func.sdc
 SLICE_SETTINGS := $(FLOW_DIR)/slice/settings.tcl
 STAGE_DEPTH    ?=
 SLICE_PARAMS    = $(if $(STAGE_DEPTH),STAGE_DEPTH=$(STAGE_DEPTH))
-COMMON_TCL     := $(FLOW_DIR)/common/open.tcl
+COMMON_TCL     := $(FLOW_DIR)/common/open.tcl $(PNR_HOOKS)
 
 SLICE_ENV = DESIGN=ore_slice RESULTS=$(SLICE) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
             MACRO_LEFS="$(SRAM_LEF)" MACRO_LIB_FILES="$(SRAM_LIB)" \

@@ -25,6 +25,7 @@ if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
 }
 
 source $::env(SETTINGS)
+source $::env(PNR_HOOKS)
 set results $::env(RESULTS)
 
 # ----------------------------------------------------------------------------

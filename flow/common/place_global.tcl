@@ -94,7 +94,7 @@ if {[info exists channel_boxes] && $channel_fence} {
 # Placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+place_seeded $place_density $place_seed
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -7,7 +7,7 @@ TOP_SLICE_VIEWS ?= slice-views
 TOP_SLICE_GDS   ?= slice-gds
 
 TOP_SHIFT_SDC   := $(PROJECT_DIR)/constraints/ore_top.shift.sdc
-TOP_OPEN        := $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/top/open.tcl $(TOOLS_DIR)/pnr_hooks.tcl
+TOP_OPEN        := $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/top/open.tcl $(PNR_HOOKS)
 TOP_HANDOFF     := $(BUILD_DIR)/handoff/ore_top
 SLICE_GDS       := $(SLICE)/final.gds
 CELL_GDS        ?= $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
@@ -22,7 +22,6 @@ SLICE_POWER_MW = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sy
 # libraries go by corner and the shared opener reads none of its own.
 TOP_ENV += BUMPS=$(TOP)/bumps.tcl
 TOP_BACKEND_ENV = $(TOP_ENV) LIB_FILES= MACRO_LIB_FILES= BUMPS_STEM=$(TOP)/bumps SLICE_POWER_MW="$(SLICE_POWER_MW)" \
-                  PNR_HOOKS=$(TOOLS_DIR)/pnr_hooks.tcl \
                   SLOW_LIB_FILES="$(LIB_FILES) $(SLICE)/views/ore_slice_slow.lib" \
                   FAST_LIB_FILES="$(LIB_FILES_FF) $(SLICE)/views/ore_slice_fast.lib"
 

@@ -13,8 +13,7 @@ set_dont_use $::env(DONT_USE)
 # Each completion input bit misses hold by about 65 ps at FF against the mean
 # clock arrival. Delay cells, barred with the other small cells, mend that
 # with one or two cells in place of four or five buffers.
-unset_dont_use [get_lib_cells $hold_cells]
-set_hold_only [get_lib_cells $hold_cells]
+hold_repair_cells [get_lib_cells $hold_cells]
 
 # Repairs against crosstalk, which no limit asks for, put about 5,000
 # buffers on the nets into and over the slices.
@@ -296,7 +295,7 @@ estimate_parasitics -placement
 
 # scan_en is held by case analysis in this mode, yet it must get its buffer
 # tree for the shift mode.
-repair_design -case_ports
+repair_design_held_ports
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -23,8 +23,8 @@ puts "route: $violations violations, $opens wiring faults"
 # Figures on extracted wires
 # ----------------------------------------------------------------------------
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing
 file delete $results/8_route.clock.rpt
 clock_figures clk $results/8_route.clock.rpt
 timing_summary 8_route [dict create drc $violations wiring $opens]

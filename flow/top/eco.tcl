@@ -10,21 +10,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE)
-unset_dont_use [get_lib_cells $hold_cells]
-set_hold_only [get_lib_cells $hold_cells]
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+hold_repair_cells [get_lib_cells $hold_cells]
+extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # What the routed layout misses
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing
+extract_for_timing
 set misses {}
 foreach corner {slow fast} {
     if {[worst_slack -max -scene $corner] < 0} {
         lappend misses "setup at $corner [format %.1f [worst_slack -max -scene $corner]] ps"
     }
-    if {[worst_slack -min -scene $corner] < 0} {
+    if {[worst_slack -min -scene $corner] < $eco_hold_margin} {
         lappend misses "hold at $corner [format %.1f [worst_slack -min -scene $corner]] ps"
     }
 }
@@ -43,7 +42,7 @@ if {![llength $misses]} {
     set rounds 0
 } else {
     puts "eco: repairing [join $misses {, }]"
-    repair_on_routes $route_seed $min_routing_layer $max_routing_layer
+    repair_on_routes $route_seed $min_routing_layer $max_routing_layer $eco_hold_margin
     set rounds 1
 }
 lassign [route_faults] violations opens
@@ -53,7 +52,7 @@ puts "route: $violations violations, $opens wiring faults"
 # Figures
 # ----------------------------------------------------------------------------
 
-extract_parasitics -for_timing
+extract_for_timing
 file delete $results/9_eco.clock.rpt
 clock_figures clk $results/9_eco.clock.rpt
 timing_summary 9_eco [dict create drc $violations wiring $opens repaired $rounds]

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 set block [ord::get_db_block]
 
@@ -143,5 +143,5 @@ file delete $results/final.clock.rpt $results/final.pclk.rpt
 clock_figures clk $results/final.clock.rpt
 clock_figures pclk $results/final.pclk.rpt
 timing_summary final [dict merge $area_figures $drops]
-report_clock_min_period -scale_port_delays > $results/final.period.rpt
+report_min_period $results/final.period.rpt
 

@@ -11,8 +11,7 @@ set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE)
-unset_dont_use [get_lib_cells $hold_cells]
-set_hold_only [get_lib_cells $hold_cells]
+hold_repair_cells [get_lib_cells $hold_cells]
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -35,9 +34,9 @@ global_route -start_incremental
 # The routes put the clock wires where the tree's own estimate did not, so
 # the column trees are evened out again before the data paths are repaired.
 even_clock_trees $clock_max_skew $clock_max_slew
-repair_design -case_ports
+repair_design_held_ports
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_missed_hold $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental

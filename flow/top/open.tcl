@@ -15,7 +15,6 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 
 source $::env(PLAN)
-source $::env(PNR_HOOKS)
 
 # ----------------------------------------------------------------------------
 # Constraint gaps
