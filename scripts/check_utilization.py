@@ -11,8 +11,11 @@ from pathlib import Path
 from check_common import Check, Unmet, design
 from check_floorplan import core_of, read_def, union_area
 
+# The slice width steps by 0.432 um, 0.8% of the free core, so the nearest
+# step is within 0.4 points of the target. The growth estimate from the
+# netlist to routing erred by 0.5 points in R09. One point holds both.
 TARGET_PCT = 54.0
-TOLERANCE_PCT = 2.0
+TOLERANCE_PCT = 1.0
 HALO_LIMIT = 2.0
 CHANNEL_LIMIT = 12.0
 FILL = re.compile(r"^(FILLER|DECAP)")

@@ -10,6 +10,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE)
+hold_repair_cells [get_lib_cells $hold_cells]
 
 # The platform prices clock wires at about 51 ohm/um, while the tree is
 # routed on M5 at about 19.
@@ -101,18 +102,67 @@ set register_pins [lindex [clock_sinks] 0]
 set register_mean [dict get [latency_figures $register_pins $macro_clock_scene] mean]
 set tree [ungated_tree $clock_port]
 set db [ord::get_db]
+
+# The SRAM clock buffers draw the most current in the slice, and each one
+# draws it along the rails to the nearest M5 strap of each net. Each buffer
+# is centred midway between a VDD and a VSS strap (R11: 1.8 um from the
+# nearest VSS strap gave 4.5 mV, 0.64%).
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box dy] > [$box dx]} {
+                lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] $net [$box yMin] [$box yMax]]
+            }
+        }
+    }
+}
+set straps [lsort -integer -index 0 $straps]
+
+# Middles between neighbouring straps of opposite nets at height y
+proc strap_middles {straps y} {
+    set here {}
+    foreach strap $straps {
+        if {$y >= [lindex $strap 2] && $y <= [lindex $strap 3]} {
+            lappend here $strap
+        }
+    }
+    set middles {}
+    foreach left [lrange $here 0 end-1] right [lrange $here 1 end] {
+        if {[lindex $left 1] ne [lindex $right 1]} {
+            lappend middles [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+        }
+    }
+    return $middles
+}
+set site [ord::microns_to_dbu 0.054]
+
 set index 0
 foreach iterm $macro_clocks {
     set macro [$iterm getInst]
     set pin [$iterm getBBox]
     set edge [$macro getBBox]
     set master [$db findMaster $macro_clock_buffer]
-    if {[$pin xMin] >= [$edge xMax] - [ord::microns_to_dbu 0.1]} {
-        set x [expr {[$edge xMax] + [ord::microns_to_dbu $macro_halo]}]
+    set width [$master getWidth]
+    set halo [ord::microns_to_dbu $macro_halo]
+    set east [expr {[$pin xMin] >= [$edge xMax] - [ord::microns_to_dbu 0.1]}]
+    if {$east} {
+        set x [expr {[$edge xMax] + $halo}]
     } else {
-        set x [expr {[$edge xMin] - [ord::microns_to_dbu $macro_halo] - [$master getWidth]}]
+        set x [expr {[$edge xMin] - $halo - $width}]
     }
     set y [expr {[$pin yMin] - [ord::microns_to_dbu 1.0]}]
+    set best_x ""
+    foreach middle [strap_middles $straps $y] {
+        set candidate [expr {($middle - $width / 2) / $site * $site}]
+        set clear [expr {$east ? $candidate >= [$edge xMax] + $halo : $candidate + $width <= [$edge xMin] - $halo}]
+        if {$clear && ($best_x eq "" || abs($candidate - $x) < abs($best_x - $x))} {
+            set best_x $candidate
+        }
+    }
+    if {$best_x ne ""} {
+        set x $best_x
+    }
 
     set buffer [odb::dbInst_create $block $master macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]

@@ -11,6 +11,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $::env(DONT_USE)
+hold_repair_cells [get_lib_cells $hold_cells]
 
 # ----------------------------------------------------------------------------
 # What is left to mend
@@ -76,6 +77,11 @@ if {![llength $misses]} {
     }
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
+
+    # A delay cell can land far from its load (R11: one drove an SRAM data
+    # pin at 410 ps against the limit of 320), so the limits are repaired
+    # again after the hold repair.
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     detailed_placement
     check_placement -verbose
 
@@ -92,8 +98,18 @@ if {![llength $misses]} {
     }
     puts "ECO: $touched nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $results/9_eco.drc.rpt \
-        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+    # The router can stop with a few violations left, and a further call goes
+    # on from its wires (R11: one short left after the first call).
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $results/9_eco.drc.rpt \
+            -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+        set channel [open $results/9_eco.drc.rpt]
+        set left [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+        puts "ECO: routing call $call left $left violations"
+        if {!$left} break
+    }
     filler_placement $fill_cells
     global_connect
     check_placement -verbose

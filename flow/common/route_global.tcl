@@ -13,6 +13,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_dont_use $::env(DONT_USE)
+hold_repair_cells [get_lib_cells $hold_cells]
 
 # ----------------------------------------------------------------------------
 # Route

@@ -101,22 +101,52 @@ def main():
         (banks[3], "R0", channel_high),
         (pool, "MY", 0.0),
     ]
-    width = up(5 * macro_width + channel_low + channel_high + channel_pool, WIDTH_STEP)
+
+    # ------------------------------------------------------------------------
+    # Outline and the utilization it gives
+    # ------------------------------------------------------------------------
+
+    # The outline is fixed by the top's aspect and die area. Macros stand
+    # flush with the die's north edge, so the rows under them are blocked
+    # from the macros' south halo up, over the union of the macros and their
+    # side halos.
+    width = settings["slice_width"]
+    height = settings["slice_height"]
+    for value, step, name in ((width, WIDTH_STEP, "width"), (height, HEIGHT_STEP, "height")):
+        if abs(value / step - round(value / step)) > 1e-6:
+            sys.exit(f"floorplan: slice {name} {value} um is not a multiple of {step} um")
+    least_width = up(5 * macro_width + channel_low + channel_high + channel_pool, WIDTH_STEP)
+    if width < least_width:
+        sys.exit(f"floorplan: {width} um is narrower than the macro row and its channels ({least_width} um)")
+
+    # Width beyond the least goes to the two bank channels, where the bank
+    # buses meet the straps over the banks.
+    extra = snap((width - least_width) / 2, SITE_WIDTH)
+    channel_low = round(channel_low + extra, 4)
+    channel_high = round(channel_high + extra, 4)
+    row[1] = (banks[1], "R0", channel_low)
+    row[3] = (banks[3], "R0", channel_high)
     channel_pool = round(width - 5 * macro_width - channel_low - channel_high, 4)
 
-    # ------------------------------------------------------------------------
-    # Height from the utilization target
-    # ------------------------------------------------------------------------
-
-    # Macros stand flush with the die's north edge, above the core's, so
-    # only their south and pin side halos and the part inside the core take
-    # row area.
-    blocked_width = 5 * macro_width + 4 * halo
-    blocked = blocked_width * (macro_height - settings["core_north"] + halo)
-    routed_area = placed_area * settings["route_growth"]
+    x = 0.0
+    spans = []
+    for inst, orient, gap in row:
+        x = snap(x + gap, SITE_WIDTH)
+        spans.append((max(x - halo, 0.0), min(x + macro_width + halo, width)))
+        x += macro_width
+    covered = 0.0
+    reach = 0.0
+    for low, high in sorted(spans):
+        low = max(low, reach)
+        if high > low:
+            covered += high - low
+            reach = high
     core_south = settings["core_south"]
     core_north = settings["core_north"]
-    height = up((routed_area / settings["utilization"] + blocked) / width + core_south + core_north, HEIGHT_STEP)
+    blocked = covered * (macro_height - core_north + halo)
+    free = width * (height - core_south - core_north) - blocked
+    routed_area = placed_area * settings["route_growth"]
+    expected = routed_area / free
 
     placements = []
     x = 0.0
@@ -181,12 +211,14 @@ def main():
     plan = {"design": args.top, "width": width, "height": height, "halo": halo,
             "std_cell_area": round(area, 1), "scan_growth": round(scan_growth, 1),
             "expected_placed_area": round(placed_area, 1), "expected_routed_area": round(routed_area, 1),
+            "free_core_area": round(free, 1), "expected_utilization": round(expected, 4),
             "core_south": core_south, "core_north": core_north, "macros": placements,
             "channels": channels, "pins": pins}
     Path(args.json).write_text(json.dumps(plan, indent=1) + "\n")
     write_tcl(Path(args.tcl), plan)
     print(f"floorplan: {width} x {height} um, channels {channel_low} {channel_high} {channel_pool} um, "
-          f"{len(cells)} cells of {area:.0f} um2, {count} pins at {pitch:.3f} um")
+          f"{len(cells)} cells of {area:.0f} um2, {100 * expected:.1f}% expected after routing, "
+          f"{count} pins at {pitch:.3f} um")
 
 
 def write_tcl(path, plan):

@@ -29,16 +29,18 @@ foreach layer $rail_layers {
 }
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset $strap_m5_offset
 # The M6 pairs are spread evenly from the core's south edge to its north
-# edge, so that the rows at both edges have a pair beside them. The port
-# buffers along the south edge and the SRAM clock buffers at the top of
-# the channels draw most, and a pair 10 um away left them at 0.7% (R08).
+# edge, at the set pitch or just under it, so that the rows at both edges
+# have a pair beside them. The port buffers along the south edge and the
+# SRAM clock buffers at the top of the channels draw most. A pair 10 um
+# away left them at 0.7% (R08), and one 3.8 um away at 0.79% (R11).
 set core [[ord::get_db_block] getCoreArea]
 set core_height [ord::dbu_to_microns [$core dy]]
 set pair_width [expr {2 * $strap_m6_width + $strap_m6_spacing}]
-set pairs [expr {int(floor(($core_height - $pair_width) / $strap_m6_pitch)) + 1}]
-set strap_m6_offset [expr {floor(($core_height - $pair_width - ($pairs - 1) * $strap_m6_pitch) / 2 / 0.002) * 0.002}]
-puts [format "M6: %d pairs from %.3f um above the core's south edge" $pairs $strap_m6_offset]
-add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset $strap_m6_offset \
+set pairs [expr {int(ceil(($core_height - $pair_width) / $strap_m6_pitch)) + 1}]
+set pair_pitch [expr {floor(($core_height - $pair_width) / ($pairs - 1) / 0.004) * 0.004}]
+set strap_m6_offset [expr {floor(($core_height - $pair_width - ($pairs - 1) * $pair_pitch) / 2 / 0.002) * 0.002}]
+puts [format "M6: %d pairs at %.3f um from %.3f um above the core's south edge" $pairs $pair_pitch $strap_m6_offset]
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $pair_pitch -offset $strap_m6_offset \
     -spacing $strap_m6_spacing
 add_pdn_connect -grid core -layers $rail_layers
 add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M5]

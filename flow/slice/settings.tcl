@@ -6,12 +6,16 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The core is sized for the utilization after routing. Scan and placement
-# repair add about 8% to the synthesized cell area, and the clock tree and
-# hold repair about 7% more (R04: 52.9% placed, 56.7% routed).
+# The outline is set by the top: a height of 140.40 um makes the die about
+# 1.4:1, and 107.568 um is the widest slice that keeps the die within its
+# area goal. Scan and placement repair add about 8% to the synthesized cell
+# area, and the clock tree and hold repair about 8% more (R09: 55.0% routed
+# against 54.5% expected at 1.07), which puts routing at 54.0%.
+set slice_width        107.568
+set slice_height       140.40
 set utilization        0.54
 set buffer_growth      1.08
-set route_growth       1.07
+set route_growth       1.08
 # The core's south and north edges stand two rows inside the die's, so
 # that the outer supply rails lie wholly inside the core and get their vias
 # (R06: the VSS rail on the south edge was reached by only two straps, and
@@ -90,6 +94,12 @@ set slew_margin        5
 set cap_margin         5
 set eco_setup_margin   5
 set eco_hold_margin    5
+
+# Hold into the SRAMs takes about 50 ps at every corner. Delay cells,
+# barred with the other small cells, give it in less area than buffers,
+# and in RVT, the slowest threshold, with the fewest cells. With every
+# threshold free, 2,554 of the 3,613 delay cells were SLVT.
+set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Routing
