@@ -49,10 +49,9 @@ set_output_delay {*}$core -max 625 [get_ports seq_req_ready]
 set_input_delay  {*}$core -max 680 [get_ports seq_gnt_ready]
 set_output_delay {*}$core -max 680 [get_ports {seq_gnt_valid seq_gnt_num*}]
 
-# scan chains 0 to 34 and the enable
-set core_scan_in  [delete_from_list [get_ports scan_in[*]]  [get_ports scan_in[35]]]
+# scan inputs, scan outputs of chains 0 to 34 and the enable
 set core_scan_out [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[35]]]
-set_input_delay  {*}$core -max 625 [concat [get_ports scan_en] $core_scan_in]
+set_input_delay  {*}$core -max 625 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 625 $core_scan_out
 
 # ----------------------------------------------------------------------------
@@ -65,9 +64,8 @@ set apb [at_mean_arrival pclk]
 set_input_delay  {*}$apb -max 4000 [get_ports -filter "direction == input"  apb_*]
 set_output_delay {*}$apb -max 4000 [get_ports -filter "direction == output" apb_*]
 
-# Chain 35 holds the pclk registers, so its ports take the APB clock and
-# budget.
-set_input_delay  {*}$apb -max 4000 [get_ports scan_in[35]]
+# Chain 35 ends on the pclk registers, so its output takes the APB clock
+# and budget.
 set_output_delay {*}$apb -max 4000 [get_ports scan_out[35]]
 
 # ----------------------------------------------------------------------------
@@ -76,7 +74,7 @@ set_output_delay {*}$apb -max 4000 [get_ports scan_out[35]]
 
 set clocked_inputs  [all_inputs -no_clocks]
 set clocked_inputs  [delete_from_list $clocked_inputs [get_ports {rst_n presetn}]]
-set pclk_inputs     [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[35]}]
+set pclk_inputs     [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set pclk_outputs    [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[35]}]
 
 set_input_delay  {*}$core -min 0 [delete_from_list $clocked_inputs $pclk_inputs]

@@ -34,13 +34,14 @@ set_timing_derate -net_delay  -late  1.05
 
 set core [at_mean_arrival clk]
 
-set pclk_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[35]}]
+set pclk_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set pclk_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[35]}]
 set core_inputs  [delete_from_list [all_inputs -no_clocks] [get_ports {rst_n presetn}]]
 set core_inputs  [delete_from_list $core_inputs $pclk_inputs]
 set core_outputs [delete_from_list [all_outputs] $pclk_outputs]
 
-# completion, release, sequence, scan chains 0 to 34 and the enable
+# completion, release, sequence, scan inputs, scan outputs of chains 0 to
+# 34 and the enable
 set_input_delay  {*}$core -max 4000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
@@ -52,7 +53,7 @@ set_output_delay {*}$core -min 0    $core_outputs
 
 set apb [at_mean_arrival pclk]
 
-# APB slave and scan chain 35
+# APB slave and the output of chain 35, which ends on the pclk registers
 set_input_delay  {*}$apb -max 4000 $pclk_inputs
 set_input_delay  {*}$apb -min 0    $pclk_inputs
 set_output_delay {*}$apb -max 4000 $pclk_outputs
@@ -70,20 +71,15 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # ----------------------------------------------------------------------------
-# Crossings between clk and pclk
+# clk and pclk together
 # ----------------------------------------------------------------------------
 
-# Register requests, their held data and the core reset enter pclk through
-# two-flop synchronizers. One core period keeps the bits of a word together.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The tester drives clk and pclk from one shift clock in phase, so the two
+# are timed as related clocks. Chain 35 passes from the clk registers to the
+# pclk registers through a lockup latch on clk.
 
-# Acknowledges and read data return to clk through two-flop synchronizers,
-# under the same bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-
-# The clocks have no phase relation, so a hold check across them means
-# nothing. The synchronizers take the metastable case.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
-# Same for the return direction.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# No chain passes from pclk to clk. The paths that do end on the D pins of
+# scan flops, which take SI in this mode, but the cells' checks on D stand
+# whatever scan_en is. They are the functional crossings, which have their
+# synchronizers and are timed in the functional mode.
+set_false_path -from [get_clocks pclk] -to [get_clocks clk]

@@ -52,15 +52,16 @@ proc center {inst} {
 # Order by location
 # ----------------------------------------------------------------------------
 
-# Each chain takes a column of the flops. It climbs the west half of its
-# column and comes back down the east half, so both ends lie near the pins,
-# with rows of flops taken in alternate directions.
-proc chain_order {flops count} {
+# Each chain takes a column of the flops, as many as its size. It climbs the
+# west half of its column and comes back down the east half, so both ends
+# lie near the pins, with rows of flops taken in alternate directions.
+proc chain_order {flops sizes} {
     set sorted [lsort -real -index 1 $flops]
-    set per [expr {int(ceil(double([llength $sorted]) / $count))}]
     set chains {}
-    for {set c 0} {$c < $count} {incr c} {
-        set column [lrange $sorted [expr {$c * $per}] [expr {($c + 1) * $per - 1}]]
+    set start 0
+    foreach size $sizes {
+        set column [lrange $sorted $start [expr {$start + $size - 1}]]
+        incr start $size
         set half [expr {[llength $column] / 2}]
         set west [lrange $column 0 [expr {$half - 1}]]
         set east [lrange $column $half end]
@@ -141,30 +142,91 @@ foreach inst [$block getInsts] {
     dict lappend groups $port [list $inst $x $y]
 }
 
-set avoid [expr {[info exists scan_end_avoid] ? $scan_end_avoid : {}}]
+# Chain sizes: every chain gets an even share of all own flops. A clock
+# with one chain fills it, and a clock with several shares out its flops
+# so that each chain comes to the share.
+set clocks {}
+set total 0
 foreach port [dict keys $groups] {
     if {![info exists scan_chains_$port]} {
         error "no chains are set for the scan flops on clock $port"
     }
-    set indices [set scan_chains_$port]
-    set chains [chain_order [dict get $groups $port] [llength $indices]]
-    foreach index $indices order $chains {
-        set in [$block findNet "scan_in\[$index\]"]
-        if {$in eq "NULL"} {
-            error "scan input $index is missing"
+    lappend clocks $port
+    incr total [llength [dict get $groups $port]]
+}
+set clocks [lsort -command {apply {{a b} {expr {[llength [set ::scan_chains_$a]] - [llength [set ::scan_chains_$b]]}}}} $clocks]
+if {![info exists scan_clock_order]} {
+    set scan_clock_order $clocks
+}
+set indices {}
+foreach port $clocks {
+    foreach index [set scan_chains_$port] {
+        if {$index ni $indices} {
+            lappend indices $index
         }
+    }
+}
+set share [expr {int(ceil(double($total) / [llength $indices]))}]
+set filled [dict create]
+set segments [dict create]
+foreach port $clocks {
+    set chains [set scan_chains_$port]
+    set count [llength [dict get $groups $port]]
+    set sizes {}
+    foreach index $chains {
+        set room [expr {$share - ([dict exists $filled $index] ? [dict get $filled $index] : 0)}]
+        lappend sizes [expr {max(0, min($room, $count - [tcl::mathop::+ 0 {*}$sizes]))}]
+    }
+    set rest [expr {$count - [tcl::mathop::+ 0 {*}$sizes]}]
+    lset sizes end [expr {[lindex $sizes end] + $rest}]
+    foreach index $chains size $sizes order [chain_order [dict get $groups $port] $sizes] {
+        dict incr filled $index $size
+        dict lappend segments $index [list $port $order]
+    }
+}
 
-        # A chain must not end on the first stage of a synchronizer, whose
-        # output would then reach a port untimed.
-        set last [expr {[llength $order] - 1}]
-        while {$last > 0 && [llength $avoid] && [regexp [join $avoid |] [[lindex $order $last] getName]]} {
-            incr last -1
-        }
-        if {$last < [llength $order] - 1} {
-            set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-        }
+# A chain that passes from one clock to another does so through a lockup
+# latch on the clock of the flops before it. The latch is open while that
+# clock is low, so the next flop's clock may arrive up to half a shift
+# period late.
+set avoid [expr {[info exists scan_end_avoid] ? $scan_end_avoid : {}}]
+foreach index [lsort -integer [dict keys $segments]] {
+    set in [$block findNet "scan_in\[$index\]"]
+    if {$in eq "NULL"} {
+        error "scan input $index is missing"
+    }
+    set parts [lsort -command {apply {{a b} {
+        expr {[lsearch $::scan_clock_order [lindex $a 0]] - [lsearch $::scan_clock_order [lindex $b 0]]}
+    }}} [dict get $segments $index]]
 
-        set previous $in
+    # A chain must not end on the first stage of a synchronizer, whose
+    # output would then reach a port untimed.
+    set order [lindex $parts end 1]
+    set last [expr {[llength $order] - 1}]
+    while {$last > 0 && [llength $avoid] && [regexp [join $avoid |] [[lindex $order $last] getName]]} {
+        incr last -1
+    }
+    if {$last < [llength $order] - 1} {
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    }
+    lset parts end 1 $order
+
+    set previous $in
+    set length 0
+    set names {}
+    foreach part $parts {
+        lassign $part port order
+        if {$length > 0} {
+            set tail [lindex $names end]
+            set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_cell] "scan_lockup_$index"]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
+            set previous [odb::dbNet_create $block "scan_lockup_${index}_q"]
+            [$latch findITerm Q] connect $previous
+            lassign [$tail getOrigin] x y
+            $latch setOrigin $x $y
+            $latch setPlacementStatus PLACED
+        }
         foreach inst $order {
             [$inst findITerm SI] connect $previous
             set previous [[$inst findITerm QN] getNet]
@@ -172,11 +234,14 @@ foreach port [dict keys $groups] {
                 set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
                 [$inst findITerm QN] connect $previous
             }
+            lappend names $inst
         }
-        lassign [[lindex $order end] getOrigin] x y
-        drive_scan_out $index $previous $x $y
+        incr length [llength $order]
         puts "scan chain $index on $port: [llength $order] flops"
     }
+    lassign [[lindex $names end] getOrigin] x y
+    drive_scan_out $index $previous $x $y
+    puts "scan chain $index: $length flops"
 }
 
 # ----------------------------------------------------------------------------

@@ -21,14 +21,12 @@ NETS = ("VDD", "VSS")
 # ----------------------------------------------------------------------------
 
 def pattern(width, height, settings):
-    """Bumps of both nets on one lattice of half the bump pitch.
+    """Bumps on a square lattice of the bump pitch, centred on the die.
 
-    The lattice is centred on the die, and every pad lies wholly inside it.
-    VDD bumps stand on the points of even row and column, VSS bumps on those
-    of odd row and column, so each net repeats at the bump pitch and the two
-    alternate along every diagonal.
+    Every pad lies wholly inside the die, and the nets alternate along rows
+    and columns, so each bump's four neighbours are of the other net.
     """
-    step = settings["bump_pitch"] / 2
+    step = settings["bump_pitch"]
     reach = settings["bump_pad"] / 2 + settings["bump_edge"]
 
     def axis(length):
@@ -41,21 +39,47 @@ def pattern(width, height, settings):
     bumps = []
     for i, x in enumerate(columns):
         for j, y in enumerate(rows):
-            if i % 2 == j % 2:
-                bumps.append({"net": NETS[i % 2], "x": x, "y": y})
+            bumps.append({"net": NETS[(i + j) % 2], "x": x, "y": y})
     return bumps, (columns[0], rows[0])
 
 
-def feed_points(bumps, settings):
-    """Points on the M9 strap under each pad, where the pad's vias land."""
+def strap_phase(origin, settings):
+    """Centre of the first VDD strap on M8 or M9 along one axis.
+
+    Straps of each net repeat at strap_top_pitch, the two nets half a pitch
+    apart. The VDD straps stand a quarter pitch below a bump's centre, so
+    that two straps of each net lie wholly under every pad, whichever net
+    the pad carries. The bump pitch must be a whole number of strap
+    pitches.
+    """
+    pitch = settings["strap_top_pitch"]
+    if abs(settings["bump_pitch"] / pitch - round(settings["bump_pitch"] / pitch)) > 1e-9:
+        sys.exit(f"bumps: bump pitch {settings['bump_pitch']} is not a multiple of the strap pitch {pitch}")
+    phase = (origin - pitch / 4) % pitch
+    while phase < settings["strap_top_width"] / 2:
+        phase += pitch
+    return round(phase, 4)
+
+
+def feed_points(bumps, phases, settings):
+    """Points on each M9 strap of the bump's net that lies under its pad."""
     half = settings["bump_pad"] / 2
+    pitch = settings["strap_top_pitch"]
+    strap = settings["strap_top_width"]
     step = settings["bump_feed_step"]
     count = int(round(2 * half / step))
     offsets = [-half + step * (k + 0.5) for k in range(count)]
     sources = {net: [] for net in NETS}
     for bump in bumps:
-        for offset in offsets:
-            sources[bump["net"]].append([settings["bump_layer"], bump["x"], round(bump["y"] + offset, 3)])
+        first = phases[0] + (pitch / 2 if bump["net"] == "VSS" else 0.0)
+        low = math.ceil((bump["x"] - half + strap / 2 - first) / pitch - 1e-9)
+        high = math.floor((bump["x"] + half - strap / 2 - first) / pitch + 1e-9)
+        if high < low:
+            sys.exit(f"bumps: no {bump['net']} strap lies under the pad at ({bump['x']}, {bump['y']})")
+        for index in range(low, high + 1):
+            x = round(first + index * pitch, 3)
+            for offset in offsets:
+                sources[bump["net"]].append([settings["bump_layer"], x, round(bump["y"] + offset, 3)])
     return sources
 
 
@@ -63,10 +87,12 @@ def feed_points(bumps, settings):
 # Outputs
 # ----------------------------------------------------------------------------
 
-def write_tcl(path, bumps, origin):
+def write_tcl(path, bumps, phases, sources):
     lines = ["# Written by bumps.py from the floorplan and the settings",
-             f"set bump_origin_x {origin[0]}", f"set bump_origin_y {origin[1]}", "set bump_list {"]
+             f"set strap_phase_x {phases[0]}", f"set strap_phase_y {phases[1]}", "set bump_list {"]
     lines += [f"    {{{bump['net']} {bump['x']} {bump['y']}}}" for bump in bumps]
+    lines += ["}", "set feed_points {"]
+    lines += [f"    {{{net} {x} {y}}}" for net in NETS for _, x, y in sources[net]]
     lines += ["}"]
     Path(path).write_text("\n".join(lines) + "\n")
 
@@ -116,11 +142,12 @@ def main():
     settings = design.read_settings(args.settings)
     plan = json.loads(Path(args.plan).read_text())
     bumps, origin = pattern(plan["width"], plan["height"], settings)
-    sources = feed_points(bumps, settings)
+    phases = (strap_phase(origin[0], settings), strap_phase(origin[1], settings))
+    sources = feed_points(bumps, phases, settings)
 
     Path(args.json).write_text(json.dumps({"pitch": settings["bump_pitch"], "pad": settings["bump_pad"],
                                            "bumps": bumps}, indent=1) + "\n")
-    write_tcl(args.tcl, bumps, origin)
+    write_tcl(args.tcl, bumps, phases, sources)
     write_sources(args.sources, sources)
     write_vsrc(args.vsrc, bumps, settings, args.volts)
     counts = {net: sum(1 for bump in bumps if bump["net"] == net) for net in NETS}

@@ -22,11 +22,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # channel. Each M1 rail has an M2 rail above it, as in the slice: a bare
 # rail via broke the corner spacing of V1 against signal vias beside it
 # (V1.S.3, 39 markers in the spine before R09). M7 joins M8 to the slices
-# and the rows. M8 and M9 carry the bump supply: a strap of each net runs
-# under every bump row and column, so the nets alternate every half bump
-# pitch and each repeats at the bump pitch.
+# and the rows. M8 and M9 carry only the bump supply, so they are filled
+# with straps of the widest width the kit allows, the nets alternating,
+# and two straps of each net lie under every pad.
 source $::env(BUMPS)
-set half_bump [expr {$bump_pitch / 2}]
+set top_spacing [expr {$strap_top_pitch / 2 - $strap_top_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 foreach layer $rail_layers {
     add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
@@ -34,14 +34,10 @@ foreach layer $rail_layers {
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch -offset [expr {$strap_m5_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 2}]
-add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $bump_pitch -starts_with POWER \
-    -spacing [expr {$half_bump - $strap_m8_width}] -offset $bump_origin_y
-# A second set of M8 straps, halfway between the bump rows and fed by M9,
-# shortens the way along M7 to the slices' M6 pins.
-add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $bump_pitch -starts_with POWER \
-    -spacing [expr {$half_bump - $strap_m8_width}] -offset [expr {$bump_origin_y + $half_bump / 2}]
-add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $bump_pitch -starts_with POWER \
-    -spacing [expr {$half_bump - $strap_m9_width}] -offset $bump_origin_x
+add_pdn_stripe -grid core -layer M8 -width $strap_top_width -pitch $strap_top_pitch -spacing $top_spacing \
+    -offset $strap_phase_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $strap_top_width -pitch $strap_top_pitch -spacing $top_spacing \
+    -offset $strap_phase_x -starts_with POWER
 add_pdn_connect -grid core -layers $rail_layers
 add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M5]
 add_pdn_connect -grid core -layers {M5 M6}
@@ -91,46 +87,40 @@ puts "rows under the channel mouth removed: [llength $cut]"
 pdngen
 
 # ----------------------------------------------------------------------------
-# Every bump centred on an M9 and an M8 strap of its own net
+# Every feed point on an M9 strap of its net
 # ----------------------------------------------------------------------------
 
-set straps [dict create]
+set straps [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia]} continue
-            set layer [[$box getTechLayer] getName]
-            if {$layer in {M8 M9}} {
-                dict lappend straps $net,$layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                dict lappend straps $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
 }
 set missed {}
-foreach bump $bump_list {
-    lassign $bump net x y
+foreach point $feed_points {
+    lassign $point net x y
     set x [ord::microns_to_dbu $x]
     set y [ord::microns_to_dbu $y]
-    foreach layer {M8 M9} {
-        set found 0
-        foreach box [dict get $straps $net,$layer] {
-            lassign $box x0 y0 x1 y1
-            set inside [expr {$layer eq "M9" ? abs(2 * $x - $x0 - $x1) < ($x1 - $x0) / 2 && $y >= $y0 && $y <= $y1
-                                           : abs(2 * $y - $y0 - $y1) < ($y1 - $y0) / 2 && $x >= $x0 && $x <= $x1}]
-            if {$inside} {
-                set found 1
-                break
-            }
+    set found 0
+    foreach box [dict get $straps $net] {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y >= $y0 && $y <= $y1} {
+            set found 1
+            break
         }
-        if {!$found} {
-            lappend missed "$bump $layer"
-        }
+    }
+    if {!$found} {
+        lappend missed $point
     }
 }
 if {[llength $missed]} {
-    error "[llength $missed] bumps have no strap of their net under them, such as [lrange $missed 0 3]"
+    error "[llength $missed] feed points lie on no M9 strap of their net, such as [lrange $missed 0 3]"
 }
-puts "bumps: [llength $bump_list], each on M8 and M9 straps of its net"
+puts "bumps: [llength $bump_list], [llength $feed_points] feed points, each on an M9 strap of its net"
 
 check_supplies
 save_stage 2_pdn

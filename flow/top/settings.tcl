@@ -41,12 +41,13 @@ set strap_m6_width     0.288
 set strap_m6_pitch     10.8
 set strap_m7_width     0.544
 set strap_m7_pitch     3.6
-set strap_m8_width     2.0
-set strap_m9_width     2.0
+set strap_top_width    2.0
+set strap_top_pitch    6.25
 set mouth_clearance    1.08
 
-# Bumps of both nets share one lattice of half the pitch, centred on the
-# die. Each bump stands on an M9 and an M8 strap of its own net.
+# Bumps stand on a square lattice of the bump pitch, centred on the die,
+# with the nets alternating. The M8 and M9 straps of each net repeat eight
+# times in a bump pitch, so every pad sees the same straps under it.
 set bump_pitch         50.0
 set bump_pad           16.0
 set bump_edge          1.0
@@ -58,8 +59,13 @@ set bump_feed_step     2.0
 # ----------------------------------------------------------------------------
 
 set scan_enable        scan_en
-set scan_chains_clk    {32 33 34}
+# Chain 35 takes the pclk flops after a share of the clk flops, so that
+# every top chain is at most as long as a slice chain. Chain 35 lies
+# westmost, nearest the APB registers.
+set scan_chains_clk    {35 32 33 34}
 set scan_chains_pclk   {35}
+set scan_clock_order   {clk pclk}
+set scan_lockup_cell   DLLx1_ASAP7_75t_R
 set scan_block_chains  4
 set scan_out_buffer    BUFx2_ASAP7_75t_R
 set scan_end_avoid     {stage_q}
@@ -94,7 +100,14 @@ set clock_max_slew     50
 # The flow's hold slack at FF ran 3 to 4 ps above the sign-off timer's, so
 # hold is repaired to 10 ps.
 set hold_margin        10
-set hold_cells         {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Routing took the fast corner's hold from 10 ps to 2 ps (R11), so the ECO
+# repairs hold on the routed wires to 5 ps.
+set eco_hold_margin    5
+
+# Hold is mended with delay cells in RVT, the slowest threshold, which give
+# the most delay a cell.
+set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # FRAG_RESERVE is the only writable field, so write data bits 31 to 3 have
 # no load.
