@@ -14,15 +14,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "common
 import design  # noqa: E402
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
-# Chains hold about 1,200 flops or fewer; a tenth over still counts as about.
-CHAIN_LIMIT = 1320
 # Abutting macros share an edge; coordinates are read as floats, so edges
 # within a nanometre count as touching, not overlapping.
 EDGE = 0.001
-# A miss listed in the sign-off pending list under this key is printed as
-# open and does not fail the check.
-CHAIN_KEY = "scan-chain-length"
-PENDING = Path(__file__).resolve().parent.parent / "signoff" / "pending"
+LOCKUP = re.compile(r"^DLL")
 TARGETS = {
     "slice": {"top_layer": "M6", "utilization": 0.54, "tolerance": 0.03, "halo": 2.0},
     "top": {"top_layer": "M7", "channel": 12.0, "halo": 2.0},
@@ -263,13 +258,6 @@ def utilization(layout, masters, sites, boxes, halo):
     return area / ((x1 - x0) * (y1 - y0) - union_area(rects))
 
 
-def chain_miss_listed():
-    if not PENDING.exists():
-        return False
-    rows = [line.split(None, 1) for line in PENDING.read_text().splitlines() if line.strip() and not line.lstrip().startswith("#")]
-    return any(row[0] == CHAIN_KEY and len(row) > 1 and row[1].strip() for row in rows)
-
-
 def check_chains(failures, layout, chain_ports, allowed_plain):
     components = layout["components"]
     nets = layout["nets"]
@@ -301,6 +289,9 @@ def check_chains(failures, layout, chain_ports, allowed_plain):
             seen += 1
         return None
 
+    # The chains share the flops out evenly, so none is longer than the share.
+    share = -(-len(scan) // max(len(chain_ports), 1))
+    latches = {name for name, comp in components.items() if LOCKUP.match(comp["master"])}
     visited = set()
     for index in chain_ports:
         start = f"scan_in[{index}]"
@@ -309,8 +300,17 @@ def check_chains(failures, layout, chain_ports, allowed_plain):
             continue
         clocks = set()
         length = 0
+        clock = None
+        after_latch = False
         while True:
             following = [inst for inst, pin in loads[net] if pin == "SI" and inst in scan]
+            lockups = [inst for inst, pin in loads[net] if pin == "D" and inst in latches]
+            if not following and len(lockups) == 1:
+                net = pin_net.get((lockups[0], "Q"))
+                after_latch = True
+                if net is None:
+                    break
+                continue
             if not following:
                 break
             if not failures.check(len(following) == 1, f"chain {index}: net {net} drives {len(following)} SI pins"):
@@ -319,7 +319,12 @@ def check_chains(failures, layout, chain_ports, allowed_plain):
             if not failures.check(inst not in visited, f"chain {index}: {inst} is in two chains or a loop"):
                 break
             visited.add(inst)
-            clocks.add(clock_source(inst))
+            source = clock_source(inst)
+            failures.check(clock is None or source == clock or after_latch,
+                           f"chain {index}: passes from {clock} to {source} at {inst} without a lockup latch")
+            clock = source
+            after_latch = False
+            clocks.add(source)
             length += 1
             net = pin_net.get((inst, "QN"))
             if net is None:
@@ -328,11 +333,8 @@ def check_chains(failures, layout, chain_ports, allowed_plain):
         reaches = any(f"scan_out[{index}]" in [p for i, p in loads.get(pin_net.get((buf, "Y")), []) if i == "PIN"]
                       for buf in ends)
         failures.check(reaches, f"chain {index}: does not end at scan_out[{index}]")
-        failures.check(len(clocks) == 1 and None not in clocks, f"chain {index}: clocks {sorted(map(str, clocks))}")
-        if length > CHAIN_LIMIT and chain_miss_listed():
-            print(f"  OPEN chain {index}: {length} flops, over {CHAIN_LIMIT} (listed as {CHAIN_KEY})")
-        else:
-            failures.check(length <= CHAIN_LIMIT, f"chain {index}: {length} flops, over {CHAIN_LIMIT}")
+        failures.check(bool(clocks) and None not in clocks, f"chain {index}: clocks {sorted(map(str, clocks))}")
+        failures.check(length <= share, f"chain {index}: {length} flops, over the even share of {share}")
         print(f"  chain {index}: {length} flops on {', '.join(sorted(map(str, clocks)))}")
     missing = scan - visited
     failures.check(not missing, f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[:3]}")

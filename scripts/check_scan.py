@@ -15,6 +15,7 @@ SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
+LOCKUP = re.compile(r"^DLL")
 SLICE_CHAINS = 4
 TOP_CHAINS = 36
 # Cycles shifted beyond the longest chain, so that every chain shows a run of
@@ -58,6 +59,10 @@ class Level:
                     following = self.net.net_of(inst, "Y")
                     if following is not None:
                         todo.append((following, parity ^ (1 if INVERTER.match(master) else 0)))
+                elif pin == "D" and LOCKUP.match(master):
+                    following = self.net.net_of(inst, "Q")
+                    if following is not None:
+                        todo.append((following, parity))
                 elif master in self.block_chains and pin.startswith("scan_in["):
                     found.append(("block", (inst, int(pin[8:-1])), parity))
         return found
@@ -241,6 +246,14 @@ def main():
         if not expected:
             raise Unmet("no chain could be traced")
 
+        # The slices set the shift time, so no top chain may be longer than
+        # the longest slice chain.
+        bound = max((chain["length"] for (level, _), chain in expected.items() if level == "slice"), default=0)
+        check.figures["chain_bound_flops"] = bound
+        for (level, index), chain in sorted(expected.items()):
+            if level == "top" and chain["length"] > bound:
+                check.miss(f"top chain {index}: {chain['length']} flops, longer than the longest slice chain ({bound})")
+
         longest = max(chain["length"] for chain in expected.values())
         files = write_file_list(work / "files.f", list(args.models) + [slice_path, top_path, args.bench])
         code, log = run_tool(args.simulator, work / "sim.log", args.timeout, files=files, top="ore_scan_tb",
@@ -254,6 +267,7 @@ def main():
             f"{level} {len(values)} chains of {min(values)} to {max(values)} flops"
             for level, values in lengths.items() if values)
         check.summary += f"; {slice_open + top_open} of {slice_gates + top_gates} clock gates open on scan_en"
+        check.summary += f"; top chains at most {bound} flops"
         if check.failures:
             check.summary = f"{len(check.failures)} chain faults; {check.summary}"
         check.note(f"netlists {slice_path} and {top_path}")

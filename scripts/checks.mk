@@ -83,10 +83,13 @@ run_scan = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_scan.py --slice-netlist $(1) -
 check-scan: $(CELL_MODELS)
 	@$(call run_scan,$(SCAN_SLICE_NETLIST),$(SCAN_TOP_NETLIST),$(CHECKS)/scan)
 
-# A slice whose chain 2 hangs on a clock gate with its test enable tied low
+# A slice whose chain 2 hangs on a clock gate with its test enable tied
+# low, and a slice with chains of two flops under the top's own chains
 check-scan-bad: $(CELL_MODELS)
 	@$(call run_scan,$(CHECK_CASES)/scan_gated_chain.v,$(SCAN_TOP_NETLIST),$(CHECKS)/bad/scan) || true
 	@$(EXPECT_MISS) $(CHECKS)/bad/scan.json
+	@$(call run_scan,$(CHECK_CASES)/scan_short_slice.v,$(SCAN_TOP_NETLIST),$(CHECKS)/bad/scan_bound) || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/scan_bound.json
 
 # ============================================================================
 # Control outputs after reset
