@@ -43,13 +43,24 @@ test-early: slice-global top-synth
 # Sign-off, one level at a time
 # ----------------------------------------------------------------------------
 
-signoff: signoff-slice signoff-top
+# make signoff rebuilds both levels to GDS and the hand-off views, then runs
+# the sign-off command at each level and every own check with its bad input.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+# A failing level still lets the checks run, and the target fails at the end.
+signoff: all handoff
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory checks-bad || status=1; \
+	exit $$status
 
 signoff-slice:
-	$(SIGNOFF) run signoff/ore_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/ore_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-top: signoff-slice
-	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # Layout pictures of the documents, reduced from the flow's own
