@@ -78,8 +78,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # are timed as related clocks. Chain 35 passes from the clk registers to the
 # pclk registers through a lockup latch on clk.
 
-# No chain passes from pclk to clk. The paths that do end on the D pins of
-# scan flops, which take SI in this mode, but the cells' checks on D stand
-# whatever scan_en is. They are the functional crossings, which have their
-# synchronizers and are timed in the functional mode.
-set_false_path -from [get_clocks pclk] -to [get_clocks clk]
+# No chain passes from pclk to clk. The paths that do are the functional
+# crossings, and they end on the D pins of scan flops, which take SI in this
+# mode. They keep the functional mode's bound of one core period. Their hold
+# checks stand whatever scan_en is, but the clk registers are clocked about
+# 400 ps after the pclk registers, so these have none here.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

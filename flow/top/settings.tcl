@@ -102,8 +102,11 @@ set clock_max_slew     50
 set hold_margin        10
 
 # Routing took the fast corner's hold from 10 ps to 2 ps (R11), so the ECO
-# repairs hold on the routed wires to 5 ps.
-set eco_hold_margin    5
+# repairs hold on the routed wires. Sign-off picks the reference register
+# of the port delays in a session of one corner, and its pick put an input
+# path 11 ps below the flow's reading (R11: -1.5 ps at cmp1_event[61], where
+# the flow read +9.4 ps), so the margin is 15 ps.
+set eco_hold_margin    15
 
 # Hold is mended with delay cells in RVT, the slowest threshold, which give
 # the most delay a cell.
