@@ -117,6 +117,11 @@ top-gds: top-final $(TOP_SLICE_GDS)
 
 TOP_VIEW_ENV = $(TOP_ENV) HANDOFF_DIR=$(TOP_HANDOFF)
 
+# The folder keeps the views that the stamped steps wrote into it, so the
+# sums are taken over the views by name.
+TOP_VIEWS = ore_top.gds ore_top.lef ore_top.v $(foreach corner,slow typical fast,ore_top_$(corner).lib ore_top_$(corner).spef) \
+            $(foreach mode,func shift,ore_top.$(mode).sdc)
+
 top-handoff: top-gds
 	@$(STAMP) $(TOP)/handoff_lef --in $(TOP)/final.odb $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top.lef -- \
 	    env $(TOP_VIEW_ENV) VIEW=lef $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
@@ -126,18 +131,18 @@ top-handoff: top-gds
 	@$(STAMP) $(TOP)/handoff_shift --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SHIFT_SDC) $(FLOW_DIR)/top/handoff.tcl \
 	    --out $(TOP_HANDOFF)/ore_top.shift.sdc -- \
 	    env $(TOP_VIEW_ENV) VIEW=sdc MODE=shift SDC_FILE=$(TOP_SHIFT_SDC) $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(TOP)/handoff_slow --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(SLICE_VIEWS) \
-	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_slow.lib -- \
+	@$(STAMP) $(TOP)/handoff_slow --in $(TOP)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
+	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_slow.lib $(TOP_HANDOFF)/ore_top_slow.spef -- \
 	    env $(TOP_VIEW_ENV) VIEW=lib CORNER=slow $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(TOP)/handoff_typical --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(SLICE_VIEWS) \
-	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_typical.lib -- \
+	@$(STAMP) $(TOP)/handoff_typical --in $(TOP)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
+	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_typical.lib $(TOP_HANDOFF)/ore_top_typical.spef -- \
 	    env $(TOP_VIEW_ENV) VIEW=lib CORNER=typical LIB_FILES="$(LIB_FILES_TT)" \
 	    MACRO_LIB_FILES=$(SLICE)/views/ore_slice_typical.lib $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(TOP)/handoff_fast --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(SLICE_VIEWS) \
-	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_fast.lib -- \
+	@$(STAMP) $(TOP)/handoff_fast --in $(TOP)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
+	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_fast.lib $(TOP_HANDOFF)/ore_top_fast.spef -- \
 	    env $(TOP_VIEW_ENV) VIEW=lib CORNER=fast LIB_FILES="$(LIB_FILES_FF)" \
 	    MACRO_LIB_FILES=$(SLICE)/views/ore_slice_fast.lib $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
 	cp $(TOP)/final.gds $(TOP_HANDOFF)/ore_top.gds
 	cp $(TOP)/final.v $(TOP_HANDOFF)/ore_top.v
-	cp $(TOP)/final.spef $(TOP_HANDOFF)/ore_top.spef
+	@cd $(TOP_HANDOFF) && sha256sum $(TOP_VIEWS) > SHA256SUMS
 	@ls -l $(TOP_HANDOFF)

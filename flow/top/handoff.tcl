@@ -38,7 +38,14 @@ switch $view {
         read_constraints $sdc
         source $::env(PLATFORM_DIR)/setRC.tcl
         set_propagated_clock [all_clocks]
-        read_spef $results/final.spef
+
+        # The kit has one set of extraction rules, so every corner's SPEF
+        # carries the same parasitics.
+        set spef $handoff/ore_top_$::env(CORNER).spef
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $spef
+        read_spef $spef
+
         write_timing_model -library_name ore_top_$::env(CORNER) -cell_name ore_top \
             $handoff/ore_top_$::env(CORNER).lib
     }
