@@ -82,14 +82,28 @@ Figures from the flow are named by their run (R01, R02 and so on).
 | DR-10   | Clock gates stay closed during reset, so | minor    | Every clock gate is enabled while its    | Four-state reset simulation,     | Four-state reset check passes. |
 |         | gated flops keep stale state.            |          | domain is in reset.                      | ``+test=core_reset``             |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
-| DR-11   | A parity error in a chain pointer can    | minor    | The walk stops after 7 fragments or at a | ``+test=registers``: a flipped   | Passes (R09). The chains stop  |
-|         | send the walk round a loop and livelock  |          | pointer parity error. The entries behind | pointer bit, a flipped           | after the faulty part,         |
-|         | the slice.                               |          | it stay in use until a core reset.       | chain-flag parity bit and a      | PARITY_ERRORS reads 3, the 7   |
-|         |                                          |          |                                          | flipped pointer parity bit are   | entries behind the breaks stay |
-|         |                                          |          |                                          | planted through the SRAM model's | in use until a core reset, and |
-|         |                                          |          |                                          | fault signature, while a         | the slice keeps releasing. The |
-|         |                                          |          |                                          | neighbour queue of the slice     | 7-fragment limit itself is not |
-|         |                                          |          |                                          | releases.                        | reached by a test.             |
+| DR-11   | A parity error in a chain pointer can    | minor    | The walk stops after 7 fragments or at a | ``+test=registers``: a flipped   | Passes (R09 for the first four |
+|         | send the walk round a loop and livelock  |          | pointer parity error. The entries behind | pointer bit, a flipped           | cases, the sign-off bench of   |
+|         | the slice.                               |          | it stay in use until a core reset.       | chain-flag parity bit, a flipped | both levels for the fifth).    |
+|         |                                          |          |                                          | pointer parity bit and a flipped | The chains stop after the      |
+|         |                                          |          |                                          | chain flag on a seventh fragment | faulty part, PARITY_ERRORS     |
+|         |                                          |          |                                          | are planted through the SRAM     | reads 3, the 7 entries behind  |
+|         |                                          |          |                                          | model's fault signature, while a | the breaks stay in use until a |
+|         |                                          |          |                                          | neighbour queue of the slice     | core reset, and the slice      |
+|         |                                          |          |                                          | releases. A seventh fragment     | keeps releasing. A flag set    |
+|         |                                          |          |                                          | with its chain flag and the      | alone on a seventh fragment    |
+|         |                                          |          |                                          | flag's parity bit flipped        | ends its chain there and       |
+|         |                                          |          |                                          | together is planted through the  | counts a fourth error, which   |
+|         |                                          |          |                                          | second signature.                | its failed parity would do     |
+|         |                                          |          |                                          |                                  | without the limit. With the    |
+|         |                                          |          |                                          |                                  | flag's parity sound, the chain |
+|         |                                          |          |                                          |                                  | ends at the 7-fragment limit   |
+|         |                                          |          |                                          |                                  | with no error counted, all     |
+|         |                                          |          |                                          |                                  | entries freed and the next     |
+|         |                                          |          |                                          |                                  | number released. A copy of the |
+|         |                                          |          |                                          |                                  | RTL without the limit fails    |
+|         |                                          |          |                                          |                                  | this case and passes the       |
+|         |                                          |          |                                          |                                  | others.                        |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 | DR-12   | A slice accesses at most two of its five | minor    | No fix is possible. The virus drives the | Bank duty of ``+test=virus``     | Bank duty 0.182, 7.3 of 40     |
 |         | macros a cycle, so the virus cannot      |          | highest reachable access rate and        |                                  | macros a cycle.                |
@@ -204,7 +218,57 @@ testbench run. The status stays open until the covering run has passed.
 | ``apb_pslverr`` and returns 0.                   |          |                                              |                      | 9 before the fix.              |
 +--------------------------------------------------+----------+----------------------------------------------+----------------------+--------------------------------+
 
-3 Findings of the Model Checks
+3 Review of the Outline, Bump and Scan Change
+=============================================
+
+The reshaped slice outline, the bump lattice with its M8 and M9 grid and the
+balanced scan chains changed the architecture, so the plan's sections 8, 10
+and 13 were reviewed again against the requirements alone. The findings are
+listed in the following table.
+
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| Finding | Failing case                             | Severity | Fix or reason                            | Cover                            | Status                         |
++=========+==========================================+==========+==========================================+==================================+================================+
+| DR-23   | A slice height of 64 steps (138.24 um)   | moderate | 65 steps (140.40 um) and the widest      | Utilization check on the routed  | Fixed. 54.1% after routing     |
+|         | and the widest width within the area     |          | width within the goal (107.568 um),      | slice                            | (R11), within 54% +- 1.        |
+|         | goal (108.864 um) predict 54.4%, and the |          | 54.0% predicted at aspect 1.373. The     |                                  |                                |
+|         | first derivation of the 1-point window   |          | window is derived from the width step    |                                  |                                |
+|         | counted the growth error of R09 twice.   |          | (0.22 points), the prediction error of   |                                  |                                |
+|         |                                          |          | R11 (0.07) and the hold repair (0.34).   |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-24   | The macro row fills 108.82 of 108.86 um, | minor    | The plan states that the backs abut and  | Floorplan check (macros legal,   | Passes (R11).                  |
+|         | so macro backs abut and bank 0's back    |          | that only pin and south edges have       | halos at most 2 um) and the      |                                |
+|         | lies on the slice edge. A 1 um gap       |          | halos. The area arithmetic counts the    | utilization check                |                                |
+|         | anywhere would take 84.5 um2 and put the |          | union of macros and halos, as the checks |                                  |                                |
+|         | prediction at 55.05%.                    |          | do.                                      |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-25   | In a capture cycle (``scan_en`` 0) with  | moderate | Test rule: a capture cycle pulses        | None in sign-off, which has no   | Open as a rule for the test    |
+|         | both clocks pulsed in phase, a ``pclk``  |          | ``clk`` or ``pclk``, never both, so the  | capture mode. The rule stands in | program.                       |
+|         | flop launches at about 100 ps and the    |          | crossings between them are not captured  | the integration notes.           |                                |
+|         | ``clk`` flop behind it captures at about |          | in one cycle.                            |                                  |                                |
+|         | 540 ps, a hold miss of about 390 ps.     |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-26   | A false path from ``pclk`` to ``clk`` in | minor    | The exception is narrowed to the         | Shift-mode timing of the top     | Fixed. Shift timing passes at  |
+|         | shift mode would drop the output check   |          | functional mode's: a bound of one core   |                                  | every corner (R11).            |
+|         | of ``scan_out[35]`` if that port were    |          | period and no hold check from ``pclk``   |                                  |                                |
+|         | referred to ``clk``, and is a clock-wide |          | to ``clk``. ``scan_out[35]`` is          |                                  |                                |
+|         | exception.                               |          | constrained on ``pclk`` and driven by a  |                                  |                                |
+|         |                                          |          | ``pclk`` flop, so its path stays timed.  |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-27   | The summary tables of sections 1 and 15  | moderate | Both tables carry the figures of the     | Whole sign-off runs of both      | Open until the whole runs of   |
+|         | gave the old die and the IR and timing   |          | final layouts, and IR and timing are     | levels                           | R12.                           |
+|         | of the old grid.                         |          | measured again.                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-28   | The power density used the estimated     | minor    | 250 mW over 0.150 mm2 is 1.67 W/mm2.     | Plan section 10                  | Fixed.                         |
+|         | die of 0.139 mm2.                        |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-29   | The cell power is shared out on the      | minor    | The plan says that the estimated counts  | Plan section 10; sign-off power  | Fixed.                         |
+|         | estimated counts (73 and 7 mW), while    |          | are used. The sign-off power takes each  | at both levels                   |                                |
+|         | the synthesized counts give 72.1 and     |          | cell's own activity.                     |                                  |                                |
+|         | 7.9 mW.                                  |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+
+4 Findings of the Model Checks
 ==============================
 
 The Murphi models of the ordering protocol found the case in the following

@@ -54,7 +54,7 @@ The main figures are listed in the following table.
 +--------------------+--------------------------------------------------------------+
 | Die (estimate)     | 440 x 316 um                                                 |
 +--------------------+--------------------------------------------------------------+
-| Die (floorplan)    | 443.2 x 334.8 um (R08)                                       |
+| Die (floorplan)    | 453.6 x 330.5 um (R11)                                       |
 +--------------------+--------------------------------------------------------------+
 
 2 Units and Pipeline
@@ -466,7 +466,8 @@ The two modes are listed in the following table.
 +===========+=========+==========================================================+
 | ``func``  | 0       | normal operation, ``clk`` at 1,250 ps, ``pclk`` at 10 ns |
 +-----------+---------+----------------------------------------------------------+
-| ``shift`` | 1       | scan shift, both clocks at 10 ns, SRAM enables held off  |
+| ``shift`` | 1       | scan shift, both clocks at 10 ns in phase, SRAM enables  |
+|           |         | held off                                                 |
 +-----------+---------+----------------------------------------------------------+
 
 7 Partitions
@@ -522,20 +523,78 @@ follows from the cell estimate in the following table (estimates).
 
 The five macros stand in a row along the slice edge away from the spine.
 They take 5 x 16.72 = 83.6 um of width and leave 20.4 um for the channels
-between facing pin edges and the gaps between backs, which sets a width of
-about 104 um. The height is then 13,730 / 104 = 132 um, of which 84 um is the
+between facing pin edges, which sets a width of about 104 um. The height is then 13,730 / 104 = 132 um, of which 84 um is the
 macro row and 48 um the logic band. The slice outline is about 104 x 132 um.
 
-As built, the slice outline is 104.98 x 142.56 um (14,965 um2) and the die
-443.23 x 334.80 um (0.148 mm2, aspect 1.32), from R08. At ``STAGE_DEPTH`` 4
-the slice synthesized to 5,472 registers and 3,075.0 um2 of cells, against
-4,500 flops and 2,947 um2 in the estimate. The floorplan sizes the core for
-54% after routing: the synthesized area with scan flops, 8% more for
-placement repair and 7% more for the clock tree and hold repair. The last
-layout was at 50.2% placed and 55.0% routed (R08). The core's south and
-north edges stand two rows (0.54 um) inside the die, so that the outer
-supply rails lie wholly in the core, and the macros stand flush with the
-die's north edge.
+The outline is set by the top's aspect and area. Two rows of four slices
+with the spine between them give a die of (4W + 23.33) x (2H + 49.68) um for
+a slice of W x H um (section 8.2). The height steps by 2.16 um, the common
+grid of the rows and the macros' M4 pins. The width steps by 0.432 um and
+is the widest that keeps the die within the specification's 150,000 um2.
+The steps are shown in the following table.
+
++-------------------------------------------+-------------+
+| Step                                      | Value       |
++===========================================+=============+
+| Slice height, 65 x 2.16 um                | 140.40 um   |
++-------------------------------------------+-------------+
+| Die height, 2 x 140.40 + 49.68 um         | 330.48 um   |
++-------------------------------------------+-------------+
+| Widest die, 150,000 / 330.48 um           | 453.89 um   |
++-------------------------------------------+-------------+
+| Widest slice, (453.89 - 23.33) / 4        | 107.64 um   |
++-------------------------------------------+-------------+
+| Slice width, 249 x 0.432 um               | 107.568 um  |
++-------------------------------------------+-------------+
+| Slice area, 107.568 x 140.40 um           | 15,103 um2  |
++-------------------------------------------+-------------+
+| Die, 453.600 x 330.48 um, aspect 1.373    | 149,906 um2 |
++-------------------------------------------+-------------+
+
+A height of 64 steps (138.24 um) gives an aspect of 1.407, but the widest
+slice within the area goal (108.864 um) then predicts 54.4% after routing.
+65 steps give 1.373 and 54.0%, and are used.
+
+The core's south and north edges stand two rows (0.54 um) inside the die, so
+that the outer supply rails lie wholly in the core, and the macros stand
+flush with the die's north edge. Bank 0's back lies on the slice's west
+edge, and banks 1 and 2, and bank 3 and the pool, stand back to back, so
+only the pin edges and the south edges have halos of their own. The rows
+under the macro row are blocked over the macros and their 1 um halos, 88.64
+um wide and 84.46 um high. The width beyond the least that the macro row
+and its channels need goes to the two bank channels, which are 8.34 um
+wide, where the bank buses meet the straps over the banks. The pool channel
+is 7.26 um.
+
+Utilization is then predicted as shown in the following table. At
+``STAGE_DEPTH`` 4 the slice synthesizes to 5,472 registers and 3,075.0 um2
+of cells, against 4,500 flops and 2,947 um2 in the estimate. The growth
+factors are those measured in R09.
+
++-----------------------------------------------------+-------------+
+| Item                                                | Value       |
++=====================================================+=============+
+| Core rows, 107.568 x 139.32 um                      | 14,986 um2  |
++-----------------------------------------------------+-------------+
+| Blocked by the macro row, 88.64 x 84.46 um          | 7,487 um2   |
++-----------------------------------------------------+-------------+
+| Free core                                           | 7,500 um2   |
++-----------------------------------------------------+-------------+
+| Cells with scan flops, 3,075.0 + 398.9 um2          | 3,474 um2   |
++-----------------------------------------------------+-------------+
+| Placed, 8% for placement repair                     | 3,752 um2   |
++-----------------------------------------------------+-------------+
+| Routed, 8% for the clock tree and hold repair       | 4,052 um2   |
++-----------------------------------------------------+-------------+
+| Utilization after routing                           | 54.0%       |
++-----------------------------------------------------+-------------+
+
+The utilization after routing must lie within 1 point of 54%. One width
+step changes the free core by 60 um2, 0.43 points of utilization, so the
+nearest step lies within 0.22 points of a target. The prediction with the
+growth factors above missed the routed result by 0.07 points in R11, and
+the hold repair alone moved the routed area by 25 um2 (0.34 points,
+section 9). The three together come to 0.63 points, within the 1 point.
 
 The macros face pin edge to pin edge across narrow channels. The channels
 hold only the SRAM input and output registers and the address multiplexers.
@@ -574,17 +633,18 @@ the following table.
 +-----------+------------------------------------------+
 | Direction | Sum                                      |
 +===========+==========================================+
-| Width     | 12 um west margin + 4 x 104 um + 12 um   |
-|           | channel = 440 um                         |
+| Width     | 11.66 um west margin + 4 x 107.568 um +  |
+|           | 11.66 um channel = 453.60 um             |
 +-----------+------------------------------------------+
-| Height    | 2 x 132 um + 48 um spine + 2 x 2 um edge |
-|           | clearance = 316 um                       |
+| Height    | 2 x 140.40 um + 49.68 um spine =         |
+|           | 330.48 um                                |
 +-----------+------------------------------------------+
-| Aspect    | 440 / 316 = 1.39                         |
+| Aspect    | 453.60 / 330.48 = 1.373                  |
 +-----------+------------------------------------------+
 
-The floorplan as built is 443.2 x 334.8 um (aspect 1.32, R08), with a spine
-of 49.68 um and a west margin and channel of 11.66 um each.
+The floorplan as built is 453.600 x 330.48 um (149,906 um2, aspect 1.373,
+R11), with a spine of 49.68 um and a west margin and channel of 11.66 um
+each.
 
 The west margin carries the clock root and reset. The channel lies between
 slices 1 and 2 in the north row and between slices 5 and 6 in the south row,
@@ -632,23 +692,40 @@ taps and are delayed to the register latency of the slices (about 540 ps),
 so all port registers see the mean arrival of the block.
 
 If the SRAMs are clocked early, the offset is measured at FF and counted in
-the skew. Hold buffers on the SRAM inputs are budgeted at about one per
-input, 138 per macro or 690 per slice (about 55 um2). If an input needs
-several, the buffer allowance of section 8.1 is used up and slice
-utilization rises by up to about 4 points.
+the skew. Hold buffers on the SRAM inputs were budgeted at about one per
+input, 138 per macro or 690 per slice (about 55 um2). The SRAM inputs need
+about 50 ps of hold at every corner, so the first layout of the present
+outline took 3,327 buffers (243 um2) and missed the utilization window at
+55.2%. Hold repair at both levels therefore uses the kit's delay cells (HB1
+to HB4), which are barred from every other use. In the slice they took 218
+um2 (3,613 cells, R11).
 
 10 Power Grid and IR Drop
 =========================
 
-Bumps at 50 um pitch over the whole block alternate VDD and VSS. M9 and M8
-carry power from them, and M7 joins M8 to the slices' M6 pins and to the
-top's own rows. The slice grid uses M1 and M2 rails and M5 and M6 straps,
-with M5 straps over the macros' M4 rails. M5 straps are 0.12 um wide at a
-pitch of 5.4 um, and the M6 straps are pairs of 0.288 um at 10.8 um, spread
-evenly from the core's south edge to its north edge. The M6 straps are the
-slice's supply pins. In R08 the slice's own drop at the virus power was
-0.51% on VDD and 0.56% on VSS, with the hot spots at the clock buffers
-beside the SRAM clock pins at the top of the channels.
+Bumps with 16 um pads stand on a 50 um square lattice centred on the die,
+with VDD and VSS alternating along every row and column, so that the four
+nearest neighbours of a bump carry the other net. The die holds 9 columns
+and 7 rows of them, 32 VDD and 31 VSS bumps, each pad at least 1 um inside
+the die edge.
+
+M9 (vertical) and M8 (horizontal) carry only power. Their straps are 2.0 um
+wide, the widest the kit allows, and each net repeats every 6.25 um with the
+two nets 3.125 um apart, so the straps cover 64% of each layer. A bump pitch
+is eight strap pitches, so every pad covers the same straps. Two straps of
+its own net lie wholly under each pad, their centres 1.56 and 4.69 um from
+the pad's centre, and the pad's vias land on them. The sign-off feeds each
+net at points every 2 um along those two straps under each of its pads, 16
+a bump and 1,008 in all. M7 straps of 0.544 um repeat every 3.6 um and join
+M8 to the slices' M6 pins and to the top's own rows, which have M5 and M6
+straps and M1 and M2 rails. Where M7 crosses M8 and M8 crosses M9, the
+overlap is filled with vias at the kit's cut pitch.
+
+The slice grid uses M1 and M2 rails and M5 and M6 straps, with M5 straps
+over the macros' M4 rails. M5 straps are 0.12 um wide at a pitch of 5.4 um,
+and the M6 straps are pairs of 0.288 um at 10.8 um, spread evenly from the
+core's south edge to its north edge. The M6 straps are the slice's supply
+pins.
 
 The specification allows 3% drop per rail at 1.25 times the virus power.
 Static drop scales with current, so each level is judged at the virus power
@@ -667,10 +744,19 @@ with the limit shared out, as in the following table.
 |       |                |               | times                              |
 +-------+----------------+---------------+------------------------------------+
 
+In R11 the slice's own drop at the virus power was 0.42% on VDD and 0.26%
+on VSS, with the hot spot at the clock buffer of bank 0's SRAM, and the
+top's was 0.86% and 0.72% with each slice booked at 31.2 mW, the hot spots
+at a release output buffer on the east edge and at slice 7's power point.
+The sign-off books each SRAM at its Liberty power under the virus activity
+plus the 3.0 mW that the specification's limits add to each instance, about
+5.3 mW in all, so its power and drop are pessimistic against the
+specification's 3.0 mW an SRAM.
+
 The virus power is estimated in the following table. Every SRAM is booked at
 3.0 mW under the virus, although a slice accesses at most two of its five
 macros in a cycle (DR-12). Idle SRAMs (0.2 mW) count only in the workload
-power. The cells are shared out by cell count.
+power. The cells are shared out by the estimated cell counts of section 1.
 
 +-----------------------+--------+
 | Part                  | Power  |
@@ -686,7 +772,7 @@ power. The cells are shared out by cell count.
 | At 1.25 times         | 250 mW |
 +-----------------------+--------+
 
-Over the 0.139 mm2 die, 250 mW is about 1.8 W/mm2.
+Over the 0.150 mm2 die, 250 mW is about 1.67 W/mm2.
 
 11 Port Timing
 ==============
@@ -754,25 +840,42 @@ The known critical structures are listed in the following table.
 =======
 
 Every flop but those of the reset synchronizers is a scan flop. The chains
-are listed in the following table.
+are listed in the following table (R11).
 
 +----------+------------------------+-------------+------------------------------------------+
 | Chains   | Domain                 | Flops       | Ports                                    |
 +==========+========================+=============+==========================================+
-| 0 to 31  | slice s, chains 4s to  | 1,367       | ``scan_in[4s+3:4s]``,                    |
+| 0 to 31  | slice s, chains 4s to  | 1,368       | ``scan_in[4s+3:4s]``,                    |
 |          | 4s+3, ``clk``          |             | ``scan_out[4s+3:4s]``                    |
 +----------+------------------------+-------------+------------------------------------------+
-| 32 to 34 | top, ``clk``           | about 1,677 | ``scan_in[34:32]``, ``scan_out[34:32]``  |
+| 32 to 34 | top, ``clk``           | 1,270       | ``scan_in[34:32]``, ``scan_out[34:32]``  |
 +----------+------------------------+-------------+------------------------------------------+
-| 35       | top, ``pclk``          | up to 1,200 | ``scan_in[35]``, ``scan_out[35]``        |
+| 35       | top, 1,220 on ``clk``, | 1,270       | ``scan_in[35]``, ``scan_out[35]``        |
+|          | then 50 on ``pclk``    |             |                                          |
 +----------+------------------------+-------------+------------------------------------------+
 
-A chain does not mix clocks. The target of about 1,200 flops a chain is not
-met by the slice chains or by chains 32 to 34, because the slice has 5,468
-registers and the top 5,086, against 4,500 flops in the slice estimate.
-Clock gates
-take ``scan_en`` on their test enable, and SRAM enables are held off while
-``scan_en`` is 1. The scan outputs are tied to 0 in the RTL and are joined
+The 36 scan ports fix four chains a slice and four at the top, and the
+longest chain sets the shift time. The slice's 5,472 scan flops on four
+chains give 1,368 flops a chain, which is the bound for every chain of the
+block. The top's 5,080 scan flops (5,030 on ``clk`` and 50 on ``pclk``) are
+shared out evenly over its four chains, 1,270 each, so the top adds no shift
+time. The first figure of about 1,200 flops a chain came from the estimate
+of 4,500 flops a slice. The own scan check fails any top chain that is
+longer than the longest slice chain.
+
+Chain 35 takes the westmost 1,220 ``clk`` flops first and the ``pclk`` flops
+last, so its output stays on ``pclk``. A lockup latch (``DLLx1``) on ``clk``
+joins the two parts. It is open while ``clk`` is low, so the first ``pclk``
+flop may be clocked up to half a shift period after the last ``clk`` flop.
+In shift mode both clocks come from the tester's one shift clock in phase
+and are timed as related clocks. The paths from ``pclk`` to ``clk`` end on
+the D pins of scan flops, which no chain uses. They keep the functional
+mode's bound of one core period and have no hold check in that mode. A capture cycle (``scan_en`` 0) must pulse ``clk`` or ``pclk``, never
+both, because the ``pclk`` registers are clocked about 400 ps before the
+``clk`` registers and a crossing captured in one cycle misses hold (DR-25).
+
+Clock gates take ``scan_en`` on their test enable, and SRAM enables are held
+off while ``scan_en`` is 1. The scan outputs are tied to 0 in the RTL and are joined
 when the chains are stitched.
 
 14 Verification
@@ -804,8 +907,9 @@ listed in the following table. Each run ends in ``BENCH PASS`` or
 |                                          | queue, all eight slices releasing at once, chains under lane |
 |                                          | contention, move to an idle lane                             |
 +------------------------------------------+--------------------------------------------------------------+
-| ``+test=pool``                           | chain reads against 8-beat completions on one slice, 8-beat  |
-|                                          | completions out of order with the head last,                 |
+| ``+test=pool``                           | one queue holding all 256 pool entries of its slice behind   |
+|                                          | its head, chain reads against 8-beat completions on one      |
+|                                          | slice, 8-beat completions out of order with the head last,   |
 |                                          | ``FRAG_RESERVE`` change with numbers outstanding             |
 +------------------------------------------+--------------------------------------------------------------+
 | ``+test=protocol``                       | every kind of protocol error, duplicates before the ready    |
@@ -819,7 +923,10 @@ listed in the following table. Each run ends in ``BENCH PASS`` or
 |                                          | first cycle after it                                         |
 +------------------------------------------+--------------------------------------------------------------+
 | ``+test=registers``                      | register map, reset values, read-only writes, unmapped       |
-|                                          | addresses, counter clear                                     |
+|                                          | addresses, counter clear, parity errors planted through the  |
+|                                          | SRAM model, chains cut by them, a seventh fragment stored    |
+|                                          | with its chain flag set, once with the flag's parity broken  |
+|                                          | and once with it sound                                       |
 +------------------------------------------+--------------------------------------------------------------+
 | ``+test=random +seed=1`` and ``+seed=2`` | random traffic, random-spread completion rate reported       |
 +------------------------------------------+--------------------------------------------------------------+
@@ -888,6 +995,43 @@ run. Parity paths, the stop of a chain at a pointer error and counter
 saturation cannot be reached from the ports. Clearing a counter while
 errors arrive and port starvation are not tested, and ``STATUS`` and
 ``POOL_STATUS_s`` are checked only when settled.
+
+The parity cases are planted through the SRAM model, which stores a word
+with one named bit inverted when the word carries its fault signature, and
+with two named bits inverted when it carries a second signature. The walk's
+stop after 7 fragments is reached twice by a seventh fragment stored with
+its chain flag set. In the first case one bit is inverted, so the flag's
+parity fails as well and ends the chain by itself. A copy of the RTL
+without the limit passes that case, and a copy without both the limit and
+the flag's parity check fails it. The case is kept as a flag error on a last
+fragment. In the second case the flag is inverted together with its parity
+bit (bit 127), and only the limit can end the chain. All seven fragments
+are released and their entries freed, ``PARITY_ERRORS`` does not change,
+nothing is released after the seventh fragment, ``POOL_STATUS_0`` keeps its
+value and the queue's next number follows. The copy without the limit fails
+this case in the simulator and in Verilator. It follows the pointer 0 of the
+seventh fragment into the two fragments left behind an earlier broken chain,
+releases them although no queue expects them and frees their entries, so
+``POOL_STATUS_0`` reads 0x00FB_00FB instead of 0x00F9_00F9.
+
+The pool run gives all 256 entries of slice 0 to one queue with its head
+last, so no entry returns before the last one is written. Before that, the
+same queue frees entries 0 to 122 together while entry 124 waits as the
+allocator's next candidate.
+
+One mutant of the slice's sign-off draw cannot be seen at any port and
+remains a survivor: the reset input of the clock gate of bank 3's staging
+entry 2 held at 0. The entry's address, word and tag flops have no reset.
+They are read only while the entry's valid or wait bit is set or while the
+bank writes that entry, and these bits are cleared by the synchronous
+reset. The gate opens on the load that sets the valid bit, so the entry is
+always written before it is read, and a value kept across a reset never
+reaches the SRAM, the ready bits or the duplicate lookup.
+
+Two mutants of the top's draw survive: ``~pready_q`` held at 0 in the
+term that records an APB access during a reset (``ore_apb_regs``), and bit
+2 of the read request of bank 0 in slice 1. Neither has been traced to a
+port effect or shown to have none.
 
 Further checks of the project are a four-state reset simulation in which no
 control output is unknown after reset, a scan shift simulation through all

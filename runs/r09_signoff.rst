@@ -145,9 +145,12 @@ SRAM clock buffers at the top of its channels (3.54 and 3.92 mV).
 - ASAP7 has no LVS deck. The sign-off command traced the metal and vias of
   the GDS to the cells' pins, and the SRAMs are black boxes with their LEF
   pins.
-- The SRAMs' power comes from the kit's Liberty (5.3 mW each under the
-  virus), not from the specification's 3.0 mW. The own virus check uses
-  3.0 and 0.2 mW.
+- The sign-off books each SRAM at its Liberty power under the virus
+  activity (about 2.3 mW) plus the 3.0 mW that the specification's limits
+  add to each instance, 5.3 mW in all. Against the specification's 3.0 mW
+  an SRAM, the sign-off's power and drop are therefore pessimistic. The own
+  virus check uses 3.0 and 0.2 mW. (An earlier version of this record gave
+  the Liberty alone as the source.)
 - The release bars (``signoff run --release``) were not run.
 - Three mutants survive: a staging entry of bank 3 without its reset (no
   port shows it, since every reader is gated by a valid bit that the reset
