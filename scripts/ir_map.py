@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import re
 import subprocess
 import sys
 import tempfile
@@ -30,6 +31,7 @@ def main():
     parser.add_argument("--bin", type=float, default=2.0, help="bin size in um")
     parser.add_argument("--scale-mv", type=float, help="drop shown as full red; default the worst")
     parser.add_argument("--pixels", type=int, default=4, help="pixels a bin")
+    parser.add_argument("--blocks", help="instances drawn as squares of five bins, such as hardened blocks")
     parser.add_argument("--out", required=True, help="PNG file")
     args = parser.parse_args()
 
@@ -45,7 +47,10 @@ def main():
             drop = abs(args.supply - float(record["Voltage"])) * 1000.0
             column = min(max(int(x / args.bin), 0), columns - 1)
             row = min(max(int(y / args.bin), 0), rows - 1)
-            worst[row][column] = max(worst[row][column], drop)
+            reach = 2 if args.blocks and re.match(args.blocks, record["Instance"]) else 0
+            for r in range(max(row - reach, 0), min(row + reach, rows - 1) + 1):
+                for c in range(max(column - reach, 0), min(column + reach, columns - 1) + 1):
+                    worst[r][c] = max(worst[r][c], drop)
             if drop > peak[0]:
                 peak = (drop, x, y)
             count += 1
