@@ -871,8 +871,9 @@ In shift mode both clocks come from the tester's one shift clock in phase
 and are timed as related clocks. The paths from ``pclk`` to ``clk`` end on
 the D pins of scan flops, which no chain uses. They keep the functional
 mode's bound of one core period and have no hold check in that mode. A capture cycle (``scan_en`` 0) must pulse ``clk`` or ``pclk``, never
-both, because the ``pclk`` registers are clocked about 400 ps before the
-``clk`` registers and a crossing captured in one cycle misses hold (DR-25).
+both, because the ``pclk`` registers are clocked about 300 ps before the
+``clk`` registers at SS and 210 ps at FF (R11), and a crossing captured in
+one cycle misses hold (DR-25).
 
 Clock gates take ``scan_en`` on their test enable, and SRAM enables are held
 off while ``scan_en`` is 1. The scan outputs are tied to 0 in the RTL and are joined
