@@ -26,9 +26,9 @@ Figures from the flow are named by their run (R01, R02 and so on).
 |         | 5 is in the port 0 register, and number  |          | lane, and a chain keeps its lane to its  |                                  |                                |
 |         | 6 leaves first.                          |          | last fragment.                           |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
-| DR-3    | Queue 5 has ready heads 8 (three beats)  | serious  | The chain flag cancels the pick of the   | Murphi pipeline model            | Pipeline model passes (712,792 |
-|         | and 9. The chain flag of slot 8 returns  |          | cycle in which it returns. A release     | (model/murphi/ore_pipeline.m),   | states). Order and stall runs  |
-|         | in the cycle in which number 9 is        |          | buffer of three entries takes the read   | ``+test=order``, ``+test=stall`` | pass.                          |
+| DR-3    | Queue 5 has ready heads 8 (three beats)  | serious  | The chain flag cancels the pick of the   | Murphi pipeline model            | Pipeline model as built passes |
+|         | and 9. The chain flag of slot 8 returns  |          | cycle in which it returns. A release     | (model/murphi/ore_pipeline.m),   | (1,128,174 states). Order and  |
+|         | in the cycle in which number 9 is        |          | buffer of three entries takes the read   | ``+test=order``, ``+test=stall`` | stall runs pass.               |
 |         | picked. Fragment and event then meet at  |          | data, reads are started only while it    |                                  |                                |
 |         | one output register. Apart from that, a  |          | has room, counting reads in flight, and  |                                  |                                |
 |         | slice that is not granted a lane loses   |          | a paused chain resumes from the captured |                                  |                                |

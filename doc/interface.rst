@@ -237,8 +237,10 @@ timing.
 +------------------------------------+----------------------------------------------------------------+
 | Completion write and release read  | The read goes first and the write waits in the bank's staging  |
 | on one bank                        | buffer. When that buffer is full, its oldest write goes first  |
-|                                    | and the walk picks a queue whose head lies in another bank.    |
-|                                    | Neither data nor order changes.                                |
+|                                    | and the walk picks a queue whose head lies in another bank. If |
+|                                    | the oldest write is a closing slot that waits for its last     |
+|                                    | fragment's pool write, the slice takes no beat until that      |
+|                                    | write. Neither data nor order changes.                         |
 +------------------------------------+----------------------------------------------------------------+
 | Chain read and fragment write on   | The read goes first and the write waits in the pool's staging  |
 | the pool                           | buffer. When that buffer is full, the slice stops taking beats |

@@ -156,11 +156,13 @@ release meet on one bank. A bank whose staging buffer is full writes its
 oldest entry ahead of the read. The walk picks no queue whose head lies in a
 bank whose staging buffer is full at the start of the cycle. Because a slice
 takes one beat a cycle and each beat writes one bank or the pool, a bank
-staging buffer does not hold back the input. On the pool, chain reads go
-first and fragment writes wait in a pool staging buffer of two entries. When
-that buffer is full at the start of a cycle, a beat with ``first`` = 0 waits
-in the input skid, part-way through a completion if need be. The slice's
-beat ready is the skid being empty, registered.
+staging buffer holds back the input only when its oldest entry is a closing
+slot that waits for its last fragment's pool write. That bank is not forced,
+and the input waits until the pool write lets the slot go. On the pool,
+chain reads go first and fragment writes wait in a pool staging buffer of
+two entries. When that buffer is full at the start of a cycle, a beat with
+``first`` = 0 waits in the input skid, part-way through a completion if need
+be. The slice's beat ready is the skid being empty, registered.
 
 The value 4 of ``STAGE_DEPTH`` was chosen at the first synthesis as the
 depth whose size came nearest the estimate of 20,800 cells. The slice came
@@ -937,58 +939,109 @@ The release order and the slice pipeline are model-checked in Murphi
 grants, completions with every kind of protocol error, releases, pool
 credits, ``FRAG_RESERVE`` changes, pointer parity errors and core resets. It
 treats an unexpected beat as an error and checks data, order, pool ownership,
-credits and deadlock under pool credits. The pipeline model
-(model/murphi/ore_pipeline.m) follows one slice cycle by cycle, with the
-ready table, head-ready bypass, bank and pool staging, the release buffer
-and the chain walk, and checks data, order, lost read data, one fragment a
-cycle and deadlock. Each check was seen to fail on a seeded fault. The
-models run at the smallest sizes at which requests meet, given in the
-following table. A window of 4 did not finish within 300 s.
+credits and deadlock under pool credits.
 
-+------------------------+-----------------+----------------+-----------------+
-| Parameter              | Message model   | Pipeline model | Design          |
-+========================+=================+================+=================+
-| Ordered queues         | 2               | 2              | 16 per slice    |
-+------------------------+-----------------+----------------+-----------------+
-| Window                 | 2               | 2              | 64              |
-+------------------------+-----------------+----------------+-----------------+
-| Completion ports       | 2               | 1              | 4               |
-+------------------------+-----------------+----------------+-----------------+
-| Beats per completion   | 1 to 3          | 1 to 3         | 1 to 8          |
-+------------------------+-----------------+----------------+-----------------+
-| Pool entries           | 3               | 4              | 256             |
-+------------------------+-----------------+----------------+-----------------+
-| ``FRAG_RESERVE``       | 0 to 2, reset 2 | 2              | 0 to 7, reset 7 |
-+------------------------+-----------------+----------------+-----------------+
-| Slot banks             | none            | 2              | 4               |
-+------------------------+-----------------+----------------+-----------------+
-| Bank staging entries   | none            | 1 or 2         | 4               |
-+------------------------+-----------------+----------------+-----------------+
-| Pool staging entries   | none            | 1 or 2         | 2               |
-+------------------------+-----------------+----------------+-----------------+
-| Release buffer entries | none            | 3              | 3               |
-+------------------------+-----------------+----------------+-----------------+
+The pipeline model (model/murphi/ore_pipeline.m) follows one slice as built,
+one rule per clock cycle. It holds stage B and the port context, the spare
+and candidate entries and the free map, the pool staging buffer with its
+write notices, the bank staging buffers with the forced write and the closing
+slot's wait for its last fragment, the ready table with its late set and
+clear, head-ready and next-head-ready, the credit counter with its lags, and
+the walk with the cancelled pick, the pick held while a fragment returns, the
+read at the pool's own next pointer and its drop after the last fragment, the
+pause and the release buffer. It holds only the stalls and bypasses of
+section 2.1. It checks data, order, pool ownership, credits, the ready bits
+against the written slots, one read a cycle within the room of the release
+buffer, staging overflow, one part a cycle during a chain, and deadlock. For
+deadlock, every state must reach one in which each queue has released all it
+was granted or has its oldest part in the release buffer. Each check of both
+models was seen to fail on a seeded fault.
+
+The models run at the smallest sizes at which requests meet, given in the
+following table. The pipeline model starts in one of three layouts. Two
+outstanding numbers a queue of one to three beats run on four pool entries.
+One such number a queue runs on five entries, which fill the pool staging
+buffer during a chain read. Four single-beat numbers a queue run on one bank
+staging entry, which needs the forced write and the lookup at the head plus
+two.
+
++-----------------------------+-----------------+------------------------+-----------------+
+| Parameter                   | Message model   | Pipeline model         | Design          |
++=============================+=================+========================+=================+
+| Ordered queues              | 2               | 2                      | 16 per slice    |
++-----------------------------+-----------------+------------------------+-----------------+
+| Sequence numbers            | 2               | 4                      | 64              |
++-----------------------------+-----------------+------------------------+-----------------+
+| Outstanding numbers a queue | 2               | 2, 1 or 4 (layout)     | 64              |
++-----------------------------+-----------------+------------------------+-----------------+
+| Completion ports            | 2               | 1                      | 4               |
++-----------------------------+-----------------+------------------------+-----------------+
+| Beats per completion        | 1 to 3          | 1 to 3, 1 with four    | 1 to 8          |
+|                             |                 | numbers                |                 |
++-----------------------------+-----------------+------------------------+-----------------+
+| Pool entries                | 3               | 4, 5 with one number   | 256             |
++-----------------------------+-----------------+------------------------+-----------------+
+| ``FRAG_RESERVE``            | 0 to 2, reset 2 | 2                      | 0 to 7, reset 7 |
++-----------------------------+-----------------+------------------------+-----------------+
+| Slot banks                  | none            | 2                      | 4               |
++-----------------------------+-----------------+------------------------+-----------------+
+| Bank staging entries        | none            | 2, 1 with four numbers | 4               |
++-----------------------------+-----------------+------------------------+-----------------+
+| Pool staging entries        | none            | 2                      | 2               |
++-----------------------------+-----------------+------------------------+-----------------+
+| Release buffer entries      | none            | 3                      | 3               |
++-----------------------------+-----------------+------------------------+-----------------+
 
 Both models pass. The results of the last run, on 4 threads of a shared
-host, are given in the following table.
+host, are given in the following table. The times include the deadlock
+proofs.
 
-+----------+-----------+-------------+-------+--------+--------+
-| Model    | States    | Rules fired | Time  | Memory | Result |
-+==========+===========+=============+=======+========+========+
-| Message  | 1,253,054 | 25,151,710  | 140 s | 107 MB | pass   |
-+----------+-----------+-------------+-------+--------+--------+
-| Pipeline | 712,792   | 3,169,120   | 95 s  | 56 MB  | pass   |
-+----------+-----------+-------------+-------+--------+--------+
++----------+-----------+-------------+-------+--------+
+| Model    | States    | Rules fired | Time  | Result |
++==========+===========+=============+=======+========+
+| Message  | 1,253,054 | 25,151,710  | 114 s | pass   |
++----------+-----------+-------------+-------+--------+
+| Pipeline | 1,128,174 | 4,881,516   | 161 s | pass   |
++----------+-----------+-------------+-------+--------+
+
+A one-off run of the pipeline model with three outstanding multi-beat
+numbers a queue, outside ``make model``, passed with 3,445,190 states in
+450 s.
 
 The models hold one slice and leave out the crossbar, the release arbiter
-and its lanes, windows of more than two numbers, more than three beats, the
-walk's stop after 7 fragments, the grant handshake, the counters and the
-APB path. The pipeline model leaves out protocol errors, core reset, parity,
-a second port and staging depths of 3 and 4. It holds the chain walk as
-planned, without the follow read and pause of section 2.1, which are
-covered by the testbench runs alone. The message model found the first
-wording of protocol rule (d) wrong, and the rule was changed (Samsun-ORE
-Interface Specification, section 8.1).
+and its lanes, more than four sequence numbers (two in the message model),
+more than three beats, the walk's stop after 7 fragments, the grant
+handshake, the counters and the APB path. The pipeline model leaves out
+protocol errors, core reset, parity, ``FRAG_RESERVE`` changes, a second
+port, the slice input buffer, the lookups of stage A and bank staging depths
+of 3 and 4. At its sizes, stage B never needs its holds for a full bank
+staging buffer, a full pool staging buffer or an empty spare register.
+Copies of the model without them pass, so their need is left to the
+testbench runs. The message model found the first wording of protocol rule (d)
+wrong, and the rule was changed (Samsun-ORE Interface Specification, section
+8.1). The pipeline model found no counterexample in the RTL.
+
+Writing the pipeline model settled the following points of the slice's
+behaviour, which the RTL follows.
+
+- A slot whose chain flag is set cancels the pick of the cycle its data
+  returns. The cancelled pick still reads its bank, so that bank's staged
+  write waits a cycle.
+- The walk picks no queue while a fragment that may link on is returning or
+  a chain is paused. A pick and a chain read therefore never meet. Room in
+  the release buffer does not count a release of the same cycle, which keeps
+  ``rel_ready`` off the read enables, though counting it would lose no data.
+- A closing slot waits in bank staging until its last fragment is written to
+  the pool. A pool write that only a returning slot's chain flag allows is
+  announced a cycle late, and the slot waits a cycle more.
+- A bank whose staging buffer is full behind such a waiting slot is not
+  forced, and it holds back the input. Section 2.1 and the Samsun-ORE
+  Interface Specification, section 7, now state this case.
+- A beat that needs a pool entry waits in stage B while the spare register
+  is empty.
+- Ready bits are set a cycle after the slot write and cleared a cycle after
+  the head advance, and every lookup adds the set still held. The lookup at
+  the head plus two needs at least four sequence numbers.
 
 All twelve testbench runs pass in the simulator and in Verilator. Eight
 copies of the RTL, each with one fault, were each caught by their covering
