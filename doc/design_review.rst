@@ -255,8 +255,8 @@ listed in the following table.
 |         | exception.                               |          | constrained on ``pclk`` and driven by a  |                                  |                                |
 |         |                                          |          | ``pclk`` flop, so its path stays timed.  |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
-| DR-27   | The summary tables of sections 1 and 15  | moderate | Both tables carry the figures of the     | Whole sign-off runs of both      | Open until the whole runs of   |
-|         | gave the old die and the IR and timing   |          | final layouts, and IR and timing are     | levels                           | R12.                           |
+| DR-27   | The summary tables of sections 1 and 15  | moderate | Both tables carry the figures of the     | Whole sign-off runs of both      | Fixed. Both levels passed the  |
+|         | gave the old die and the IR and timing   |          | final layouts, and IR and timing are     | levels                           | whole sign-off runs of R12.    |
 |         | of the old grid.                         |          | measured again.                          |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 | DR-28   | The power density used the estimated     | minor    | 250 mW over 0.150 mm2 is 1.67 W/mm2.     | Plan section 10                  | Fixed.                         |

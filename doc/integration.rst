@@ -13,10 +13,12 @@ core clock ``clk`` runs at 1,250 ps (800 MHz) and the APB clock ``pclk`` at
 Interface Specification, and the floorplan, clocking and power grid in the
 Samsun-ORE Ordered-Release Engine specification.
 
-The views are built from the layouts of run R11, and figures marked R11 were
-measured on them. Figures marked with an earlier run come from that run on
-the previous outline of 443.2 x 334.8 um. Unmarked figures are specification
-values.
+The views were read on the layouts of run R11, and figures marked R11 were
+measured on them. The release run R12 rebuilt both levels from a clean
+checkout to the same DEF and netlists (the GDS files differ only in about a
+thousand bytes of their record dates) and signed them off at both levels.
+Figures marked with an earlier run come from that run on the previous
+outline of 443.2 x 334.8 um. Unmarked figures are specification values.
 
 2 Views
 =======
@@ -556,23 +558,23 @@ following table, each with its figure and run.
 +------------------------------+----------------------------------------+----------+
 | Limitation                   | Figure                                 | Run      |
 +==============================+========================================+==========+
-| Mutants of the top's         | 2 of 30 survive (control mutants 20 of | R09      |
+| Mutants of the top's         | 2 of 30 survive (control mutants 20 of | R12      |
 | sign-off draw that no test   | 20)                                    |          |
 | kills                        |                                        |          |
 +------------------------------+----------------------------------------+----------+
-| Slice mutant that no port    | the entry is always written before it  | R09      |
+| Slice mutant that no port    | the entry is always written before it  | R12      |
 | can show, the clock gate of  | is read                                |          |
 | bank 3's staging entry 2     |                                        |          |
 | with its reset input held at |                                        |          |
 | 0                            |                                        |          |
 +------------------------------+----------------------------------------+----------+
-| ASAP7 has no LVS deck        | sign-off traced the metal and vias of  | R09      |
+| ASAP7 has no LVS deck        | sign-off traced the metal and vias of  | R12      |
 |                              | the GDS to the cells' pins, with the   |          |
 |                              | SRAMs as black boxes with their LEF    |          |
 |                              | pins                                   |          |
 +------------------------------+----------------------------------------+----------+
-| DRC on sampled windows       | 36 of the slice's 165 windows and 306  | R09      |
-|                              | of the top's 1,530                     |          |
+| DRC on sampled windows       | 36 of the slice's 165 windows and 313  | R12      |
+|                              | of the top's 1,564                     |          |
 +------------------------------+----------------------------------------+----------+
 | SRAM timing typical only     | kit timing derated by 10% at every     |          |
 |                              | corner                                 |          |
@@ -583,9 +585,6 @@ following table, each with its figure and run.
 | Virus below every bank every | bank duty 0.182, 7.3 of 40 macros a    | bench    |
 | cycle                        | cycle, while the drop books all 40     |          |
 +------------------------------+----------------------------------------+----------+
-| Walk's stop after 7          | a seventh fragment's chain flag cannot | R09      |
-| fragments not tested alone   | be set without breaking its parity     |          |
-+------------------------------+----------------------------------------+----------+
 | Capture rule not checked     | sign-off has no capture mode (section  |          |
 |                              | 9)                                     |          |
 +------------------------------+----------------------------------------+----------+
@@ -595,12 +594,4 @@ following table, each with its figure and run.
 | Shapes beyond the outline    | 0.023 um at the top's south and north  | R11      |
 |                              | edges, 0.144 um at the slice's south   |          |
 |                              | edge                                   |          |
-+------------------------------+----------------------------------------+----------+
-| Sign-off of the R11 layouts  | the last whole sign-off runs recorded  | R09, R11 |
-|                              | for the top are on the previous        |          |
-|                              | outline, and the slice's whole run on  |          |
-|                              | its R11 layout passed every check but  |          |
-|                              | record                                 |          |
-+------------------------------+----------------------------------------+----------+
-| Release bars of sign-off     | not run                                | R09      |
 +------------------------------+----------------------------------------+----------+

@@ -47,7 +47,7 @@ The main figures are listed in the following table.
 +--------------------+--------------------------------------------------------------+
 | Cells (estimate)   | 20,800 per slice, 16,000 in the top, 182,400 in all          |
 +--------------------+--------------------------------------------------------------+
-| Cells (synthesis)  | 19,521 per slice, 17,085 in the top, 173,253 in all          |
+| Cells (synthesis)  | 19,521 per slice, 17,043 in the top, 173,211 in all (R12)    |
 +--------------------+--------------------------------------------------------------+
 | Peak rate          | 4 completions and 4 releases per cycle, at most 1 of each    |
 |                    | per slice                                                    |
@@ -746,10 +746,12 @@ with the limit shared out, as in the following table.
 |       |                |               | times                              |
 +-------+----------------+---------------+------------------------------------+
 
-In R11 the slice's own drop at the virus power was 0.42% on VDD and 0.26%
+In R12 the slice's own drop at the virus power was 0.42% on VDD and 0.26%
 on VSS, with the hot spot at the clock buffer of bank 0's SRAM, and the
-top's was 0.86% and 0.72% with each slice booked at 31.2 mW, the hot spots
-at a release output buffer on the east edge and at slice 7's power point.
+top's was 0.84% and 0.72% with each slice at its own run's 31.15 mW, the
+hot spots at the release output buffers on the east edge and at slice 7's
+power point. At 1.25 times the virus power the two levels sum to 1.57% on
+VDD and 1.23% on VSS.
 The sign-off books each SRAM at its Liberty power under the virus activity
 plus the 3.0 mW that the specification's limits add to each instance, about
 5.3 mW in all, so its power and drop are pessimistic against the
@@ -1111,26 +1113,38 @@ measured figures are given in the following table.
 +------------------------------------+------------------+------------------------+
 | Figure                             | Value            | Source                 |
 +====================================+==================+========================+
-| Slice cells after synthesis        | 19,521           | R08                    |
+| Slice cells after synthesis        | 19,521           | R12                    |
 +------------------------------------+------------------+------------------------+
-| Top cells after synthesis          | 17,085           | R09                    |
+| Top cells after synthesis          | 17,043           | R12                    |
 +------------------------------------+------------------+------------------------+
-| Slice outline                      | 104.98 x 142.56  | R08                    |
+| Slice outline                      | 107.568 x 140.40 | R12                    |
 |                                    | um               |                        |
 +------------------------------------+------------------+------------------------+
-| Die                                | 443.2 x 334.8 um | R08                    |
+| Die                                | 453.6 x 330.48   | R12                    |
+|                                    | um, 1.373:1      |                        |
 +------------------------------------+------------------+------------------------+
-| Slice setup and hold slack         | +151.7 ps SS,    | R09, sign-off          |
-|                                    | +6.7 ps FF       |                        |
+| Slice utilization after routing    | 54.1%            | R12, own check         |
 +------------------------------------+------------------+------------------------+
-| Flat setup and hold slack          | +42.9 ps SS,     | R09, own check         |
-|                                    | +9.8 ps FF       |                        |
+| Slice setup and hold slack         | +125.5 ps SS,    | R12, sign-off          |
+|                                    | +8.7 ps FF       |                        |
 +------------------------------------+------------------+------------------------+
-| Slice IR at the virus power        | 0.51% VDD,       | R08, sign-off          |
-|                                    | 0.56% VSS        |                        |
+| Top setup and hold slack           | +57.1 ps SS,     | R12, sign-off          |
+|                                    | +8.6 ps FF       |                        |
 +------------------------------------+------------------+------------------------+
-| Top IR at the virus power          | 1.28% VDD,       | R09, sign-off          |
-|                                    | 1.28% VSS        |                        |
+| Flat setup and hold slack          | +39.7 ps SS,     | R12, own check         |
+|                                    | +7.7 ps FF       |                        |
++------------------------------------+------------------+------------------------+
+| Slice IR at the virus power        | 0.42% VDD,       | R12, sign-off          |
+|                                    | 0.26% VSS        |                        |
++------------------------------------+------------------+------------------------+
+| Top IR at the virus power          | 0.84% VDD,       | R12, sign-off          |
+|                                    | 0.72% VSS        |                        |
++------------------------------------+------------------+------------------------+
+| IR of both levels at 1.25 times    | 1.57% VDD,       | R12, own check         |
+| the virus power                    | 1.23% VSS        |                        |
++------------------------------------+------------------+------------------------+
+| Scan chains                        | slice 1,368, top | R12, own check         |
+|                                    | 1,270 flops      |                        |
 +------------------------------------+------------------+------------------------+
 | ``completions_per_cycle``          | 4.000            | testbench              |
 +------------------------------------+------------------+------------------------+
@@ -1138,7 +1152,7 @@ measured figures are given in the following table.
 +------------------------------------+------------------+------------------------+
 | ``empty_latency_cycles``           | 11               | testbench              |
 +------------------------------------+------------------+------------------------+
-| Lines and branches covered         | 100% and 100%    | R09, sign-off          |
+| Lines and branches covered         | 100% and 100%    | R12, sign-off          |
 +------------------------------------+------------------+------------------------+
 
 The sign-off verdicts and the open items are kept in the README and in

@@ -58,6 +58,23 @@ standard-cell area in um2, after synthesis for R01 and after the stage named for
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 | R09 | a0d30aa   | top       | whole sign-off   | +61.4   | 0      | +30.9 / +9.3   |          | 0     | 3,630  |
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R11 | f27ea18   | slice     | clock tree       | +32.5   | 0      | +22.6 / +8.0   |          |       | 3,895  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R11 | f27ea18   | slice     | routed, ECO, GDS | +105.2  | 0      | +31.0 / +10.9  |          | 0     | 4,060  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R11 | f27ea18   | slice     | whole sign-off   | +125.5  | 0      | +25.0 / +8.7   |          | 0     | 3,982  |
+|     |           |           | but record       |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R11 | f2ae25e   | top       | global route     | met     | 0      | +31.5 / +10.1  | 4        |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R11 | f2ae25e   | top       | routed, ECO, GDS | met     | 0      | +50.1 / +18.1  |          | 0     | 3,671  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R12 | 167c140   | slice     | whole sign-off,  | +125.5  | 0      | +25.0 / +8.7   |          | 0     | 3,982  |
+|     |           |           | clean rebuild    |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R12 | 167c140   | top       | whole sign-off,  | +57.1   | 0      | +48.7 / +8.6   |          | 0     | 3,671  |
+|     |           |           | clean rebuild    |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 
 The DRC column gives the router's own markers, and for the sign-off rows
 the kit's DRC deck in the sign-off command, beyond the classes a stock
@@ -72,6 +89,11 @@ The runs that decided something have short records.
 - R04 to R06: first layouts to GDS, the slice's sign-off run and the own checks (r04_first_signoff.rst).
 - R08: the slice's power grid, SRAM clock lead and utilization (r08_slice_grid_and_clock.rst).
 - R09: the whole sign-off runs of both levels (r09_signoff.rst).
+- R11: the outline at 1.37:1, the bumps at 50 um with the M8 and M9 grid,
+  the slice grid at its edges and the balanced scan chains
+  (r11_outline_bumps_scan.rst).
+- R12: the release run, ``make signoff`` from a clean checkout, with the
+  release bars, the virus run and the IR reports (r12_release.rst).
 
 3 Test Suite
 ============
@@ -92,3 +114,9 @@ core had been sized for 54% after routing (50.1% placed). The check was
 mended in b7508c6. The lock check is not applicable in a clone with no
 locked copies beside it. The suite passed again on commit db10cdf, the last of
 the session, in 16 min 14 s.
+
+R12 ran ``make signoff`` on a clean clone of commit 167c140 (88 min; see
+its record). The suite ran through ``.ci/run`` on a clean clone of commit
+fa6df09 with an empty home folder and passed in 19 min 10 s, while two
+sign-off runs shared the host. The lock check is not applicable in that
+clone, which has no locked copies beside it.

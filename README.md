@@ -18,16 +18,29 @@ are listed in `tools/README.rst`. The runs are recorded in `runs/`.
 
 ## Status
 
-**SIGNOFF PASS at both levels.** The sign-off command passed the slice
-`ore_slice` and the block `ore_top` (R09), each in a whole run of every
-check, both recorded in `runs/signoff.csv`. The release bars
-(`signoff run --release`) were not run. One item of the project's own
-checks stays open and is listed in `signoff/pending` with its figure and
-cause: the scan chains are longer than the plan's about 1,200 flops (slice
-1,368, top 1,677), because the registers exceed the plan's estimate and the
-chain count is fixed by the ports.
+**SIGNOFF PASS at both levels (R12).** `make signoff` on a clean checkout
+of commit 167c140 rebuilt both levels from the RTL to GDS and the hand-off
+views in 88 minutes, and the sign-off command passed the slice `ore_slice`
+(28 checks) and the block `ore_top` (29 checks) in whole runs, recorded in
+`runs/signoff.csv`. Every own check passed and failed on its bad input.
+`signoff/pending` is empty. `signoff run --release` then passed at both
+levels on that build, with nothing open (slice 29 checks, top 30, record
+included).
 
-RTL freeze is declared at commit a0d30aa (see `doc/plan.rst`, section 15).
+The figures below come from that run (its record is R12 in `runs/`). Commits after
+167c140 change documents, the Murphi model and the run records only.
+
+What stays open, though no check fails on it, is listed with its figure in
+the integration notes, section 12: the sign-off's DRC deck ran on the
+windows it draws (36 of 165 in the slice, 313 of 1,564 at the top); ASAP7
+has no LVS deck, so the sign-off traced metal to pins; the SRAM timing is
+typical only; the SRAMs' power is booked at their Liberty power plus 3.0 mW
+(about 5.3 mW each), pessimistic against the specification's 3.0 mW; the
+virus reaches 7.3 of the 40 SRAMs a cycle (a slice reaches at most 2 of its
+5); no mode times a capture cycle, so a capture must pulse `clk` or `pclk`
+alone; two mutants of the top's draw and one of the slice's survive.
+
+RTL freeze is declared at commit a0d30aa (specification, section 15).
 Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
@@ -38,24 +51,49 @@ The targets are the specification's. Each figure names the run that made it
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,250 ps | slice +151.7 ps, top +61.4 ps (sign-off); flat top with slices +42.9 ps (own) | R09 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | slice +6.7 ps, top +9.3 ps (sign-off); flat +9.8 ps (own) | R09 |
-| Both modes (func, shift) | clean | clean at SS, TT and FF in both modes at both levels (sign-off) | R09 |
-| Sustained throughput | 4 completions and 4 releases a cycle (locked goal 3.96) | 4.000 and 4.000; the workload run fails below 3.96 and passes on the final netlists (sign-off gatesim) | R09 |
-| Completion to release, empty queue | at most 12 cycles | 11 (10 single-beat) | R09 |
-| Clock insertion from the `clk` pin | at most 595 ps | slice 191 ps, top 453 ps, flat 452 ps (own, SS) | R09 |
-| Clock skew, both levels | at most 100 ps | slice 18 ps, top 35 ps, flat 41 ps, SRAM clock pins included (own, SS) | R09 |
-| SLVT share at each level | at most 35% | slice 1.3%, top 5.2% (own) | R09 |
-| Static IR at 1.25 times the virus power, whole block | at most 3% per rail | VDD 2.23%, VSS 2.30% (own: slice 0.51% / 0.56% plus top 1.28% / 1.28% from sign-off, times 1.25) | R09 |
-| Slice IR at the virus power | 0.6% (share of the 3%) | VDD 0.51%, VSS 0.56% (sign-off; 1.23% and 6.25% in R06) | R08 |
-| Top IR at the virus power, slices drawing 31.0 mW each | 1.8% (share of the 3%) | VDD 1.28%, VSS 1.28% (sign-off) | R09 |
-| Slice utilization | 54% | 55.0% after routing, 50.2% placed (own) | R08 |
-| Top channels | at most 12 um | 11.66 um | R09 |
-| Virus against sustained standard-cell power | virus higher | 50.5 against 45.8 mW (own, estimate at TT) | R09 |
-| Cells, slice (estimate) | about 20,800 | 19,521 after synthesis (STAGE_DEPTH 4), reported, not padded | R08 |
-| Cells, top's own (estimate) | about 16,000 | 17,085 after synthesis | R09 |
-| Outline | slice at 54%, die about 1.4:1 | slice 104.98 x 142.56 um, die 443.2 x 334.8 um (1.32:1) | R08 |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | R09 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,250 ps | slice +125.5 ps, top +57.1 ps (sign-off); flat top with slices +39.7 ps (own) | R12 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | slice +8.7 ps, top +8.6 ps (sign-off); flat +7.7 ps (own) | R12 |
+| Both modes (func, shift) | clean | clean at SS, TT and FF in both modes at both levels (sign-off) | R12 |
+| Sustained throughput | 4 completions and 4 releases a cycle (locked goal 3.96) | 4.000 and 4.000, also on the final netlists (sign-off gatesim) | R12 |
+| Completion to release, empty queue | at most 12 cycles | 11 | R12 |
+| Clock insertion from the `clk` pin | at most 595 ps | slice 202 ps, top 476 ps, flat 475 ps (own, SS) | R12 |
+| Clock skew, both levels | at most 100 ps | slice 41 ps, top 43 ps, flat 72 ps, SRAM clock pins included (own, SS) | R12 |
+| SLVT share at each level | at most 35% | slice 1.6%, top 1.5% (own) | R12 |
+| Static IR at 1.25 times the virus power, whole block | at most 3% per rail | VDD 1.57%, VSS 1.23% (own sum of the sign-off's drops at both levels, times 1.25) | R12 |
+| Slice IR at the virus power | 0.6% (share of the 3%) | VDD 0.42%, VSS 0.26% (sign-off; 0.66% and 0.79% on the first layout of the outline, R11) | R12 |
+| Top IR at the virus power, slices at 31.15 mW each | 1.8% (share of the 3%) | VDD 0.84%, VSS 0.72% (sign-off; 1.28% with the earlier bump array, R09) | R12 |
+| Bumps | 50 um pitch, VDD and VSS alternating | 63 bumps on a 50 um lattice, 32 VDD and 31 VSS, M8 and M9 straps of 2 um every 6.25 um a net | R12 |
+| Slice utilization | 54% (own window 1 point) | 54.1% after routing (own) | R12 |
+| Top channels | at most 12 um | 11.66 um (own) | R12 |
+| Outline (locked goals) | slice at most 15,120 um2; die at most 150,000 um2, aspect 1.35 to 1.45 | slice 107.568 x 140.40 um (15,103 um2); die 453.6 x 330.48 um (149,906 um2), 1.373:1 (sign-off goals) | R12 |
+| Scan chains | every chain, shifted | 36 chains shifted; slice chains 1,368 flops, top chains 1,270, none longer than a slice chain (own) | R12 |
+| Virus against sustained standard-cell power | virus higher | 50.9 against 46.6 mW (own, estimate at TT) | R12 |
+| Cells, slice (estimate) | about 20,800 | 19,521 after synthesis (STAGE_DEPTH 4), reported, not padded | R12 |
+| Cells, top's own (estimate) | about 16,000 | 17,043 after synthesis | R12 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | R12 |
+
+## Exit criteria
+
+The specification's exit criteria are met as follows, each with its
+evidence.
+
+1. Both rails are within the IR limit under the virus: 1.57% on VDD and
+   1.23% on VSS at 1.25 times the virus power against 3% (R12), with the
+   sign-off's ir check passing at both levels. The hot spots before and
+   after the fixes, with their maps, are in the run record R11 (top 1.28%
+   to 0.84%, slice 0.79% to 0.26% on VSS) and those of the release in the
+   record R12.
+2. Setup and hold are clean in both modes after every grid and clock
+   change: the sign-off's slack check passed in `func` and `shift` at SS,
+   TT and FF at both levels on the final layouts (R12), after the last
+   changes to the grid, the clock buffers of the SRAMs and the ECO.
+3. The sustained run shows 4.000 completions and 4.000 releases a cycle,
+   and the sign-off's gatesim check passed it on the final netlists of both
+   levels from four start states (R12).
+4. Clock insertion, skew and SLVT share meet their targets at both levels:
+   insertion at most 476 ps against 595, skew at most 72 ps against 100
+   with the SRAM clock pins counted, SLVT 1.6% and 1.5% against 35% (own
+   checks, R12).
 
 ## Use
 
@@ -73,7 +111,7 @@ sign-off of both levels. Other targets:
 | `make slice-final`| slice from RTL to routed database, GDS and views                    |
 | `make top-final`  | top from RTL to routed database and GDS, with the slice             |
 | `make handoff`    | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels             |
-| `make signoff`    | the sign-off command on the slice, then on the top                  |
+| `make signoff`    | both levels and the views from a clean checkout, the sign-off command on each level, and every own check with its bad input |
 | `make checks`     | the project's own checks beside sign-off (`checks-bad` shows each fail) |
 | `make model`      | the Murphi models (needs the Debian package rumur; outside CI)      |
 | `make doc-images` | the layout pictures of the documents, from the flow's own          |
@@ -81,6 +119,16 @@ sign-off of both levels. Other targets:
 ## Tools
 
 The project needs the sign-off command `signoff` (1.6d), OpenROAD, Yosys,
-KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, and the team's synthesis, layout, simulation and equivalence
-tools named in `tools/README.rst`. Only `signoff` gives a sign-off verdict.
+KLayout, Verilator, ImageMagick and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, and the team's synthesis, layout,
+simulation and equivalence tools named in `tools/README.rst`. Only
+`signoff` gives a sign-off verdict.
+
+## Release 1.0
+
+Release 1.0 is the tag `v1.0`, on the commit that completes this section.
+Its RTL, testbench, constraints, flow and checks are those of commit
+167c140, which the release run R12 rebuilt from a clean checkout and signed
+off at both levels (run record R12). The commits between add the
+run records, the documents and the Murphi model, which no sign-off check
+reads except the interface specification's text in the design check.
