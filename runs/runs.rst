@@ -119,4 +119,6 @@ R12 ran ``make signoff`` on a clean clone of commit 167c140 (88 min; see
 its record). The suite ran through ``.ci/run`` on a clean clone of commit
 fa6df09 with an empty home folder and passed in 19 min 10 s, while two
 sign-off runs shared the host. The lock check is not applicable in that
-clone, which has no locked copies beside it.
+clone, which has no locked copies beside it. It passed again on commit
+438a225, the last before the release tag, in 18 min 29 s on an otherwise
+quiet host.

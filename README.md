@@ -130,5 +130,6 @@ Release 1.0 is the tag `v1.0`, on the commit that completes this section.
 Its RTL, testbench, constraints, flow and checks are those of commit
 167c140, which the release run R12 rebuilt from a clean checkout and signed
 off at both levels (run record R12). The commits between add the
-run records, the documents and the Murphi model, which no sign-off check
-reads except the interface specification's text in the design check.
+run records, the documents and the Murphi model. Of these, only the
+interface specification is read by a sign-off check (design), which passed
+again with the lock check on the tagged commit.
