@@ -27,18 +27,24 @@ views in 88 minutes, and the sign-off command passed the slice `ore_slice`
 levels on that build, with nothing open (slice 29 checks, top 30, record
 included).
 
-The figures below come from that run (its record is R12 in `runs/`). Commits after
-167c140 change documents, the Murphi model and the run records only.
+The figures below come from that run (its record is R12 in `runs/`).
+Commits after 167c140 change documents, the Murphi model and the run
+records only.
 
 What stays open, though no check fails on it, is listed with its figure in
-the integration notes, section 12: the sign-off's DRC deck ran on the
-windows it draws (36 of 165 in the slice, 313 of 1,564 at the top); ASAP7
-has no LVS deck, so the sign-off traced metal to pins; the SRAM timing is
-typical only; the SRAMs' power is booked at their Liberty power plus 3.0 mW
-(about 5.3 mW each), pessimistic against the specification's 3.0 mW; the
-virus reaches 7.3 of the 40 SRAMs a cycle (a slice reaches at most 2 of its
-5); no mode times a capture cycle, so a capture must pulse `clk` or `pclk`
-alone; two mutants of the top's draw and one of the slice's survive.
+the integration notes, section 12:
+
+- The sign-off's DRC deck ran on the windows it draws, 36 of 165 in the
+  slice and 313 of 1,564 at the top.
+- ASAP7 has no LVS deck, so the sign-off traced the metal to the pins.
+- The SRAM timing is typical only.
+- The SRAMs' power is booked at their Liberty power plus 3.0 mW (about 5.3
+  mW each), pessimistic against the specification's 3.0 mW.
+- The virus reaches 7.3 of the 40 SRAMs a cycle, since a slice reaches at
+  most 2 of its 5.
+- No mode times a capture cycle, so a capture must pulse `clk` or `pclk`
+  alone.
+- Two mutants of the top's draw and one of the slice's survive.
 
 RTL freeze is declared at commit a0d30aa (specification, section 15).
 Later RTL changes need a reason from a report, a review or a failing test.
