@@ -64,6 +64,7 @@ proc net_pins {} {
     return $pins
 }
 
+set violations 0
 if {![llength $misses]} {
     puts "ECO: every corner meets setup and hold with margin and the limits on routed wires, nothing to repair"
     set touched 0
@@ -105,10 +106,10 @@ if {![llength $misses]} {
         detailed_route -output_drc $results/9_eco.drc.rpt \
             -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
         set channel [open $results/9_eco.drc.rpt]
-        set left [regexp -all -line {^violation type} [read $channel]]
+        set violations [regexp -all -line {^violation type} [read $channel]]
         close $channel
-        puts "ECO: routing call $call left $left violations"
-        if {!$left} break
+        puts "ECO: routing call $call left $violations violations"
+        if {!$violations} break
     }
     filler_placement $fill_cells
     global_connect
@@ -121,12 +122,6 @@ if {![llength $misses]} {
 
 puts "macros: [check_macros]"
 check_supplies
-set violations 0
-if {$touched} {
-    set channel [open $results/9_eco.drc.rpt]
-    set violations [regexp -all -line {^violation type} [read $channel]]
-    close $channel
-}
 set antennas [check_antennas -report_file $results/9_eco.antenna.rpt]
 
 save_stage 9_eco

@@ -128,12 +128,15 @@ def main():
     row[3] = (banks[3], "R0", channel_high)
     channel_pool = round(width - 5 * macro_width - channel_low - channel_high, 4)
 
+    placements = []
     x = 0.0
-    spans = []
     for inst, orient, gap in row:
         x = snap(x + gap, SITE_WIDTH)
-        spans.append((max(x - halo, 0.0), min(x + macro_width + halo, width)))
+        placements.append({"name": inst.name, "master": inst.master, "orient": orient,
+                           "x": x, "y": round(height - macro_height, 4),
+                           "pin_edge": "east" if orient == "MY" else "west"})
         x += macro_width
+    spans = [(max(place["x"] - halo, 0.0), min(place["x"] + macro_width + halo, width)) for place in placements]
     covered = 0.0
     reach = 0.0
     for low, high in sorted(spans):
@@ -148,14 +151,6 @@ def main():
     routed_area = placed_area * settings["route_growth"]
     expected = routed_area / free
 
-    placements = []
-    x = 0.0
-    for inst, orient, gap in row:
-        x = snap(x + gap, SITE_WIDTH)
-        placements.append({"name": inst.name, "master": inst.master, "orient": orient,
-                           "x": x, "y": round(height - macro_height, 4),
-                           "pin_edge": "east" if orient == "MY" else "west"})
-        x += macro_width
     channels = [
         {"name": "bank01", "x0": placements[0]["x"] + macro_width, "x1": placements[1]["x"]},
         {"name": "bank23", "x0": placements[2]["x"] + macro_width, "x1": placements[3]["x"]},
