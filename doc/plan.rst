@@ -1084,10 +1084,32 @@ reset. The gate opens on the load that sets the valid bit, so the entry is
 always written before it is read, and a value kept across a reset never
 reaches the SRAM, the ready bits or the duplicate lookup.
 
-Two mutants of the top's draw survive: ``~pready_q`` held at 0 in the
-term that records an APB access during a reset (``ore_apb_regs``), and bit
-2 of the read request of bank 0 in slice 1. Neither has been traced to a
-port effect or shown to have none.
+Two mutants of the top's draw cannot be seen at any port either and remain
+survivors. The first holds ``~pready_q`` at 0 in the term that records a
+core reset during an APB access (``ore_apb_regs``), so the record is never
+set. With a requester that follows the APB protocol, the record is set only
+at the edge at which the APB side answers an access that it failed for the
+core reset, and it is cleared at the next edge because ``apb_pready`` is
+then high. In that cycle the requester is in its access phase, no setup
+phase is taken, and the record decides nothing. Only a requester that holds
+its setup phase into the cycle in which ``apb_pready`` is high sees the
+change, as a second and failed response, which is why the check with free
+inputs cannot replace the mutant. A one-off proof by induction of the APB
+side with a protocol-abiding requester found the outputs of the mutated
+copy equal to those of the RTL. Reads, writes and back-to-back reads
+against core resets of 2 to 60 ``clk`` cycles, at every ``clk`` offset
+from before the setup phase to after the response, gave the same responses
+on both copies of the top.
+
+The second holds at 0 bit 2 (bank 2) of the bank read vector that the
+release walk of slice 1 has formed from queue 0, at the OR that adds the
+bank of queue 1's head. The check names it after the read request of bank
+0, the first of the four bits that the OR feeds. The OR's result is used
+only when queue 1 is picked, and the pick holds at most one queue, so the
+vector formed from queue 0 is then 0. The held bit never reaches a read
+request, whatever the state and inputs. A one-off proof of the walk, with
+bit 2 held at 0 in the OR of every queue, found its outputs and next state
+equal to those of the RTL for any register values.
 
 Further checks of the project are a four-state reset simulation in which no
 control output is unknown after reset, a scan shift simulation through all
