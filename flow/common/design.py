@@ -2,6 +2,7 @@
 # design.py    Readers for settings, LEF and gate netlists
 # ============================================================================
 
+import math
 import re
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -147,3 +148,36 @@ def attached(netlist, masters, inst):
         if any(net in nets for bits in other.pins.values() for net in bits):
             found.append(other)
     return found
+
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+
+def spare_cells(settings):
+    """Masters and counts of one spare group, its tie cell included."""
+    items = settings["spare_mix"]
+    cells = [(items[index], int(items[index + 1])) for index in range(0, len(items), 2)]
+    return cells + [(settings["spare_tie"], settings["spare_ties"])]
+
+
+def spare_area(settings, masters):
+    return sum(masters[name].area * count for name, count in spare_cells(settings))
+
+
+def spare_lattice(box, reach):
+    """Centres of the fewest equal cells of the box whose corners lie within
+    reach of their centre."""
+    x0, y0, x1, y1 = box
+    width, height = x1 - x0, y1 - y0
+    best = None
+    for rows in range(1, 64):
+        half = height / (2 * rows)
+        if half >= reach:
+            continue
+        columns = math.ceil(width / (2 * math.sqrt(reach * reach - half * half)))
+        if best is None or columns * rows < best[0] * best[1]:
+            best = (columns, rows)
+    columns, rows = best
+    return [(round(x0 + width * (2 * i + 1) / (2 * columns), 3), round(y0 + height * (2 * j + 1) / (2 * rows), 3))
+            for j in range(rows) for i in range(columns)]

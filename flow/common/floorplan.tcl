@@ -30,13 +30,15 @@ foreach place $macro_places {
     if {[$block findInst $name] eq "NULL"} {
         error "macro $name of the plan is not in the netlist"
     }
-    # place_macro keeps macros inside the core, and a slice's macros stand
-    # above its north core edge, so those are placed through the database.
+    # place_macro keeps macros inside the core, and macros that stand on the
+    # die's south or north edge reach past the core, so those are placed
+    # through the database.
     set inst [$block findInst $name]
     set master [$inst getMaster]
     set core [$block getCoreArea]
-    set top [expr {[ord::microns_to_dbu $y] + ($orient in {R90 R270 MXR90 MYR90} ? [$master getWidth] : [$master getHeight])}]
-    if {$top <= [$core yMax]} {
+    set bottom [ord::microns_to_dbu $y]
+    set top [expr {$bottom + ($orient in {R90 R270 MXR90 MYR90} ? [$master getWidth] : [$master getHeight])}]
+    if {$bottom >= [$core yMin] && $top <= [$core yMax]} {
         place_macro -macro_name $name -location [list $x $y] -orientation $orient
     } else {
         $inst setOrient $orient

@@ -49,6 +49,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Spare groups stay where they were made legal, so later legalizing moves
+# only the repairs around them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

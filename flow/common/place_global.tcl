@@ -97,10 +97,12 @@ if {[info exists channel_boxes] && $channel_fence} {
 place_seeded $place_density $place_seed
 
 # ----------------------------------------------------------------------------
-# Scan chains
+# Spare cells and scan chains
 # ----------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
+keep_spares
 
 # ----------------------------------------------------------------------------
 # Checks after placement

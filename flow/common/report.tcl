@@ -93,6 +93,8 @@ proc area_figures {halo_um} {
     set area 0.0
     set count 0
     set slvt 0
+    set spares 0
+    set spare_area 0.0
     set blocked {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -107,6 +109,10 @@ proc area_figures {halo_um} {
         incr count
         if {[regexp {_SL$} [$master getName]]} {
             incr slvt
+        }
+        if {[regexp {^spare_\d+_} [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
         }
     }
     set xs [lsort -integer -unique [concat {*}[lmap b $blocked {list [lindex $b 0] [lindex $b 2]}]]]
@@ -127,7 +133,8 @@ proc area_figures {halo_um} {
     set core_area [expr {double([$core dx]) * [$core dy]}]
     dict create cells $count cell_area_um2 [expr {$area / $dbu / $dbu}] \
         core_um2 [expr {$core_area / $dbu / $dbu}] blocked_um2 [expr {$blocked_area / $dbu / $dbu}] \
-        utilization [expr {$area / ($core_area - $blocked_area)}] slvt_share [expr {double($slvt) / $count}]
+        utilization [expr {$area / ($core_area - $blocked_area)}] slvt_share [expr {double($slvt) / $count}] \
+        spare_cells $spares spare_area_um2 [expr {$spare_area / $dbu / $dbu}]
 }
 
 # ----------------------------------------------------------------------------

@@ -23,8 +23,8 @@ detailed_route -output_drc $results/8_route.drc.rpt \
 # Fill
 # ----------------------------------------------------------------------------
 
-# Every row is filled, as the layout checks expect, with plain fillers
-# that carry only the rails.
+# Every row is filled, as the layout checks expect. The router is done, and
+# the decaps' first metal stays inside their outlines, clear of its wires.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -19,6 +19,9 @@ import design  # noqa: E402
 HEIGHT_STEP = 2.16
 WIDTH_STEP = 0.432
 SITE_WIDTH = 0.054
+# Pin shapes are centred on their place, so each stands half its depth
+# inside the die edge.
+PIN_DEPTH = 0.288
 
 
 def up(value, step):
@@ -34,12 +37,14 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--spares", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
     settings = design.read_settings(args.settings)
+    settings.update(design.read_settings(args.spares))
     masters, _ = design.read_lef(args.lef)
     netlist = design.read_netlist(args.netlist, args.top)
 
@@ -148,7 +153,13 @@ def main():
     core_north = settings["core_north"]
     blocked = covered * (macro_height - core_north + halo)
     free = width * (height - core_south - core_north) - blocked
-    routed_area = placed_area * settings["route_growth"]
+
+    # Spare groups on a lattice over the logic band, none in the channels
+    band = (0.0, core_south, width, round(height - macro_height - halo, 4))
+    spares = [{"name": f"spare_{index:02d}", "x": x, "y": y, "clock": settings["spare_clock"]}
+              for index, (x, y) in enumerate(design.spare_lattice(band, settings["spare_reach"]))]
+    spare_area = len(spares) * design.spare_area(settings, masters)
+    routed_area = placed_area * settings["route_growth"] + spare_area
     expected = routed_area / free
 
     channels = [
@@ -199,7 +210,7 @@ def main():
     for name, names in groups:
         for port in names:
             pins.append({"name": port, "group": name, "edge": "south", "x": round(snap(x - 0.012, 0.048) + 0.012, 4),
-                         "y": 0.0, "layer": settings["pin_layer"]})
+                         "y": PIN_DEPTH / 2, "layer": settings["pin_layer"]})
             x += pitch
         x += gap
 
@@ -207,13 +218,14 @@ def main():
             "std_cell_area": round(area, 1), "scan_growth": round(scan_growth, 1),
             "expected_placed_area": round(placed_area, 1), "expected_routed_area": round(routed_area, 1),
             "free_core_area": round(free, 1), "expected_utilization": round(expected, 4),
+            "spare_area": round(spare_area, 1), "spare_groups": spares,
             "core_south": core_south, "core_north": core_north, "macros": placements,
             "channels": channels, "pins": pins}
     Path(args.json).write_text(json.dumps(plan, indent=1) + "\n")
     write_tcl(Path(args.tcl), plan)
     print(f"floorplan: {width} x {height} um, channels {channel_low} {channel_high} {channel_pool} um, "
           f"{len(cells)} cells of {area:.0f} um2, {100 * expected:.1f}% expected after routing, "
-          f"{count} pins at {pitch:.3f} um")
+          f"{count} pins at {pitch:.3f} um, {len(spares)} spare groups of {spare_area:.1f} um2")
 
 
 def write_tcl(path, plan):
@@ -231,6 +243,9 @@ def write_tcl(path, plan):
     lines += ["}", "set channel_boxes {"]
     for entry in plan["channels"]:
         lines.append(f"    {{{entry['name']} {entry['x0']} {entry['y0']} {entry['x1']} {entry['y1']}}}")
+    lines += ["}", "set spare_groups {"]
+    for group in plan["spare_groups"]:
+        lines.append(f"    {{{group['name']} {group['x']} {group['y']} {group['clock']}}}")
     lines += ["}", "set pin_places {"]
     for pin in plan["pins"]:
         lines.append(f"    {{{{{pin['name']}}} {pin['layer']} {pin['edge']} {pin['x']} {pin['y']}}}")

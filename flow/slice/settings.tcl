@@ -61,10 +61,22 @@ set scan_chains_clk    {0 1 2 3}
 set scan_out_buffer    BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every logic cell has a spare group within spare_reach.
+set spare_reach        25.0
+set spare_clock        clk
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density      0.60
+# With the spares in, a density of 0.60 crowded the band's top rows under
+# the channel mouths, and setup missed by 93 ps after global routing with
+# the repair taken back. 0.55 met it by 32 ps and 0.52 by 83 ps (R13 trials
+# at global route), as the cells spread over the band's free area.
+set place_density      0.52
 set min_routing_layer  M2
 set max_routing_layer  M6
 set place_seed         1
@@ -109,4 +121,5 @@ set min_clock_layer    M4
 set route_adjustment   0.25
 set route_gate_setup   25
 set route_gate_hold    5
-set fill_cells         {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+# Decaps take every gap of four sites and more, fillers the rest.
+set fill_cells         {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

@@ -54,6 +54,8 @@ set halo [ord::microns_to_dbu $macro_halo]
 set cells 0
 set slvt 0
 set registers 0
+set spares 0
+set spare_area 0.0
 set cell_area 0.0
 set tap_area 0.0
 set boxes {}
@@ -75,6 +77,10 @@ foreach inst [$block getInsts] {
         }
         if {[regexp {^(SDF|DFF)} $name]} {
             incr registers
+        }
+        if {[regexp {^spare_\d+_} [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + $area}]
         }
     }
 }
@@ -100,6 +106,7 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {($cell_area + $tap_area) / ($core_area - $blocked)}]
 set area_figures [dict create cells $cells registers $registers slvt_share [format %.4f [expr {double($slvt) / $cells}]] \
     cell_area_um2 [format %.1f [expr {$cell_area / $dbu2}]] utilization [format %.4f $utilization] \
+    spare_cells $spares spare_area_um2 [format %.1f [expr {$spare_area / $dbu2}]] \
     drc $markers wiring $opens]
 
 # ----------------------------------------------------------------------------

@@ -128,12 +128,14 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--spares", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
     settings = design.read_settings(args.settings)
+    settings.update(design.read_settings(args.spares))
     masters, _ = design.read_lef(args.lef)
     netlist = design.read_netlist(args.netlist, args.top)
 
@@ -233,26 +235,53 @@ def main():
         pin["x"] = {"west": inset, "east": round(die_width - inset, 4)}.get(pin["edge"], pin["along"])
         pin["y"] = pin["along"] if pin["edge"] in ("west", "east") else inset
 
+    # ------------------------------------------------------------------------
+    # Spare groups
+    # ------------------------------------------------------------------------
+
+    # A lattice over the spine, and in the channel below it a stack of groups
+    # for the two register blocks, whose cells mix there, with clk and pclk
+    # groups in turn. The channel's south end, with the APB pins and the
+    # reset synchronizers, gets a lattice on pclk.
+    reach = settings["spare_reach"]
+    spine_box = (0.0, spine_bottom, die_width, spine_top)
+    groups = [(x, y, "clk") for x, y in design.spare_lattice(spine_box, reach)]
+    centre = round((mouth[0] + mouth[1]) / 2, 3)
+    clocks = settings["spare_blocks"]
+    y = spine_bottom
+    for index in range(settings["spare_block_groups"] * len(clocks)):
+        y -= settings["spare_block_pitch"]
+        groups.append((centre, round(y + settings["spare_block_pitch"] / 2, 3), clocks[index % len(clocks)]))
+    channel_box = (mouth[0], 0.0, mouth[1], y)
+    groups += [(x, y, clocks[-1]) for x, y in design.spare_lattice(channel_box, reach)]
+    spares = [{"name": f"spare_{index:02d}", "x": x, "y": y, "clock": clock}
+              for index, (x, y, clock) in enumerate(groups)]
+
     plan = {"design": args.top, "width": die_width, "height": die_height, "halo": settings["macro_halo"],
             "spine_bottom": spine_bottom, "spine_top": spine_top, "spine_height": spine,
             "west_margin": margin, "column_channel": channel, "channel_mouth": list(mouth),
-            "macros": placements, "pins": pins}
+            "core_south": settings["core_south"], "core_north": settings["core_north"],
+            "macros": placements, "pins": pins, "spare_groups": spares}
     Path(args.json).write_text(json.dumps(plan, indent=1) + "\n")
     lines = [
         "# Written by floorplan.py from the netlist and the settings",
         f"set die_width  {die_width}",
         f"set die_height {die_height}",
+        f"set core_south {settings['core_south']}",
+        f"set core_north {settings['core_north']}",
         f"set macro_halo {settings['macro_halo']}",
         f"set spine_box  {{0 {spine_bottom} {die_width} {spine_top}}}",
         "set macro_places {",
     ]
     lines += [f"    {{{{{m['name']}}} {m['x']} {m['y']} {m['orient']}}}" for m in placements]
+    lines += ["}", "set spare_groups {"]
+    lines += [f"    {{{g['name']} {g['x']} {g['y']} {g['clock']}}}" for g in spares]
     lines += ["}", "set pin_places {"]
     lines += [f"    {{{{{p['name']}}} {p['layer']} {p['edge']} {p['x']} {p['y']}}}" for p in pins]
     lines.append("}")
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     print(f"floorplan: {die_width} x {die_height} um (aspect {die_width / die_height:.2f}), spine {spine} um, "
-          f"west margin {margin} um, channel {channel} um, {len(pins)} pins")
+          f"west margin {margin} um, channel {channel} um, {len(pins)} pins, {len(spares)} spare groups")
 
 
 if __name__ == "__main__":

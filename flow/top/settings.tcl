@@ -25,6 +25,11 @@ set pin_margin         1.0
 set corner_reach       12.0
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance       25
+# The core's south and north edges stand two rows inside the die's, so that
+# no rail, via or cell layer reaches past the outline where the margin and
+# the channel meet the die edge.
+set core_south         0.54
+set core_north         0.54
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -70,6 +75,19 @@ set scan_block_chains  4
 set scan_out_buffer    BUFx2_ASAP7_75t_R
 set scan_end_avoid     {stage_q}
 set scan_port_buffer   BUFx4f_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every logic cell of the spine and channel has a spare group within
+# spare_reach. Each register block gets six groups, stacked with the other's
+# in the channel below the spine, clk for the core block and pclk for the
+# APB block.
+set spare_reach        25.0
+set spare_blocks       {clk pclk}
+set spare_block_groups 6
+set spare_block_pitch  8.0
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -128,7 +146,8 @@ set route_seed         1
 # Final layout
 # ----------------------------------------------------------------------------
 
-set filler_cells       {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+# Decaps take every gap of four sites and more, fillers the rest.
+set filler_cells       {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 set m8_resistance      8.4e-3
 set m9_resistance      8.9e-3
 set supply_volts       0.7
