@@ -51,6 +51,7 @@ SIGNOFF_ARGS ?=
 # A failing level still lets the checks run, and the target fails at the end.
 signoff: all handoff
 	@status=0; \
+	$(MAKE) --no-print-directory slice-check-outline top-check-outline slice-check-outline-bad || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-bad || status=1; \
@@ -68,11 +69,17 @@ signoff-top: signoff-slice
 
 DOC_IMAGES := doc/images
 
-doc-images: slice-image slice-final top-image top-final
+# The top's pictures are drawn from its stream with the routing and the
+# supply grid hidden, the second with the spare groups marked.
+LAYOUT_PICTURE = $(PYTHON_KLAYOUT) $(PROJECT_DIR)/scripts/layout_picture.py --gds $(TOP)/final.gds \
+    --top-plan $(TOP)/plan.json --slice-plan $(SLICE)/plan.json --width 960
+
+doc-images: slice-image slice-final top-image top-gds
 	convert $(SLICE)/placed.png -resize 400x -colors 256 $(DOC_IMAGES)/ore_slice_placed.png
 	convert $(SLICE)/final.png -resize 400x -colors 256 $(DOC_IMAGES)/ore_slice_final.png
 	convert $(TOP)/placed.png -resize 640x -colors 256 $(DOC_IMAGES)/ore_top_placed.png
-	convert $(TOP)/final.png -resize 640x -colors 256 $(DOC_IMAGES)/ore_top_final.png
+	$(LAYOUT_PICTURE) --out $(DOC_IMAGES)/ore_top_final.png
+	$(LAYOUT_PICTURE) --spares --out $(DOC_IMAGES)/ore_top_spares.png
 
 clean:
 	rm -rf $(BUILD_DIR)/ore_slice $(BUILD_DIR)/ore_top $(BUILD_DIR)/signoff

@@ -65,13 +65,15 @@ SLICE_SETTINGS := $(FLOW_DIR)/slice/settings.tcl
 STAGE_DEPTH    ?=
 SLICE_PARAMS    = $(if $(STAGE_DEPTH),STAGE_DEPTH=$(STAGE_DEPTH))
 COMMON_TCL     := $(FLOW_DIR)/common/open.tcl $(PNR_HOOKS)
+SPARE_MIX      := $(FLOW_DIR)/common/spare_mix.tcl
+SPARE_TCL      := $(FLOW_DIR)/common/spares.tcl $(SPARE_MIX)
 
 SLICE_ENV = DESIGN=ore_slice RESULTS=$(SLICE) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
             MACRO_LEFS="$(SRAM_LEF)" MACRO_LIB_FILES="$(SRAM_LIB)" \
             NETLIST=$(SLICE)/synth.v PLAN=$(SLICE)/plan.tcl
 
 .PHONY: slice-synth slice-plan slice-floorplan slice-pdn slice-scan slice-global slice-place \
-        slice-image slice-abstract slice-equiv slice-check slice-check-bad slice-depths flow-ci
+        slice-image slice-abstract slice-equiv slice-check slice-check-bad slice-check-outline-bad slice-depths flow-ci
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -106,10 +108,10 @@ slice-depths:
 # ----------------------------------------------------------------------------
 
 slice-plan: slice-synth
-	@$(STAMP) $(SLICE)/plan --in $(SLICE)/synth.v $(SLICE_SETTINGS) $(FLOW_DIR)/slice/floorplan.py \
+	@$(STAMP) $(SLICE)/plan --in $(SLICE)/synth.v $(SLICE_SETTINGS) $(SPARE_MIX) $(FLOW_DIR)/slice/floorplan.py \
 	    $(FLOW_DIR)/common/design.py --var "$(CELL_LEFS)" --out $(SLICE)/plan.tcl $(SLICE)/plan.json -- \
 	    $(PYTHON) $(FLOW_DIR)/slice/floorplan.py --netlist $(SLICE)/synth.v --top ore_slice \
-	    --settings $(SLICE_SETTINGS) --lef $(CELL_LEFS) $(SRAM_LEF) --tcl $(SLICE)/plan.tcl --json $(SLICE)/plan.json
+	    --settings $(SLICE_SETTINGS) --spares $(SPARE_MIX) --lef $(CELL_LEFS) $(SRAM_LEF) --tcl $(SLICE)/plan.tcl --json $(SLICE)/plan.json
 
 slice-floorplan: slice-plan
 	@$(STAMP) $(SLICE)/floorplan --in $(SLICE)/synth.v $(SLICE)/plan.tcl $(SLICE_SETTINGS) $(SLICE_SDC) \
@@ -132,7 +134,7 @@ slice-scan: slice-pdn
 
 slice-global: slice-scan
 	@$(STAMP) $(SLICE)/global --in $(SLICE)/3_scan.odb $(SLICE_SETTINGS) $(SLICE_SDC) $(COMMON_TCL) \
-	    $(FLOW_DIR)/common/place_global.tcl $(FLOW_DIR)/common/scan_stitch.tcl $(SLICE)/plan.tcl \
+	    $(FLOW_DIR)/common/place_global.tcl $(FLOW_DIR)/common/scan_stitch.tcl $(SPARE_TCL) $(SLICE)/plan.tcl \
 	    --out $(SLICE)/4_global.odb $(SLICE)/4_global.v -- \
 	    env $(SLICE_ENV) $(PNR_RUN) $(FLOW_DIR)/common/place_global.tcl
 
@@ -179,12 +181,23 @@ SLICE_CHECK_DEF ?= $(SLICE)/4_global.def
 slice-check: slice-global
 	$(FLOORPLAN_CHECK) --level slice --def $(SLICE_CHECK_DEF) --settings $(SLICE_SETTINGS) --lef $(CELL_LEFS) $(SRAM_LEF)
 
+# A bad input passes only where the check failed on the rule named, not
+# for want of an input.
+expect_refusal = out=$$($(1) 2>&1) && status=0 || status=$$?; echo "$$out"; \
+    test $$status -ne 0 && echo "$$out" | grep -q '$(2)' && ! echo "$$out" | grep -q 'cannot check'
+
 # The check must refuse settings with a wide halo and a high routing layer.
 slice-check-bad: slice-global
-	! $(FLOORPLAN_CHECK) --level slice --def $(SLICE)/4_global.def \
-	    --settings $(PROJECT_DIR)/tests/cases/floorplan_bad_settings.tcl --lef $(CELL_LEFS) $(SRAM_LEF)
+	@$(call expect_refusal,$(FLOORPLAN_CHECK) --level slice --def $(SLICE)/4_global.def \
+	    --settings $(PROJECT_DIR)/tests/cases/floorplan_bad_settings.tcl --lef $(CELL_LEFS) $(SRAM_LEF),FAIL settings: macro halo)
 
-flow-ci: slice-global slice-check slice-check-bad slice-equiv
+# The check must refuse an abstract with a pin past the slice's south edge.
+slice-check-outline-bad: slice-global
+	@$(call expect_refusal,$(FLOORPLAN_CHECK) --level slice --outline-only --def $(SLICE)/4_global.def \
+	    --settings $(SLICE_SETTINGS) --lef $(CELL_LEFS) $(SRAM_LEF) \
+	    --abstract $(PROJECT_DIR)/tests/cases/outline_pin_outside.lef,FAIL outline: 1 of 3 LEF rectangles)
+
+flow-ci: slice-global slice-check slice-check-bad slice-check-outline-bad slice-equiv
 
 # ============================================================================
 # Top
@@ -210,10 +223,10 @@ top-synth: slice-views
 	    --lef $(CELL_LEFS) $(SLICE)/views/ore_slice.lef --json $(TOP)/synth/cells.json
 
 top-plan: top-synth
-	@$(STAMP) $(TOP)/plan --in $(TOP)/synth.v $(TOP_SETTINGS) $(FLOW_DIR)/top/floorplan.py \
+	@$(STAMP) $(TOP)/plan --in $(TOP)/synth.v $(TOP_SETTINGS) $(SPARE_MIX) $(FLOW_DIR)/top/floorplan.py \
 	    $(FLOW_DIR)/common/design.py $(SLICE)/views/ore_slice.lef --out $(TOP)/plan.tcl $(TOP)/plan.json -- \
 	    $(PYTHON) $(FLOW_DIR)/top/floorplan.py --netlist $(TOP)/synth.v --top ore_top \
-	    --settings $(TOP_SETTINGS) --lef $(CELL_LEFS) $(SLICE)/views/ore_slice.lef --tcl $(TOP)/plan.tcl --json $(TOP)/plan.json
+	    --settings $(TOP_SETTINGS) --spares $(SPARE_MIX) --lef $(CELL_LEFS) $(SLICE)/views/ore_slice.lef --tcl $(TOP)/plan.tcl --json $(TOP)/plan.json
 
 top-floorplan: top-plan
 	@$(STAMP) $(TOP)/floorplan --in $(TOP)/synth.v $(TOP)/plan.tcl $(TOP_SETTINGS) $(TOP_SDC) \
@@ -232,7 +245,7 @@ top-scan: top-pdn
 
 top-global: top-scan
 	@$(STAMP) $(TOP)/global --in $(TOP)/3_scan.odb $(TOP_SETTINGS) $(TOP_SDC) $(COMMON_TCL) \
-	    $(FLOW_DIR)/common/place_global.tcl $(FLOW_DIR)/common/scan_stitch.tcl $(TOP)/plan.tcl \
+	    $(FLOW_DIR)/common/place_global.tcl $(FLOW_DIR)/common/scan_stitch.tcl $(SPARE_TCL) $(TOP)/plan.tcl \
 	    --out $(TOP)/4_global.odb $(TOP)/4_global.v -- \
 	    env $(TOP_ENV) $(PNR_RUN) $(FLOW_DIR)/common/place_global.tcl
 

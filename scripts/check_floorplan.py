@@ -62,12 +62,20 @@ def read_def(path):
             "y": int(place.group(3)) / units if place else None,
             "orient": place.group(4) if place else None}
     pins = {}
+    pin_shapes = []
     for match in re.finditer(r"^\s*- (\S+) \+ NET (\S+)(.*?);", section("PINS"), re.S | re.M):
         name, _, rest = match.groups()
+        for port in re.split(r"\+ PORT", rest):
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", port)
+            if place is None:
+                continue
+            origin = (int(place.group(1)), int(place.group(2)))
+            for shape in re.finditer(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                box = turn([int(v) for v in shape.groups()[1:]], place.group(3))
+                pin_shapes.append((name, shape.group(1), [(v + origin[i % 2]) / units for i, v in enumerate(box)]))
         if "USE SIGNAL" not in rest and "USE CLOCK" not in rest and "USE" in rest:
             continue
         layer = re.search(r"\+ LAYER (\w+)", rest)
-        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
         pins[name.replace("\\", "")] = {
             "layer": layer.group(1) if layer else None,
             "x": int(place.group(1)) / units if place else None,
@@ -80,8 +88,37 @@ def read_def(path):
             for x, y, n, sx in re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
     row_site = re.search(r"^ROW \S+ (\S+) ", text, re.M)
     routed = re.search(r"^\s*\+ ROUTED ", section("NETS"), re.M) is not None
+    # Special wires: a path of two points with flush ends, or a via at one
+    special = []
+    if re.search(r"^SPECIALNETS ", text, re.M):
+        for match in re.finditer(r"(?:ROUTED|NEW) (\w+) (\d+)(?: \+ \w+ \w+)* \( (-?\d+) (-?\d+)(?: -?\d+)? \)"
+                                 r"(?: \( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)| (\S+))", section("SPECIALNETS")):
+            layer, width, x0, y0, x1, y1, via = match.groups()
+            half = int(width) / 2
+            x0, y0 = int(x0), int(y0)
+            if via:
+                special.append((layer, [x0 / units, y0 / units, x0 / units, y0 / units], via))
+                continue
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            if y0 == y1:
+                box = [min(x0, x1), y0 - half, max(x0, x1), y0 + half]
+            else:
+                box = [x0 - half, min(y0, y1), x0 + half, max(y0, y1)]
+            special.append((layer, [v / units for v in box], None))
     return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets, "rows": rows,
-            "row_site": row_site.group(1) if row_site else None, "routed": routed}
+            "row_site": row_site.group(1) if row_site else None, "routed": routed,
+            "pin_shapes": pin_shapes, "special": special}
+
+
+def turn(box, orient):
+    """A pin shape's box turned about its placed point."""
+    x0, y0, x1, y1 = box
+    corners = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
+               "W": lambda x, y: (-y, x), "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+               "FE": lambda x, y: (y, x), "FW": lambda x, y: (-y, -x)}[orient]
+    points = [corners(x0, y0), corners(x1, y1)]
+    return [min(p[0] for p in points), min(p[1] for p in points), max(p[0] for p in points), max(p[1] for p in points)]
 
 
 def edge_of(pin, die, slack=0.5):
@@ -217,6 +254,67 @@ def check_halos(failures, layout, boxes, limit):
         if nearest is not None:
             failures.check(nearest <= limit + 0.06, f"macro {box['name']}: nearest row is {nearest:.2f} um away, "
                                                     f"a keep-out over {limit} um")
+
+
+def inside(box, die):
+    return die[0] - EDGE <= box[0] and die[1] - EDGE <= box[1] and box[2] <= die[2] + EDGE and box[3] <= die[3] + EDGE
+
+
+def check_outline(failures, layout, sites):
+    """Every pin shape and special wire lies inside the die, and the rows stand
+    a row inside its south and north edges, so no cell layer reaches past."""
+    die = layout["die"]
+    outside = [f"pin {name} on {layer} at {[round(v, 3) for v in box]}"
+               for name, layer, box in layout["pin_shapes"] if not inside(box, die)]
+    outside += [f"{layer} {'via ' + via if via else 'wire'} at {[round(v, 3) for v in box]}"
+                for layer, box, via in layout["special"] if not inside(box, die)]
+    for text in outside[:8]:
+        failures.append(f"outline: {text} reaches past the die")
+    if len(outside) > 8:
+        failures.append(f"outline: {len(outside)} shapes reach past the die in all")
+    row_height = sites[layout["row_site"]][1]
+    _, bottom, _, top = core_of(layout, sites)
+    failures.check(bottom >= die[1] + row_height - EDGE and top <= die[3] - row_height + EDGE,
+                   f"outline: rows from {bottom} to {top} um stand less than a row inside the die's south "
+                   f"and north edges")
+
+
+def check_gds(failures, path, die):
+    """Every shape of the stream, on every layer, lies inside the die."""
+    import klayout.db as kdb
+    stream = kdb.Layout()
+    stream.read(path)
+    cell = stream.top_cell()
+    box = kdb.Box(*[round(v / stream.dbu) for v in die])
+    count = 0
+    for index in stream.layer_indexes():
+        shapes = cell.begin_shapes_rec(index)
+        shapes.shape_flags = kdb.Shapes.SBoxes | kdb.Shapes.SPolygons | kdb.Shapes.SPaths
+        region = kdb.Region(shapes) - kdb.Region(box)
+        if region.is_empty():
+            continue
+        count += 1
+        extent = region.bbox()
+        failures.append(f"outline: GDS layer {stream.get_info(index)} has {region.count()} shapes past the die, "
+                        f"within {[round(v * stream.dbu, 3) for v in (extent.left, extent.bottom, extent.right, extent.top)]}")
+    print(f"  GDS {Path(path).name}: {len(stream.layer_indexes())} layers, {count} reach past the die")
+
+
+def check_abstract(failures, path):
+    """Every pin and obstruction rectangle of the LEF abstract lies inside its size."""
+    text = Path(path).read_text()
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M)
+    if size is None:
+        raise ValueError(f"{path}: no SIZE")
+    outline = [0.0, 0.0, float(size.group(1)), float(size.group(2))]
+    rects = [[float(v) for v in match.groups()]
+             for match in re.finditer(r"^\s*RECT\s+(?:MASK\s+\d+\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", text, re.M)]
+    if not rects:
+        raise ValueError(f"{path}: no RECT")
+    outside = [rect for rect in rects if not inside(rect, outline)]
+    failures.check(not outside, f"outline: {len(outside)} of {len(rects)} LEF rectangles reach past "
+                                f"{outline[2]} x {outline[3]} um, such as {outside[:2]}")
+    print(f"  LEF {Path(path).name}: {len(rects)} rectangles, {len(outside)} past the outline")
 
 
 def union_area(rects):
@@ -393,6 +491,7 @@ def slice_rules(failures, layout, masters, sites, settings, target, plan):
                    f"utilization {100 * value:.1f}% is not within {100 * target['tolerance']:.0f} points "
                    f"of {100 * expected:.1f}%")
     check_chains(failures, layout, chain_indices(settings), r"DFFASRHQN")
+    check_outline(failures, layout, sites)
 
 
 def top_rules(failures, layout, masters, sites, settings, target, plan):
@@ -430,6 +529,7 @@ def top_rules(failures, layout, masters, sites, settings, target, plan):
                            f"{right['x0'] - left['x1']:.2f} um")
     check_chains(failures, layout, chain_indices(settings), r"DFFASRHQN")
     check_block_chains(failures, layout, boxes, settings)
+    check_outline(failures, layout, sites)
 
 
 def main():
@@ -439,6 +539,9 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--plan", help="the floorplan's derived sizes, needed for the top")
+    parser.add_argument("--gds", help="the level's stream, whose shapes must lie inside the die")
+    parser.add_argument("--abstract", help="the level's LEF abstract, whose shapes must lie inside its size")
+    parser.add_argument("--outline-only", action="store_true", help="judge only the shapes against the outline")
     args = parser.parse_args()
 
     failures = Failures()
@@ -448,10 +551,17 @@ def main():
         layout = read_def(args.layout)
         rules = slice_rules if args.level == "slice" else top_rules
         plan = json.loads(Path(args.plan).read_text()) if args.plan else None
-        if args.level == "top" and plan is None:
+        if args.level == "top" and plan is None and not args.outline_only:
             raise ValueError("the top needs --plan")
-        rules(failures, layout, masters, sites, settings, TARGETS[args.level], plan)
-    except (ValueError, KeyError, OSError, AttributeError, TypeError) as error:
+        if args.outline_only:
+            check_outline(failures, layout, sites)
+        else:
+            rules(failures, layout, masters, sites, settings, TARGETS[args.level], plan)
+        if args.gds:
+            check_gds(failures, args.gds, layout["die"])
+        if args.abstract:
+            check_abstract(failures, args.abstract)
+    except (ValueError, KeyError, OSError, AttributeError, TypeError, ImportError) as error:
         failures.append(f"cannot check: {error!r}")
     for failure in failures[:40]:
         print(f"FAIL {failure}")

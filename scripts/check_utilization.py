@@ -19,6 +19,7 @@ TOLERANCE_PCT = 1.0
 HALO_LIMIT = 2.0
 CHANNEL_LIMIT = 12.0
 FILL = re.compile(r"^(FILLER|DECAP)")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def layout(check, path, what):
@@ -53,6 +54,7 @@ def slice_utilization(check, path, masters, sites, halo):
 
     cells = 0.0
     count = 0
+    spares = 0.0
     for name, comp in placed["components"].items():
         master = masters.get(comp["master"])
         if master is None:
@@ -60,6 +62,8 @@ def slice_utilization(check, path, masters, sites, halo):
         if master.kind == "CORE" and not FILL.match(comp["master"]):
             cells += master.area
             count += 1
+            if SPARE.match(name):
+                spares += master.area
     macros = boxes_of(placed, masters)
     kept_out = [(max(x0 - halo, core[0]), max(y0 - halo, core[1]), min(x1 + halo, core[2]), min(y1 + halo, core[3]))
                 for _, x0, y0, x1, y1 in macros]
@@ -70,9 +74,10 @@ def slice_utilization(check, path, masters, sites, halo):
     value = 100.0 * cells / free
     check.figures.update({"slice_utilization_pct": round(value, 2), "slice_cell_area_um2": round(cells, 2),
                           "slice_free_core_um2": round(free, 2), "slice_cells": count, "slice_macros": len(macros),
-                          "macro_halo_um": halo})
+                          "macro_halo_um": halo, "slice_spare_area_um2": round(spares, 2),
+                          "slice_spare_pct": round(100.0 * spares / free, 2)})
     print(f"  slice  {count} cells of {cells:.1f} um2 over {free:.1f} um2 of core free of {len(macros)} macros "
-          f"and their {halo} um halos: {value:.2f}%")
+          f"and their {halo} um halos: {value:.2f}%, of which the spares {100.0 * spares / free:.2f} points")
     if abs(value - TARGET_PCT) > TOLERANCE_PCT:
         check.miss(f"slice utilization is {value:.2f}%, outside {TARGET_PCT:.0f}% +- {TOLERANCE_PCT:.0f} points")
     return f"slice {value:.1f}% ({Path(path).name})"

@@ -20,7 +20,7 @@ SLICE_CORNERS := slow typical fast
 SLICE_MODES   := func shift
 
 .PHONY: slice-cts slice-groute slice-route slice-eco slice-final-db slice-final slice-gds slice-image-final \
-        slice-views slice-sdc slice-handoff
+        slice-views slice-sdc slice-check-outline slice-handoff
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -109,6 +109,15 @@ slice-sdc: slice-final-db
 	        env $(SLICE_ENV) MODE=$$mode SDC_FILE=$(PROJECT_DIR)/constraints/ore_slice.$$mode.sdc \
 	        SDC_OUT=$(SLICE)/views/ore_slice.$$mode.sdc $(PNR_RUN) $(FLOW_DIR)/common/write_sdc.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Every shape of the stream and the abstract inside the outline
+# ----------------------------------------------------------------------------
+
+slice-check-outline: slice-gds slice-views
+	$(PYTHON_KLAYOUT) $(PROJECT_DIR)/scripts/check_floorplan.py --level slice --outline-only --def $(SLICE)/final.def \
+	    --settings $(SLICE_SETTINGS) --lef $(CELL_LEFS) $(SRAM_LEF) --gds $(SLICE)/final.gds \
+	    --abstract $(SLICE)/views/ore_slice.lef
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -25,7 +25,7 @@ TOP_BACKEND_ENV = $(TOP_ENV) LIB_FILES= MACRO_LIB_FILES= BUMPS_STEM=$(TOP)/bumps
                   SLOW_LIB_FILES="$(LIB_FILES) $(SLICE)/views/ore_slice_slow.lib" \
                   FAST_LIB_FILES="$(LIB_FILES_FF) $(SLICE)/views/ore_slice_fast.lib"
 
-.PHONY: top-bumps top-bumps-check top-cts top-groute top-route top-eco top-final top-gds top-handoff
+.PHONY: top-bumps top-bumps-check top-cts top-groute top-route top-eco top-final top-gds top-check-outline top-handoff
 
 # ----------------------------------------------------------------------------
 # Supply bumps
@@ -121,6 +121,12 @@ TOP_VIEW_ENV = $(TOP_ENV) HANDOFF_DIR=$(TOP_HANDOFF)
 # sums are taken over the views by name.
 TOP_VIEWS = ore_top.gds ore_top.lef ore_top.v $(foreach corner,slow typical fast,ore_top_$(corner).lib ore_top_$(corner).spef) \
             $(foreach mode,func shift,ore_top.$(mode).sdc)
+
+# Every shape of the merged stream and the abstract inside the die
+top-check-outline: top-gds top-handoff
+	$(PYTHON_KLAYOUT) $(PROJECT_DIR)/scripts/check_floorplan.py --level top --outline-only --def $(TOP)/final.def \
+	    --settings $(TOP_SETTINGS) --lef $(CELL_LEFS) $(SLICE)/views/ore_slice.lef --gds $(TOP)/final.gds \
+	    --abstract $(TOP_HANDOFF)/ore_top.lef
 
 top-handoff: top-gds
 	@$(STAMP) $(TOP)/handoff_lef --in $(TOP)/final.odb $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top.lef -- \
