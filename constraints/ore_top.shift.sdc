@@ -81,7 +81,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # No chain passes from pclk to clk. The paths that do are the functional
 # crossings, and they end on the D pins of scan flops, which take SI in this
 # mode. They keep the functional mode's bound of one core period. Their hold
-# checks stand whatever scan_en is, but the clk registers are clocked about
-# 400 ps after the pclk registers, so these have none here.
+# checks stand whatever scan_en is, but the clk registers are clocked 300 ps
+# after the pclk registers at the slow corner and 210 ps at the fast corner
+# (run R11), so these have none here.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
