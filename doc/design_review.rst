@@ -284,3 +284,78 @@ table in the plan as it then stood.
 | them as its fragments and was closed early   |          | after it.                            |                                          | tests/cases beside it.   |
 | by the refused beat carrying ``last``.       |          |                                      |                                          |                          |
 +----------------------------------------------+----------+--------------------------------------+------------------------------------------+--------------------------+
+
+5 Review of the Spare Cell and Fill Change
+==========================================
+
+The spare cell groups and the decap fill changed the floorplan of both
+levels, so the plan's section 8.4 and the sections it touches were reviewed
+against the requirements alone. The review found no fault in the lattice
+geometry (no smaller lattice meets 25 um at either level), in the capture of
+the tied spare flops or in the unchanged chain order after a later rewiring
+of a spare's data input. Its findings are listed in the following table.
+
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| Finding | Failing case                             | Severity | Fix or reason                            | Cover                            | Status                         |
++=========+==========================================+==========+==========================================+==================================+================================+
+| DR-30   | The slice's 3 x 2 lattice covers only    | serious  | The channel fences keep the cells on the | Plan section 8.4; integration    | Open, listed. A change in a    |
+|         | the logic band. A cell at the top of the |          | SRAM pins alone, so the channels stay    | notes, section 12                | channel reaches a band group   |
+|         | pool channel, about (104, 139) um, is 98 |          | free of spares. The claim is narrowed to |                                  | over up to about 98 um.        |
+|         | um from the nearest group, and the claim |          | the logic band, and the distance of a    |                                  |                                |
+|         | that every logic cell has a group within |          | channel cell is stated.                  |                                  |                                |
+|         | 25 um was false for the channels (about  |          |                                          |                                  |                                |
+|         | 21% of the free core).                   |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-31   | The six pclk groups stood at y = 48.4 to | serious  | The twelve groups of the two register    | Plan section 8.4; group places   | Fixed in R13.                  |
+|         | 88.4 um, 12 to 68 um from the APB        |          | blocks stand in one column, clk and pclk | in R13                           |                                |
+|         | block's cells at y = 100 to 156 um,      |          | in turn, over y = 48.4 to 136.4 um. The  |                                  |                                |
+|         | while the clk groups covered both        |          | plan and the integration notes state     |                                  |                                |
+|         | blocks. An ECO could be tempted to       |          | that a spare flop keeps its clock.       |                                  |                                |
+|         | reclock a nearby clk spare to pclk,      |          |                                          |                                  |                                |
+|         | which then sits in a clk part of a chain |          |                                          |                                  |                                |
+|         | without a lockup latch and misses shift  |          |                                          |                                  |                                |
+|         | hold.                                    |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-32   | dont_touch stops resizing and removal    | minor    | Spare cells are held in place (FIRM)     | Spare cells by type and status   | Fixed. All 138 slice spares    |
+|         | but not moves by later legalizing, and   |          | once legalized. The flops stay free of   | in R13                           | are FIXED and of their drawn   |
+|         | the flops have no dont_touch, so a       |          | dont_touch, since the clock tree and     |                                  | types after routing (R13).     |
+|         | repair may size or move them.            |          | hold repair must reach their pins.       |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-33   | Scan figures not updated: slice chains   | minor    | Plan section 13 and the integration      | Own scan check in R13            | Fixed in R13.                  |
+|         | become 1,371 flops, top chains at most   |          | notes give the chains as built. The own  |                                  |                                |
+|         | 1,288, chain 35 takes 64 pclk flops.     |          | scan check derives the bound from the    |                                  |                                |
+|         |                                          |          | slice netlist.                           |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-34   | The utilization prediction of section    | minor    | The table of section 8.1 has a row for   | Utilization check on the routed  | Fixed. 53.7% after routing     |
+|         | 8.1 left out the spares (0.21 points).   |          | the spares, and the prediction includes  | slice                            | (R13), 0.21 points of it       |
+|         |                                          |          | them.                                    |                                  | spares.                        |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-35   | One tie-low cell drove all 41 inputs of  | minor    | Two tie-low cells a group, 20 and 21     | Group mix in R13                 | Fixed.                         |
+|         | a group, so an ECO that takes one pin    |          | pins.                                    |                                  |                                |
+|         | off it edits a 41-pin dont_touch net.    |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-36   | The mix has no buffer or delay cell, so  | minor    | One BUFx2 a group. Changes to the reset  | Plan section 8.4                 | Fixed; synchronizers not       |
+|         | a new ECO path with a hold miss could be |          | synchronizers are stated as not covered. |                                  | covered, stated.               |
+|         | mended only by inverter pairs. No spare  |          |                                          |                                  |                                |
+|         | has an asynchronous reset.               |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-37   | The plan gave no use of the group's      | note     | A table of needed against available      | Plan section 8.4                 | Fixed.                         |
+|         | cells by type for the sizing case and no |          | cells; five groups would lack read       |                                  |                                |
+|         | reason for six groups.                   |          | cells. Indices 4 to 7 of the core        |                                  |                                |
+|         |                                          |          | register map are free.                   |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-38   | Decaps add nothing to the static drop    | minor    | Stated in the plan. The leakage is not   | Plan section 8.4; R13 record     | Open. Decap leakage not        |
+|         | and have no Liberty view, so their       |          | bounded, since the kit gives no model of |                                  | counted.                       |
+|         | leakage is in no power figure. A metal-  |          | the cells to simulate here.              |                                  |                                |
+|         | only change must keep the fill.          |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-39   | The top's west margin and the north part | minor    | The margin holds only the clock trunk    | Plan section 8.4                 | Fixed (claim narrowed).        |
+|         | of the channel have no groups.           |          | and three port buffers and the north     |                                  |                                |
+|         |                                          |          | channel no cell (R12), so the claim is   |                                  |                                |
+|         |                                          |          | stated for the spine and channel.        |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-40   | Section 15 was on R12, from before the   | note     | Section 15 is on R13, and section 8.4    | Plan sections 8.4 and 15         | Fixed.                         |
+|         | spares, and the documents did not state  |          | states that the RTL and synthesized      |                                  |                                |
+|         | that spares are a layout addition.       |          | netlists hold no spare and that cell     |                                  |                                |
+|         |                                          |          | figures count them apart.                |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+

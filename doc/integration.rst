@@ -120,8 +120,8 @@ are the ends of straps and rails at the block's west and east edges.
 One obstruction covers the whole block on M1 to M9 and on the six
 threshold-voltage layers. M1 to M7 carry the block's signals and M8 and M9
 its power grid, so the chip routes no signal over the block. The obstruction
-and the GDS reach from y = -0.023 to 330.503 um, 0.023 um beyond the south
-and north edges (R11).
+and every shape of the GDS lie inside the die (R13). The floorplan check
+holds this at both levels.
 
 4 Clocks
 ========
@@ -544,12 +544,66 @@ not is given in the following table.
 |            |                        | SRAMs as 5 empty cells         |                  |
 +------------+------------------------+--------------------------------+------------------+
 
-The slice's 276 pins and its obstruction reach 0.144 um below its south
-edge, into the spine of the top, and its GDS with them. The slice's SDC
+The slice's 276 pins, its obstructions and every shape of its GDS lie
+inside its outline (R13). The slice's SDC
 views use the same reference-pin form as the top's (550 port delays) and
 were not read in a timer.
 
-12 Known Limitations
+12 Spare Cells and Fill
+=======================
+
+Both levels carry spare cells for changes in metal alone. They are not in
+the RTL or the synthesized netlists. Each group holds 23 cells, listed in
+the following table, and every instance is named ``spare_NN_TYPE_K`` (for
+example ``spare_07_nand2_1``), with NN the group.
+
++--------------------------------------------+---------------------------------------------+
+| Cells of a group                           | Connection as delivered                     |
++============================================+=============================================+
+| 2 ``SDFHx1`` (LVT)                         | ``D`` on a tie-low net, ``SE`` on           |
+|                                            | ``scan_en``, ``CLK`` on the region's clock, |
+|                                            | ``SI`` and ``QN`` in a scan chain           |
++--------------------------------------------+---------------------------------------------+
+| 4 ``INVx1``, 3 ``NAND2x1``, 3 ``NOR2x1``,  | every input on one of the group's two       |
+| 2 ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,   | tie-low nets (``spare_NN_tie_lo_0`` and     |
+| ``OAI22x1``, ``XOR2x1``, ``AO22x1``,       | ``_1``), output open                        |
+| ``BUFx2``, ``TIEHIx1``                     |                                             |
++--------------------------------------------+---------------------------------------------+
+| 2 ``TIELOx1``                              | drive the tie-low nets                      |
++--------------------------------------------+---------------------------------------------+
+
+The gates, tie cells and tie nets are marked dont_touch in the database, and
+every spare cell is fixed in place. The groups of each level are listed in
+the following table (R13).
+
++-------+-------------------------------------------------+--------+---------------+
+| Level | Places                                          | Groups | Flops         |
++=======+=================================================+========+===============+
+| Slice | logic band, 3 x 2 lattice, none in the SRAM     | 6      | 12 ``clk``    |
+|       | channels                                        |        |               |
++-------+-------------------------------------------------+--------+---------------+
+| Top   | spine, 11 x 2 lattice                           | 22     | 44 ``clk``    |
++-------+-------------------------------------------------+--------+---------------+
+| Top   | channel below the spine, beside both register   | 13     | 12 ``clk``,   |
+|       | blocks, ``clk`` and ``pclk`` groups in turn,    |        | 14 ``pclk``   |
+|       | and the channel's south end                     |        |               |
++-------+-------------------------------------------------+--------+---------------+
+
+Six groups beside each register block carry one 8-bit register with set and
+clear terms, its decode and its read-mux bits. Every cell of the slice's
+logic band and of the top's spine and channel has a group within 25 um. A
+cell in a slice's SRAM channel can be up to about 98 um from one. A spare
+flop must keep its clock: a ``clk`` spare clocked from ``pclk`` would sit in
+a ``clk`` part of a chain with no lockup latch and fail the shift. No spare
+has an asynchronous reset, so the reset synchronizers cannot be changed
+with spares.
+
+Fill puts the kit's decap cells (``DECAPx1`` to ``DECAPx10``) in every gap
+of four sites and more and fillers in the rest. A metal-only change must
+keep the fill as it is. The kit gives no Liberty view of the decap cells, so
+their leakage is in no power figure of the block.
+
+13 Known Limitations
 ====================
 
 The known limitations of the block and its checks are listed in the
@@ -558,9 +612,10 @@ following table, each with its figure and run.
 +------------------------------+----------------------------------------+----------+
 | Limitation                   | Figure                                 | Run      |
 +==============================+========================================+==========+
-| Mutants of the top's         | 2 of 30 survive (control mutants 20 of | R12      |
-| sign-off draw that no test   | 20)                                    |          |
-| kills                        |                                        |          |
+| Mutants of the top's         | 2 of 30 survive (control mutants 20 of | R13      |
+| sign-off draw that no port   | 20): the APB record of a core reset    |          |
+| can show                     | held clear, and a bank read bit of an  |          |
+|                              | unpicked queue in slice 1              |          |
 +------------------------------+----------------------------------------+----------+
 | Slice mutant that no port    | the entry is always written before it  | R12      |
 | can show, the clock gate of  | is read                                |          |
@@ -591,7 +646,9 @@ following table, each with its figure and run.
 | SDC views need the netlist   | 2,160 port delays refer to register    | R11      |
 |                              | pins inside the block (section 6)      |          |
 +------------------------------+----------------------------------------+----------+
-| Shapes beyond the outline    | 0.023 um at the top's south and north  | R11      |
-|                              | edges, 0.144 um at the slice's south   |          |
-|                              | edge                                   |          |
+| Spares far from SRAM channel | up to about 98 um from a slice's       | R13      |
+| cells                        | channel cells to the nearest group     |          |
++------------------------------+----------------------------------------+----------+
+| Decap leakage not counted    | the kit has no Liberty view of the     | R13      |
+|                              | decap cells                            |          |
 +------------------------------+----------------------------------------+----------+

@@ -588,7 +588,9 @@ factors are those measured in R09.
 +-----------------------------------------------------+-------------+
 | Routed, 8% for the clock tree and hold repair       | 4,052 um2   |
 +-----------------------------------------------------+-------------+
-| Utilization after routing                           | 54.0%       |
+| Spare cells, 6 groups (section 8.4)                 | 15.6 um2    |
++-----------------------------------------------------+-------------+
+| Utilization after routing                           | 54.2%       |
 +-----------------------------------------------------+-------------+
 
 The utilization after routing must lie within 1 point of 54%. One width
@@ -597,6 +599,8 @@ nearest step lies within 0.22 points of a target. The prediction with the
 growth factors above missed the routed result by 0.07 points in R11, and
 the hold repair alone moved the routed area by 25 um2 (0.34 points,
 section 9). The three together come to 0.63 points, within the 1 point.
+The spares add a known 0.21 points, which the prediction includes, so they
+take none of the margin.
 
 The macros face pin edge to pin edge across narrow channels. The channels
 hold only the SRAM input and output registers and the address multiplexers.
@@ -661,6 +665,132 @@ within the height of the spine. Sequence and APB pins lie on the south edge
 at the channel's mouth. ``clk`` and ``rst_n`` lie at the southwest corner.
 Scan pins lie along the south edge on M7 and are routed over slices 5 and 6.
 The top routes M7 only over the slices.
+
+8.4 Spare Cells and Fill
+------------------------
+
+Both levels carry spare cells, so that a fix after tapeout can be made in
+metal alone. Spares are a layout addition only. The RTL and the synthesized
+netlists do not contain them, and every cell figure counts them apart from
+the function's cells. They stand in groups, each of the 23 cells in the
+following table (2.60 um2 a group).
+
++-----------------+-------+-------------------------------------------------+
+| Cell            | Count | Use                                             |
++=================+=======+=================================================+
+| ``SDFHx1`` LVT  | 2     | Register bits, scanned like the function's      |
++-----------------+-------+-------------------------------------------------+
+| ``INVx1``       | 4     | Inversions, ``Q`` from ``QN``                   |
++-----------------+-------+-------------------------------------------------+
+| ``NAND2x1``     | 3     | Strobes and decode                              |
++-----------------+-------+-------------------------------------------------+
+| ``NOR2x1``      | 3     | Reset and decode terms                          |
++-----------------+-------+-------------------------------------------------+
+| ``AOI21x1``     | 2     | Next state of a set and clear bit               |
++-----------------+-------+-------------------------------------------------+
+| ``OAI21x1``     | 1     | Next state in the other polarity                |
++-----------------+-------+-------------------------------------------------+
+| ``AOI22x1``,    | 1 and | Read-mux bits                                   |
+| ``OAI22x1``     | 1     |                                                 |
++-----------------+-------+-------------------------------------------------+
+| ``XOR2x1``      | 1     | Compare or parity                               |
++-----------------+-------+-------------------------------------------------+
+| ``AO22x1``      | 1     | 2:1 multiplexer with an inverter (the kit has   |
+|                 |       | no multiplexer cell)                            |
++-----------------+-------+-------------------------------------------------+
+| ``BUFx2``       | 1     | A long ECO net or a hold delay                  |
++-----------------+-------+-------------------------------------------------+
+| ``TIEHIx1``     | 1     | A constant for the change                       |
++-----------------+-------+-------------------------------------------------+
+| ``TIELOx1``     | 2     | Hold the group's inputs low, about 20 pins each |
++-----------------+-------+-------------------------------------------------+
+
+The sizing case is one 8-bit register with set and clear terms, its address
+decode and its read-mux bits. Each bit needs a flop, a NAND2 for its clear
+strobe, an AOI21 that holds or sets it, a NOR2 for the synchronous reset, an
+inverter for ``Q`` and one or two gates to join the read data, 5 or 6 gates
+a bit. The decode of the 4-bit register index and the write strobe take 5
+to 9 gates, so the register takes 8 flops and 45 to 57 gates. The following
+table sets this need against six groups.
+
++--------------------+-----------+------------+
+| Cells              | Needed    | Six groups |
++====================+===========+============+
+| Flops              | 8         | 12         |
++--------------------+-----------+------------+
+| Inverters          | about 13  | 24         |
++--------------------+-----------+------------+
+| NAND2              | about 11  | 18         |
++--------------------+-----------+------------+
+| NOR2               | about 10  | 18         |
++--------------------+-----------+------------+
+| AOI21 and OAI21    | 8         | 18         |
++--------------------+-----------+------------+
+| Read cells (AOI22, | 8 to 16   | 18         |
+| OAI22, AO22)       |           |            |
++--------------------+-----------+------------+
+
+Five groups would lack read cells (15), so each register block gets six.
+A trial synthesis of such a register, restricted to the group's cell types,
+took 8 flops and 46 gates in the core register block and 5 flops and 15
+gates for held write data in the APB block. Indices 4 to 7 (0x010 to
+0x01C) of the core register map are free, so a new register needs no
+wider index across the clock crossing.
+
+The groups stand on a lattice of the fewest equal cells whose corners lie
+within 25 um of their centre. Every cell of the slice's logic band and of
+the top's spine and channel therefore has a group within 25 um. The
+following table gives the groups of each level.
+
++-------+---------------------------------------------+--------+-------+----------+
+| Level | Places                                      | Groups | Flops | Clock    |
++=======+=============================================+========+=======+==========+
+| Slice | Logic band, 3 x 2 lattice at x = 17.9,      | 6      | 12    | ``clk``  |
+|       | 53.8, 89.6 um and y = 14.3, 41.7 um         |        |       |          |
++-------+---------------------------------------------+--------+-------+----------+
+| Top   | Spine, 11 x 2 lattice, 41.2 um apart along  | 22     | 44    | ``clk``  |
+|       | it, 12.4 um from its edges                  |        |       |          |
++-------+---------------------------------------------+--------+-------+----------+
+| Top   | Channel below the spine, y = 136.4 to       | 12     | 12 on | ``clk``  |
+|       | 48.4 um every 8 um, ``clk`` and ``pclk``    |        | each  | and      |
+|       | in turn                                     |        |       | ``pclk`` |
++-------+---------------------------------------------+--------+-------+----------+
+| Top   | Channel's south end (APB pins, reset        | 1      | 2     | ``pclk`` |
+|       | synchronizers), y = 22.2 um                 |        |       |          |
++-------+---------------------------------------------+--------+-------+----------+
+
+Both register blocks are placed in the channel below the spine, next to
+the sequence and APB pins at its mouth, and their cells mix there
+(``u_core_regs`` and ``u_apb_regs`` at y = 100 to 156 um in R12). Their
+groups are therefore stacked in one column with the clocks in turn. The
+SRAM channels of the slice hold no groups, since their fences keep the
+cells on the SRAM pins alone, so a channel cell is up to about 98 um from a
+group. The top's west margin holds only the clock trunk and three port
+buffers, and the north part of the channel holds no cell.
+
+The groups are inserted after global placement with every input on one of
+the group's tie-low cells and every output open. The detailed placer makes
+them legal, and they are then held in place (``FIRM``), so later legalizing
+moves only the repairs around them. The spare gates, tie cells and tie nets
+are marked dont_touch, so no repair resizes or removes them. The spare
+flops are not, because the clock tree and hold repair must reach their
+pins. They take ``scan_en`` and the clock port of their region and are
+stitched into the chains with the function's flops, so a register built
+from them is scanned without new chain wiring. A spare flop keeps its clock
+in any later change: a ``clk`` spare reclocked to ``pclk`` would sit in a
+``clk`` part of a chain without a lockup latch and miss shift hold, and no
+metal change can add the latch. The synchronizers' flops have an
+asynchronous reset, which no spare has, so a change to them is not
+covered.
+
+Spares add 0.21 points to the slice's utilization (15.6 um2), which the
+outline of section 8.1 takes within its window.
+
+Fill uses the kit's decap cells (``DECAPx1`` to ``DECAPx10``) in every gap
+of four sites and more and fillers in the rest. A metal-only change keeps
+the fill as it is. Decaps add nothing to the static drop, and the kit gives
+no Liberty view of them, so no power figure of the project counts their
+leakage. Their count and area are given in the run records.
 
 9 Clock Tree
 ============
