@@ -433,25 +433,26 @@ on the scan chains.
 9 Test
 ======
 
-Every flop but the six of the reset synchronizers is a scan flop (R11). The 36
-chains are listed in the following table.
+Every flop but the six of the reset synchronizers is a scan flop, the spare
+flops included (R13). The 36 chains are listed in the following table.
 
 +-----------+----------------------------+--------+----------------------------------+
 | Chains    | Domain                     | Flops  | Ports                            |
 +===========+============================+========+==================================+
-| 0 to 31   | slice s holds chains 4s to | 1,368  | ``scan_in[4s+3:4s]``,            |
+| 0 to 31   | slice s holds chains 4s to | 1,371  | ``scan_in[4s+3:4s]``,            |
 |           | 4s+3, ``clk``              |        | ``scan_out[4s+3:4s]``            |
 +-----------+----------------------------+--------+----------------------------------+
-| 32 to 34  | top, ``clk``               | 1,270  | ``scan_in[34:32]``,              |
-|           |                            |        | ``scan_out[34:32]``              |
+| 32 to 34  | top, ``clk``               | 1,288  | ``scan_in[34:32]``,              |
+|           |                            | at     | ``scan_out[34:32]``              |
+|           |                            | most   |                                  |
 +-----------+----------------------------+--------+----------------------------------+
-| 35        | top, 1,220 ``clk`` flops,  | 1,270  | ``scan_in[35]``,                 |
-|           | then 50 ``pclk`` flops     |        | ``scan_out[35]``                 |
+| 35        | top, 1,224 ``clk`` flops,  | 1,288  | ``scan_in[35]``,                 |
+|           | then 64 ``pclk`` flops     |        | ``scan_out[35]``                 |
 +-----------+----------------------------+--------+----------------------------------+
 
 A shift holds ``scan_en`` at 1 and pulses ``clk`` and ``pclk`` in phase from
 the tester's one shift clock, at 10 ns. The longest chain sets the shift at
-1,368 cycles. Clock gates take ``scan_en`` on their test enable. Chain 35
+1,371 cycles. Clock gates take ``scan_en`` on their test enable. Chain 35
 passes from its ``clk`` flops to its ``pclk`` flops through a lockup latch
 (``DLLx1``) on ``clk``, which is open while ``clk`` is low, so its output
 stays on ``pclk``.

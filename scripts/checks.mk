@@ -97,7 +97,8 @@ check-scan-bad: $(CELL_MODELS)
 
 .PHONY: check-reset-x check-reset-x-bad
 
-RESET_X_NETLIST ?= $(SLICE)/synth.v
+# The routed slice with its spare cells, else the synthesized one
+RESET_X_NETLIST ?= $(call first_existing,$(SLICE_FINAL_V) $(SLICE)/synth.v)
 
 run_reset_x = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_reset_x.py --design $(PROJECT_DIR)/design.json \
     --models $(CELL_MODELS) $(SRAM_MODEL) --bench $(PROJECT_DIR)/tb/ore_reset_x_tb.sv \
