@@ -759,6 +759,15 @@ following table gives the groups of each level.
 |       | synchronizers), y = 22.2 um                 |        |       |          |
 +-------+---------------------------------------------+--------+-------+----------+
 
+The following picture shows the groups as placed at the top and in each
+slice (R13): ``clk`` groups red, ``pclk`` groups green, slice outlines
+white, SRAMs yellow and signal pins cyan. It is drawn by
+scripts/layout_picture.py from the top's stream with the routing and the
+supply grid hidden (``make doc-images``).
+
+.. image:: images/ore_top_spares.png
+   :width: 100%
+
 Both register blocks are placed in the channel below the spine, next to
 the sequence and APB pins at its mouth, and their cells mix there
 (``u_core_regs`` and ``u_apb_regs`` at y = 100 to 156 um in R12). Their

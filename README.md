@@ -9,7 +9,7 @@ queues, each with four 256x128 slot banks and a 256x128 fragment pool, and
 top logic with the completion crossbar, the release arbiter, sequence
 routing and APB registers. It is built in ASAP7 for 800 MHz.
 
-![Top layout, routed](doc/images/ore_top_final.png)
+![Top layout, routed (R13): slices white, SRAMs yellow, signal pins cyan, cells violet; routing and the supply grid hidden](doc/images/ore_top_final.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst` and the
