@@ -288,6 +288,12 @@ def check_gds(failures, path, die):
     box = kdb.Box(*[round(v / stream.dbu) for v in die])
     count = 0
     for index in stream.layer_indexes():
+        # The layer's box over the hierarchy is quick; shapes are flattened
+        # only for a layer that reaches past the die.
+        extent = cell.bbox_per_layer(index)
+        if extent.empty() or (extent.left >= box.left and extent.bottom >= box.bottom
+                              and extent.right <= box.right and extent.top <= box.top):
+            continue
         shapes = cell.begin_shapes_rec(index)
         shapes.shape_flags = kdb.Shapes.SBoxes | kdb.Shapes.SPolygons | kdb.Shapes.SPaths
         region = kdb.Region(shapes) - kdb.Region(box)
