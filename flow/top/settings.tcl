@@ -75,6 +75,8 @@ set scan_block_chains  4
 set scan_out_buffer    BUFx2_ASAP7_75t_R
 set scan_end_avoid     {stage_q}
 set scan_port_buffer   BUFx4f_ASAP7_75t_R
+set reset_ports        {rst_n presetn}
+set port_buffer_cell   BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Spare cells
