@@ -41,11 +41,13 @@ buffer_ports -inputs -outputs
 # buffer_ports leaves out the asynchronous resets, which have no input
 # delay. Each gets a buffer of its own unless a repair has given it one: in
 # R13 the reset synchronizers were placed next to the rst_n pin, and no
-# repair buffered its short net.
+# repair buffered its short net. The setup repair removes such a buffer
+# from a path with slack, so it is kept by dont_touch.
 foreach port $reset_ports {
     set loads [[$block findNet $port] getITerms]
     if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     insert_buffer -net $port -buffer_cell $port_buffer_cell -buffer_name ${port}_port_buffer -net_name ${port}_port
+    [[lindex [[$block findNet $port] getITerms] 0] getInst] setDoNotTouch 1
     puts "port buffer on $port"
 }
 
