@@ -61,6 +61,20 @@ set_timing_derate -cell_check -late  1.10 $sram
 # the parasitics are read again.
 read_parasitics
 
-with_output_to_variable annotation { report_parasitic_annotation }
-puts "FLAT annotation [string map {"\n" " "} [string trim $annotation]]"
+# An output that drives nothing, such as an unused adder output or a spare
+# gate's, has no wire to extract. Only drivers with loads count.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unloaded 0
+set loaded 0
+foreach line [split $annotation "\n"] {
+    set pins [get_pins -quiet [string trim $line]]
+    if {[llength $pins] != 1} continue
+    set net [get_nets -quiet -of_objects $pins]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        incr loaded
+    } else {
+        incr unloaded
+    }
+}
+puts "FLAT annotation Found $loaded unannotated drivers with loads, $unloaded without"
 puts "FLAT nets [llength [get_nets -hierarchical *]]"
