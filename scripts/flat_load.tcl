@@ -66,9 +66,14 @@ read_parasitics
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unloaded 0
 set loaded 0
+set unannotated 0
 foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+        set unannotated [expr {$partial eq ""}]
+        continue
+    }
     set pins [get_pins -quiet [string trim $line]]
-    if {[llength $pins] != 1} continue
+    if {!$unannotated || [llength $pins] != 1} continue
     set net [get_nets -quiet -of_objects $pins]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         incr loaded
