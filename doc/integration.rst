@@ -98,22 +98,22 @@ sequence and APB pins, with ``pclk`` and ``presetn``, lie at the mouth of
 the channel between slices 5 and 6, and the scan pins over slices 5 and 6.
 Pins are 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7.
 
-The supply pins of the LEF view are listed in the following table (R11).
+The supply pins of the LEF view are listed in the following table (R13).
 Only the M9 straps are meant for connection. The shapes on the lower layers
 are the ends of straps and rails at the block's west and east edges.
 
 +-----------+---------+--------------+--------------------------------------------------+
 | Net       | Layer   | Shapes       | Size and place                                   |
 +===========+=========+==============+==================================================+
-| VDD       | M9      | 72           | 2.0 um wide, the full height of the block        |
+| VDD       | M9      | 72           | 2.0 um wide, from y = 0.531 to 329.949 um        |
 +-----------+---------+--------------+--------------------------------------------------+
-| VSS       | M9      | 71           | 2.0 um wide, the full height of the block        |
+| VSS       | M9      | 71           | 2.0 um wide, from y = 0.531 to 329.949 um        |
 +-----------+---------+--------------+--------------------------------------------------+
-| VDD, VSS  | M8      | 106 each     | 0.04 x 2.0 um, on the west and east edges        |
+| VDD, VSS  | M8      | 106 and 104  | 0.04 x 2.0 um, on the west and east edges        |
 +-----------+---------+--------------+--------------------------------------------------+
-| VDD, VSS  | M6      | 26 each      | 0.032 x 0.288 um, on the west edge               |
+| VDD, VSS  | M6      | 27 and 28    | 0.032 x 0.288 um, on the west edge               |
 +-----------+---------+--------------+--------------------------------------------------+
-| VDD, VSS  | M1, M2  | 700 and 702  | 0.018 um squares, on the west and east edges     |
+| VDD, VSS  | M1, M2  | 698 and 700  | 0.018 um squares, on the west and east edges     |
 |           |         | on each      |                                                  |
 +-----------+---------+--------------+--------------------------------------------------+
 

@@ -1278,38 +1278,41 @@ measured figures are given in the following table.
 +------------------------------------+------------------+------------------------+
 | Figure                             | Value            | Source                 |
 +====================================+==================+========================+
-| Slice cells after synthesis        | 19,521           | R12                    |
+| Slice cells after synthesis        | 19,521, and 138  | R13                    |
+|                                    | spares in layout |                        |
 +------------------------------------+------------------+------------------------+
-| Top cells after synthesis          | 17,043           | R12                    |
+| Top cells after synthesis          | 17,212, and 805  | R13                    |
+|                                    | spares in layout |                        |
 +------------------------------------+------------------+------------------------+
-| Slice outline                      | 107.568 x 140.40 | R12                    |
+| Slice outline                      | 107.568 x 140.40 | R13                    |
 |                                    | um               |                        |
 +------------------------------------+------------------+------------------------+
-| Die                                | 453.6 x 330.48   | R12                    |
+| Die                                | 453.6 x 330.48   | R13                    |
 |                                    | um, 1.373:1      |                        |
 +------------------------------------+------------------+------------------------+
-| Slice utilization after routing    | 54.1%            | R12, own check         |
+| Slice utilization after routing    | 53.7%            | R13, own check         |
 +------------------------------------+------------------+------------------------+
-| Slice setup and hold slack         | +125.5 ps SS,    | R12, sign-off          |
-|                                    | +8.7 ps FF       |                        |
+| Slice setup and hold slack         | +124.5 ps SS,    | R13, sign-off          |
+|                                    | +9.2 ps FF       |                        |
 +------------------------------------+------------------+------------------------+
-| Top setup and hold slack           | +57.1 ps SS,     | R12, sign-off          |
-|                                    | +8.6 ps FF       |                        |
+| Top setup and hold slack           | +89.4 ps SS,     | R13, sign-off          |
+|                                    | +15.6 ps FF      |                        |
 +------------------------------------+------------------+------------------------+
-| Flat setup and hold slack          | +39.7 ps SS,     | R12, own check         |
-|                                    | +7.7 ps FF       |                        |
+| Flat setup and hold slack          | +72.3 ps SS,     | R13, own check         |
+|                                    | +10.0 ps FF      |                        |
 +------------------------------------+------------------+------------------------+
-| Slice IR at the virus power        | 0.42% VDD,       | R12, sign-off          |
-|                                    | 0.26% VSS        |                        |
+| Slice IR at the virus power        | 0.43% VDD,       | R13, sign-off          |
+|                                    | 0.27% VSS        |                        |
 +------------------------------------+------------------+------------------------+
-| Top IR at the virus power          | 0.84% VDD,       | R12, sign-off          |
-|                                    | 0.72% VSS        |                        |
+| Top IR at the virus power          | 0.71% VDD,       | R13, sign-off          |
+|                                    | 0.73% VSS        |                        |
 +------------------------------------+------------------+------------------------+
-| IR of both levels at 1.25 times    | 1.57% VDD,       | R12, own check         |
-| the virus power                    | 1.23% VSS        |                        |
+| IR of both levels at 1.25 times    | 1.43% VDD,       | R13, own check         |
+| the virus power                    | 1.25% VSS        |                        |
 +------------------------------------+------------------+------------------------+
-| Scan chains                        | slice 1,368, top | R12, own check         |
-|                                    | 1,270 flops      |                        |
+| Scan chains                        | slice 1,371, top | R13, own check         |
+|                                    | 1,286 to 1,288   |                        |
+|                                    | flops            |                        |
 +------------------------------------+------------------+------------------------+
 | ``completions_per_cycle``          | 4.000            | testbench              |
 +------------------------------------+------------------+------------------------+
@@ -1317,7 +1320,7 @@ measured figures are given in the following table.
 +------------------------------------+------------------+------------------------+
 | ``empty_latency_cycles``           | 11               | testbench              |
 +------------------------------------+------------------+------------------------+
-| Lines and branches covered         | 100% and 100%    | R12, sign-off          |
+| Lines and branches covered         | 100% and 100%    | R13, sign-off          |
 +------------------------------------+------------------+------------------------+
 
 The sign-off verdicts and the open items are kept in the README and in

@@ -75,6 +75,27 @@ standard-cell area in um2, after synthesis for R01 and after the stage named for
 | R12 | 167c140   | top       | whole sign-off,  | +57.1   | 0      | +48.7 / +8.6   |          | 0     | 3,671  |
 |     |           |           | clean rebuild    |         |        |                |          |       |        |
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R13 | 3133093 + | slice     | global route,    | -93.4   | -546.6 | +22.6 / +10.0  | 4,220    |       | 3,994  |
+|     | density   |           | first spare mix  |         |        |                |          |       |        |
+|     | 0.60      |           | (stopped)        |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R13 | 3133093   | slice     | global route,    | +83.2   | 0      | +31.1 / +11.0  | 2,859    |       | 4,015  |
+|     |           |           | density 0.52     |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R13 | e18c8fb   | slice     | whole sign-off,  | +124.5  | 0      | +29.1 / +9.2   |          | 0     | 3,950  |
+|     |           |           | clean rebuild,   |         |        |                |          |       |        |
+|     |           |           | and --release    |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R13 | e18c8fb   | top       | sign-off, failed |         |        |                |          |       |        |
+|     |           |           | electrical       |         |        |                |          |       |        |
+|     |           |           | (``rst_n``)      |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R13 | 9d5907c   | top       | sign-off, failed |         |        |                |          |       |        |
+|     |           |           | electrical again |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R13 | d3d5016   | top       | --release,       | +89.4   | 0      | +43.1 / +15.6  |          | 0     | 3,818  |
+|     |           |           | clean rebuild    |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 
 The DRC column gives the router's own markers, and for the sign-off rows
 the kit's DRC deck in the sign-off command, beyond the classes a stock
@@ -94,6 +115,9 @@ The runs that decided something have short records.
   (r11_outline_bumps_scan.rst).
 - R12: the release run, ``make signoff`` from a clean checkout, with the
   release bars, the virus run and the IR reports (r12_release.rst).
+- R13: the release run of release 1.1 with the spare cells, the decap
+  fill and every shape inside the outline, in three tries
+  (r13_spares.rst).
 
 3 Test Suite
 ============
@@ -122,3 +146,7 @@ sign-off runs shared the host. The lock check is not applicable in that
 clone, which has no locked copies beside it. It passed again on commit
 438a225, the last before the release tag, in 18 min 29 s on an otherwise
 quiet host.
+
+R13's suite ran through ``.ci/run`` on a clean clone of commit d3d5016
+with an empty home folder and passed in 20 min 47 s, while the release
+run's top flow and sign-off shared the host.

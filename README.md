@@ -18,21 +18,19 @@ are listed in `tools/README.rst`. The runs are recorded in `runs/`.
 
 ## Status
 
-**SIGNOFF PASS at both levels (R12).** `make signoff` on a clean checkout
-of commit 167c140 rebuilt both levels from the RTL to GDS and the hand-off
-views in 88 minutes, and the sign-off command passed the slice `ore_slice`
-(28 checks) and the block `ore_top` (29 checks) in whole runs, recorded in
-`runs/signoff.csv`. Every own check passed and failed on its bad input.
-`signoff/pending` is empty. `signoff run --release` then passed at both
-levels on that build, with nothing open (slice 29 checks, top 30, record
-included).
+**SIGNOFF PASS at both levels (R13), release 1.1.** The spare cell groups,
+the decap fill and the outlines with every shape inside them were rebuilt
+from the RTL on a clean checkout. The sign-off command passed the slice
+`ore_slice` in a whole run and in `signoff run --release` (29 checks), and
+the block `ore_top` in `signoff run --release` (30 checks, levels and goals
+included), with nothing open. Every own check passed and failed on its bad
+input. `signoff/pending` is empty. The run took three tries, the first two
+stopped by an unbuffered `rst_n` port (run record R13).
 
-The figures below come from that run (its record is R12 in `runs/`).
-Commits after 167c140 change documents, the Murphi model and the run
-records only.
+The figures below come from that run (its record is R13 in `runs/`).
 
 What stays open, though no check fails on it, is listed with its figure in
-the integration notes, section 12:
+the integration notes, section 13:
 
 - The sign-off's DRC deck ran on the windows it draws, 36 of 165 in the
   slice and 313 of 1,564 at the top.
@@ -44,7 +42,18 @@ the integration notes, section 12:
   most 2 of its 5.
 - No mode times a capture cycle, so a capture must pulse `clk` or `pclk`
   alone.
-- Two mutants of the top's draw and one of the slice's survive.
+- Two mutants of the top's draw and one of the slice's survive; none of
+  the three can be seen at a port (specification, section 14).
+- The kit has no Liberty view of its decap cells, so their leakage is in no
+  power figure.
+- The slices' SRAM channels hold no spare group; a channel cell is up to
+  about 98 um from one.
+
+Closed in release 1.1: spare cells at both levels (138 in each slice, 805
+at the top), decap fill, every shape of both levels' GDS and LEF inside
+its outline (the floorplan check holds it), the top's two surviving mutants
+traced, the shift constraints' comment on the clock lead, and the layout
+pictures.
 
 RTL freeze is declared at commit a0d30aa (specification, section 15).
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -57,49 +66,49 @@ The targets are the specification's. Each figure names the run that made it
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,250 ps | slice +125.5 ps, top +57.1 ps (sign-off); flat top with slices +39.7 ps (own) | R12 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | slice +8.7 ps, top +8.6 ps (sign-off); flat +7.7 ps (own) | R12 |
-| Both modes (func, shift) | clean | clean at SS, TT and FF in both modes at both levels (sign-off) | R12 |
-| Sustained throughput | 4 completions and 4 releases a cycle (locked goal 3.96) | 4.000 and 4.000, also on the final netlists (sign-off gatesim) | R12 |
-| Completion to release, empty queue | at most 12 cycles | 11 | R12 |
-| Clock insertion from the `clk` pin | at most 595 ps | slice 202 ps, top 476 ps, flat 475 ps (own, SS) | R12 |
-| Clock skew, both levels | at most 100 ps | slice 41 ps, top 43 ps, flat 72 ps, SRAM clock pins included (own, SS) | R12 |
-| SLVT share at each level | at most 35% | slice 1.6%, top 1.5% (own) | R12 |
-| Static IR at 1.25 times the virus power, whole block | at most 3% per rail | VDD 1.57%, VSS 1.23% (own sum of the sign-off's drops at both levels, times 1.25) | R12 |
-| Slice IR at the virus power | 0.6% (share of the 3%) | VDD 0.42%, VSS 0.26% (sign-off; 0.66% and 0.79% on the first layout of the outline, R11) | R12 |
-| Top IR at the virus power, slices at 31.15 mW each | 1.8% (share of the 3%) | VDD 0.84%, VSS 0.72% (sign-off; 1.28% with the earlier bump array, R09) | R12 |
-| Bumps | 50 um pitch, VDD and VSS alternating | 63 bumps on a 50 um lattice, 32 VDD and 31 VSS, M8 and M9 straps of 2 um every 6.25 um a net | R12 |
-| Slice utilization | 54% (own window 1 point) | 54.1% after routing (own) | R12 |
-| Top channels | at most 12 um | 11.66 um (own) | R12 |
-| Outline (locked goals) | slice at most 15,120 um2; die at most 150,000 um2, aspect 1.35 to 1.45 | slice 107.568 x 140.40 um (15,103 um2); die 453.6 x 330.48 um (149,906 um2), 1.373:1 (sign-off goals) | R12 |
-| Scan chains | every chain, shifted | 36 chains shifted; slice chains 1,368 flops, top chains 1,270, none longer than a slice chain (own) | R12 |
-| Virus against sustained standard-cell power | virus higher | 50.9 against 46.6 mW (own, estimate at TT) | R12 |
-| Cells, slice (estimate) | about 20,800 | 19,521 after synthesis (STAGE_DEPTH 4), reported, not padded | R12 |
-| Cells, top's own (estimate) | about 16,000 | 17,043 after synthesis | R12 |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS | R12 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,250 ps | slice +124.5 ps, top +89.4 ps (sign-off); flat top with slices +72.3 ps (own) | R13 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | slice +9.2 ps, top +15.6 ps (sign-off); flat +10.0 ps (own) | R13 |
+| Both modes (func, shift) | clean | clean at SS, TT and FF in both modes at both levels (sign-off) | R13 |
+| Sustained throughput | 4 completions and 4 releases a cycle (locked goal 3.96) | 4.000 and 4.000, also on the final netlists (sign-off gatesim) | R13 |
+| Completion to release, empty queue | at most 12 cycles | 11 | R13 |
+| Clock insertion from the `clk` pin | at most 595 ps | slice 200 ps, top 483 ps, flat 483 ps (own, SS) | R13 |
+| Clock skew, both levels | at most 100 ps | slice 41 ps, top 42 ps, flat 78 ps, SRAM clock pins included (own, SS) | R13 |
+| SLVT share at each level | at most 35% | slice 2.3%, top 0.6% (own) | R13 |
+| Static IR at 1.25 times the virus power, whole block | at most 3% per rail | VDD 1.43%, VSS 1.25% (own sum of the sign-off's drops at both levels, times 1.25) | R13 |
+| Slice IR at the virus power | 0.6% (share of the 3%) | VDD 0.43%, VSS 0.27% (sign-off) | R13 |
+| Top IR at the virus power, slices at 31.18 mW each | 1.8% (share of the 3%) | VDD 0.71%, VSS 0.73% (sign-off) | R13 |
+| Bumps | 50 um pitch, VDD and VSS alternating | 63 bumps on a 50 um lattice, 32 VDD and 31 VSS, M8 and M9 straps of 2 um every 6.25 um a net | R13 |
+| Slice utilization | 54% (own window 1 point) | 53.7% after routing, 0.21 points of it spares (own) | R13 |
+| Top channels | at most 12 um | 11.66 um (own) | R13 |
+| Outline (locked goals) | slice at most 15,120 um2; die at most 150,000 um2, aspect 1.35 to 1.45 | slice 107.568 x 140.40 um (15,103 um2); die 453.6 x 330.48 um (149,906 um2), 1.373:1 (sign-off goals) | R13 |
+| Every shape inside the outline | GDS and LEF of each level inside its die | 0 shapes past the die at both levels (own floorplan check) | R13 |
+| Scan chains | every chain, shifted | 36 chains shifted; slice chains 1,371 flops, top chains 1,286 to 1,288, none longer than a slice chain (own) | R13 |
+| Virus against sustained standard-cell power | virus higher | virus 51.3 against sustained 47.1 mW (own, estimate at TT) | R13 |
+| Cells, slice (estimate) | about 20,800 | 19,521 after synthesis (STAGE_DEPTH 4), reported, not padded; 138 spare cells in the layout besides | R13 |
+| Cells, top's own (estimate) | about 16,000 | 17,212 after synthesis; 805 spare cells in the layout besides | R13 |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS, top PASS, both with `--release` | R13 |
 
 ## Exit criteria
 
 The specification's exit criteria are met as follows, each with its
 evidence.
 
-1. Both rails are within the IR limit under the virus: 1.57% on VDD and
-   1.23% on VSS at 1.25 times the virus power against 3% (R12), with the
+1. Both rails are within the IR limit under the virus: 1.43% on VDD and
+   1.25% on VSS at 1.25 times the virus power against 3% (R13), with the
    sign-off's ir check passing at both levels. The hot spots before and
-   after the fixes, with their maps, are in the run record R11 (top 1.28%
-   to 0.84%, slice 0.79% to 0.26% on VSS) and those of the release in the
-   record R12.
+   after the grid fixes, with their maps, are in the run record R11, and
+   those of the release in the records R12 and R13.
 2. Setup and hold are clean in both modes after every grid and clock
    change: the sign-off's slack check passed in `func` and `shift` at SS,
-   TT and FF at both levels on the final layouts (R12), after the last
-   changes to the grid, the clock buffers of the SRAMs and the ECO.
+   TT and FF at both levels on the final layouts (R13), after the spares,
+   the reset port buffer and the ECO.
 3. The sustained run shows 4.000 completions and 4.000 releases a cycle,
    and the sign-off's gatesim check passed it on the final netlists of both
-   levels from four start states (R12).
+   levels from four start states (R13).
 4. Clock insertion, skew and SLVT share meet their targets at both levels:
-   insertion at most 476 ps against 595, skew at most 72 ps against 100
-   with the SRAM clock pins counted, SLVT 1.6% and 1.5% against 35% (own
-   checks, R12).
+   insertion at most 483 ps against 595, skew at most 78 ps against 100
+   with the SRAM clock pins counted, SLVT 2.3% and 0.6% against 35% (own
+   checks, R13).
 
 ## Use
 
@@ -109,18 +118,19 @@ The test suite, which continuous integration runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the layout flow of the slice through global placement with the
-floorplan check and the equivalence proof of that netlist, and the early
-sign-off of both levels. Other targets:
+floorplan check (with the outline rule and its bad input) and the
+equivalence proof of that netlist, and the early sign-off of both levels.
+Other targets:
 
 | Target            | What it does                                                        |
 |-------------------|---------------------------------------------------------------------|
 | `make slice-final`| slice from RTL to routed database, GDS and views                    |
 | `make top-final`  | top from RTL to routed database and GDS, with the slice             |
 | `make handoff`    | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels             |
-| `make signoff`    | both levels and the views from a clean checkout, the sign-off command on each level, and every own check with its bad input |
+| `make signoff`    | both levels and the views from a clean checkout, the outline check of both levels, the sign-off command on each level, and every own check with its bad input |
 | `make checks`     | the project's own checks beside sign-off (`checks-bad` shows each fail) |
 | `make model`      | the Murphi models (needs the Debian package rumur; outside CI)      |
-| `make doc-images` | the layout pictures of the documents, from the flow's own          |
+| `make doc-images` | the layout pictures of the documents (the top's drawn from its stream) |
 
 ## Tools
 
@@ -129,6 +139,18 @@ KLayout, Verilator, ImageMagick and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, and the team's synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`. Only
 `signoff` gives a sign-off verdict.
+
+## Release 1.1
+
+Release 1.1 is the tag `v1.1`, on the commit that completes this section.
+Its flow, constraints and checks are those of commit d3d5016 for the
+layouts, which the release run R13 rebuilt from a clean checkout and
+signed off at both levels, and commit 174cffb for the own checks, whose
+later changes mend the flat timing check (run record R13). The RTL and the
+testbench are those of release 1.0. Release 1.1 adds spare cells at both
+levels, decap fill, every shape inside its outline and the floorplan check
+that holds it, and the traced mutants. Release 1.0 stays buildable from
+its tag `v1.0`.
 
 ## Release 1.0
 
