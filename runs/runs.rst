@@ -149,4 +149,5 @@ quiet host.
 
 R13's suite ran through ``.ci/run`` on a clean clone of commit d3d5016
 with an empty home folder and passed in 20 min 47 s, while the release
-run's top flow and sign-off shared the host.
+run's top flow and sign-off shared the host, and again on commit 8b4670f,
+the last before the release tag v1.1, in 15 min 49 s.
