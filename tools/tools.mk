@@ -36,8 +36,18 @@ SIM_RUN := $(SIM) sim
 EQUIV        := eqcheck
 EQUIV_BUDGET := 900
 
+# Further job settings for a proof of the whole top with both clocks: the
+# checker's control rule is off and the crossings are left to sign-off,
+# registers without a reset may hold any value once the reset has run, and
+# clock gates are taken as enables.
+define EQUIV_TOP_SETTINGS
+control_rule: off
+unset_registers: chosen_after_reset
+clock_gates: as_enables
+endef
+
 # Job of one proof: $(1) top, $(2) Liberty files, $(3) held inputs, $(4) clocks,
-# $(5) reset and its level, $(6) reset cycles
+# $(5) reset and its level, $(6) reset cycles, $(7) further settings
 define EQUIV_JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -57,6 +67,7 @@ threads: $(FLOW_THREADS)
 budget_wall_s: $(EQUIV_BUDGET)
 report_json: 'report.json'
 log_file: 'equiv.log'
+$(7)
 endef
 
 comma := ,
@@ -64,10 +75,10 @@ comma := ,
 # Proof of a placed netlist against the RTL, in a folder of its own.
 # $(1) folder, $(2) top, $(3) RTL files, $(4) netlist, $(5) synthesis stages,
 # $(6) scan output port, $(7) held inputs, $(8) clocks, $(9) macro libraries,
-# $(10) reset and its level, $(11) reset cycles
+# $(10) reset and its level, $(11) reset cycles, $(12) further job settings
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(file > $(1).job.yaml,$(call EQUIV_JOB,$(2),$(LIB_FILES) $(9),$(7),$(8),$(10),$(11)))
+	$(file > $(1).job.yaml,$(call EQUIV_JOB,$(2),$(LIB_FILES) $(9),$(7),$(8),$(10),$(11),$(12)))
 	cp $(1).job.yaml $(1)/job.yaml
 	$(SYNTH) ref --top $(2) $(foreach lib,$(LIB_FILES) $(9),--lib $(lib)) \
 	    --remove-port $(6) --threads $(FLOW_THREADS) -o $(1)/in/ref.v $(3)
