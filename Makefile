@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 -include model/model.mk
+-include eco/eco.mk
 include scripts/checks.mk
 
 SIGNOFF       ?= signoff

@@ -491,6 +491,83 @@ without a change.
 a core reset, and whenever the slice has no open numbers and no fragments
 held, it reads 0x0100_0100, unless entries were lost behind a parity error.
 
+10.5 PARITY_SLICES (ECO Revision)
+---------------------------------
+
+A revision of the top after release 1.1 adds the register
+``PARITY_SLICES`` as a metal-only change. It shows which slices have read a
+word with a parity error, where ``PARITY_ERRORS`` gives only their number.
+The slices are unchanged. In releases 1.0 and 1.1 the address 0x010 is not mapped,
+and an access to it ends with ``apb_pslverr`` (section 10.2). The rest of
+the map and of sections 10.2 to 10.4 is the same in both.
+
+The revision adds the following row to the register map of section 10.1.
+
++------------------+---------------------+--------------------+-------------+----------------------------------------------+
+| Address          | Name                | Access             | Reset       | Bits                                         |
++==================+=====================+====================+=============+==============================================+
+| 0x010            | ``PARITY_SLICES``   | read, write 1 to   | 0           | [7:0] parity error seen, bit s for slice s   |
+|                  |                     | clear              |             |                                              |
++------------------+---------------------+--------------------+-------------+----------------------------------------------+
+
+The fields of ``PARITY_SLICES`` are given in the following table.
+
++--------+------------------------+-------+--------------------------------------------------------------+
+| Bits   | Access                 | Reset | Meaning                                                      |
++========+========================+=======+==============================================================+
+| [7:0]  | read, write 1 to clear | 0     | bit s is 1 once slice s has read a word with a parity error  |
++--------+------------------------+-------+--------------------------------------------------------------+
+| [31:8] | read                   | 0     | read as 0, and writes to them are ignored                    |
++--------+------------------------+-------+--------------------------------------------------------------+
+
+Bit s is set by every word that slice s reads with a parity error, the
+event that adds one to ``PARITY_ERRORS`` (section 8.2), and it is set no
+later than the counter counts that error. It stays set until a write clears
+it or a core reset. A write clears the bits written as 1 and keeps those
+written as 0, so writing back a value that was read clears exactly the
+errors seen and keeps any that came since. An access to 0x010 ends without
+``apb_pslverr`` unless a core reset overlaps it (section 9.4). It takes the
+same handshake and time limit as every other core register.
+
+The outcome where a parity error meets an access to ``PARITY_SLICES`` is
+given in the following table.
+
++--------------------------------------+----------------------------------------------------------------+
+| Meeting                              | Outcome                                                        |
++======================================+================================================================+
+| Parity error and a write that clears | The bit is set, so no error is lost. ``PARITY_ERRORS`` keeps   |
+| its bit, in the same ``clk`` cycle   | the same error (section 7).                                    |
++--------------------------------------+----------------------------------------------------------------+
+| Parity error and a write that clears | The written bits are cleared and the bit of the error is set.  |
+| other bits, in the same cycle        |                                                                |
++--------------------------------------+----------------------------------------------------------------+
+| Parity errors in several slices in   | Each of their bits is set.                                     |
+| one cycle                            |                                                                |
++--------------------------------------+----------------------------------------------------------------+
+| Parity error and read                | The read returns the register from some cycle between the      |
+|                                      | start of the access and its answer.                            |
++--------------------------------------+----------------------------------------------------------------+
+
+The register follows the rows of the error counters in section 9.1. A core
+reset clears it. An APB reset alone keeps it, and the slices go on setting
+bits during that reset. A clearing write that an APB reset abandons may or
+may not take effect (section 9.3). An access whose setup phase begins in the
+first ``pclk`` cycle after a reset ends does what the following table gives.
+
++-------------------------+------------------------------------------------------------------------+
+| Reset                   | Access in the first ``pclk`` cycle after the reset                     |
++=========================+========================================================================+
+| Core reset (``rst_n``)  | The access overlaps the core reset as the APB side sees it. It ends    |
+|                         | with ``apb_pslverr`` and read data 0, and a write is dropped. Where    |
+|                         | the end of the core reset lies within three ``pclk`` cycles of the end |
+|                         | of its window, it may instead read 0 without error (section 9.4). The  |
+|                         | register holds 0 from the end of the reset, and a parity error in any  |
+|                         | later cycle sets its bit.                                              |
++-------------------------+------------------------------------------------------------------------+
+| APB reset (``presetn``) | The access is served normally (section 9.3). A read returns the bits   |
+|                         | kept through the reset, and a write clears the bits written as 1.      |
++-------------------------+------------------------------------------------------------------------+
+
 11 Performance
 ==============
 

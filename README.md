@@ -140,6 +140,21 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the team's synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`. Only
 `signoff` gives a sign-off verdict.
 
+## Release 1.2, in progress
+
+Release 1.2 adds the register `PARITY_SLICES` at 0x010 (interface
+specification, section 10.5) as a metal-only ECO on the routed top of
+release 1.1, built from 82 of its spare cells. The released RTL, bench and
+scripts stay as they are. The change is kept as patches in `eco/`, which
+`make eco-src` applies to a copy, and `make top-eco-parity` runs the ECO
+script `flow/top/eco_parity.tcl` on the release database (142 nets
+rerouted on M2 to M7, no cell added, removed or moved). It is not signed
+off: the sign-off configuration `signoff/ore_top_eco.toml` passed in parts
+(lock, design, bench; equiv, rtl, structure, crossings, frozen; timing,
+routing, power and IR), the whole run had not ended, and the own
+equivalence proof has not reached a verdict. `eco/README.rst` gives the
+mapping, the figures and what is open.
+
 ## Release 1.1
 
 Release 1.1 is the tag `v1.1`, on the commit that completes this section.
