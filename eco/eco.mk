@@ -83,11 +83,7 @@ top-eco-parity: eco-base
 	    env $(TOP_BACKEND_ENV) RESULTS=$(ECO_TOP) ECO_BASE=$(ECO_BASE) $(PNR_RUN) $(FLOW_DIR)/top/eco_parity.tcl
 	@grep '^eco:' $(ECO_TOP)/eco_parity.log
 	@test -f $(SLICE_GDS) || { echo "top-eco-parity: $(SLICE_GDS) is missing"; exit 1; }
-	@$(STAMP) $(ECO_TOP)/gds --in $(ECO_TOP)/final.def $(SLICE_GDS) $(SLICE)/views/ore_slice.lef $(FLOW_DIR)/top/merge_gds.py \
-	    --out $(ECO_TOP)/final.gds -- \
-	    $(PYTHON) $(FLOW_DIR)/top/merge_gds.py --def $(ECO_TOP)/final.def --tech $(KLAYOUT_TECH) \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE)/views/ore_slice.lef --gds $(CELL_GDS) $(SLICE_GDS) \
-	    --allow-empty 'fakeram_.*' --out $(ECO_TOP)/final.gds
+	@$(call merge_top_gds,$(ECO_TOP))
 
 # ----------------------------------------------------------------------------
 # Equivalence of the ECO netlist with the patched RTL

@@ -103,13 +103,16 @@ top-final: top-eco
 # GDS with the slice's own layout
 # ----------------------------------------------------------------------------
 
+# Stream of the top layout in folder $(1), with the slice's merged in
+merge_top_gds = $(STAMP) $(1)/gds --in $(1)/final.def $(SLICE_GDS) $(SLICE)/views/ore_slice.lef $(FLOW_DIR)/top/merge_gds.py \
+    --out $(1)/final.gds -- \
+    $(PYTHON) $(FLOW_DIR)/top/merge_gds.py --def $(1)/final.def --tech $(KLAYOUT_TECH) \
+    --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE)/views/ore_slice.lef --gds $(CELL_GDS) $(SLICE_GDS) \
+    --allow-empty 'fakeram_.*' --out $(1)/final.gds
+
 top-gds: top-final $(TOP_SLICE_GDS)
 	@test -f $(SLICE_GDS) || { echo "top-gds: $(SLICE_GDS) is missing; the slice's GDS must be built before the top's"; exit 1; }
-	@$(STAMP) $(TOP)/gds --in $(TOP)/final.def $(SLICE_GDS) $(SLICE)/views/ore_slice.lef $(FLOW_DIR)/top/merge_gds.py \
-	    --out $(TOP)/final.gds -- \
-	    $(PYTHON) $(FLOW_DIR)/top/merge_gds.py --def $(TOP)/final.def --tech $(KLAYOUT_TECH) \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE)/views/ore_slice.lef --gds $(CELL_GDS) $(SLICE_GDS) \
-	    --allow-empty 'fakeram_.*' --out $(TOP)/final.gds
+	@$(call merge_top_gds,$(TOP))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
