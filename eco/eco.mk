@@ -101,3 +101,34 @@ eco-equiv: eco-synth
 	$(PYTHON) $(ECO_DIR)/rename_registers.py --report $(ECO_TOP)/eco_parity.rpt --registers $(ECO_SYNTH)/registers.tsv \
 	    $(ECO_TOP)/final.v $(ECO_TOP)/equiv_net.v
 	$(call equivalence,$(ECO_TOP)/equiv,ore_top,$(ECO_EQUIV_RTL),$(ECO_TOP)/equiv_net.v,$(ECO_SYNTH)/stages,scan_out,scan_en: 0,clk pclk,$(SLICE)/views/ore_slice_slow.lib,rst_n: 0$(comma) presetn: 0,4,$(EQUIV_TOP_SETTINGS))
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff-eco eco-checks
+
+# The ECO's configuration, its own proof and the own checks on the ECO'd
+# top. A failing part still lets the others run.
+signoff-eco: eco-synth top-eco-parity
+	@status=0; \
+	$(SIGNOFF) run signoff/ore_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# The project's checks with the ECO'd top in place of the release top. The
+# four-state reset check simulates the ECO's netlist with the routed slices.
+ECO_CHECKS      := $(BUILD_DIR)/checks_eco
+ECO_CHECK_NAMES := scan flat-timing clock ir-sum
+ECO_CHECK_FILES := $(foreach name,$(ECO_CHECK_NAMES) reset-x,$(ECO_CHECKS)/$(name).json)
+ECO_CHECK_VARS   = CHECKS=$(ECO_CHECKS) SCAN_TOP_NETLIST=$(ECO_TOP)/final.v ROUTED_TOP_NETLIST=$(ECO_TOP)/final.v \
+                   TOP_SPEF_DIRS=$(ECO_TOP) CLOCK_TOP_DB=$(ECO_TOP)/final.odb \
+                   IR_TOP_REPORT=$(SIGNOFF_OUT)/ore_top_eco/report.json
+
+eco-checks: $(CELL_MODELS)
+	@rm -f $(ECO_CHECK_FILES)
+	@for name in $(ECO_CHECK_NAMES); do $(MAKE) --no-print-directory check-$$name $(ECO_CHECK_VARS) || true; done
+	@$(call run_reset_x,$(ECO_CHECKS)/reset_x,$(ECO_CHECKS)/reset-x.json) \
+	    --rtl $(ECO_TOP)/final.v $(SLICE_FINAL_V) --label 'ECO netlist' --timeout 1800 || true
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_summary.py $(ECO_CHECK_FILES)

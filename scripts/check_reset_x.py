@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--design", required=True, help="design.json of the top")
     parser.add_argument("--slice-netlist", help="synthesized slice, simulated inside the top RTL")
     parser.add_argument("--rtl", nargs="+", help="sources that stand in for the design's own RTL")
+    parser.add_argument("--label", default="rtl", help="name of the run of those sources")
     parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM simulation models")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--simulator", required=True, help="command template with {files}, {top}, {arguments}")
@@ -31,7 +32,7 @@ def main():
         design_path = check.need(args.design, "design description")
         root = design_path.parent
         rtl = args.rtl or [str(root / name) for name in json.loads(design_path.read_text())["files"]]
-        variants = {"rtl": rtl}
+        variants = {args.label: rtl}
         if args.slice_netlist:
             netlist = check.need(args.slice_netlist, "slice netlist")
             variants["slice netlist"] = [name for name in rtl if not name.endswith(SLICE_RTL)] + [str(netlist)]
