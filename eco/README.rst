@@ -52,6 +52,15 @@ single run, the simulator takes the bench's file list ``tb/ore_top_tb.f``
 in ``build/eco/src`` with ``+test=registers`` or ``+test=parity_slices``.
 The tools are named in the document Tools, section 2.
 
+Both runs check the register's reset, clear and hold, also across writes
+to ``POOL_STATUS_4`` (index 12) and ``FRAG_RESERVE``, an error that meets a
+clearing write, and the core and APB resets. Bad words of four slices are
+read in one cycle and must set four bits and add 4 to ``PARITY_ERRORS``.
+The bench shows that they fall in one cycle by moving them across a clear
+of the counter, which then keeps 0 or 4 of them and never a number between.
+A bad word is also read while ``presetn`` is low, and its release is seen
+inside that reset.
+
 4 Logic
 -------
 

@@ -16,7 +16,7 @@ SIGNOFF_CORES ?= 8
 # Every file of the project outside build/ and .git
 ECO_SOURCES := $(shell cd $(ECO_PROJECT) && find . -path ./build -prune -o -path ./.git -prune -o -type f -print)
 
-.PHONY: eco-src eco-function eco-synth eco-base top-eco-parity eco-equiv
+.PHONY: eco-src eco-function eco-synth eco-base eco-base-bad eco-except-bad eco-guards-bad top-eco-parity eco-equiv
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -69,12 +69,61 @@ ECO_BASE     := $(ECO_BUILD)/release_1.1/final.odb
 ECO_BASE_DEF := $(ECO_BUILD)/release_1.1/final.def
 ECO_TOP  := $(BUILD_DIR)/ore_top_eco
 
+# release_1.1.sha256 holds the digests of the final DEF and netlist of the
+# release 1.1 top as the release run R13 built them (sha256sum in
+# build/ore_top). A base that differs is refused, so the ECO never starts
+# from another layout.
+ECO_BASE_SUMS := $(ECO_DIR)/release_1.1.sha256
+ECO_BASE_BAD  := $(ECO_BUILD)/bad_base
+
 eco-base:
 	@test -f $(TOP)/final.odb || { echo "eco-base: $(TOP)/final.odb is missing"; exit 1; }
+	@cd $(TOP) && sha256sum --check --strict --quiet $(ECO_BASE_SUMS) || \
+	    { echo "eco-base: $(TOP) is not the top of release 1.1"; exit 1; }
 	@$(STAMP) $(ECO_BUILD)/release_1.1/base --in $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v \
 	    --out $(ECO_BASE) $(ECO_BASE_DEF) $(dir $(ECO_BASE))final.v -- \
 	    bash -c 'cp $(TOP)/final.odb $(ECO_BASE) && cp $(TOP)/final.def $(ECO_BASE_DEF) && \
 	    cp $(TOP)/final.v $(dir $(ECO_BASE))final.v'
+
+# The check must refuse a base whose DEF differs in one line.
+eco-base-bad:
+	@rm -rf $(ECO_BASE_BAD) && mkdir -p $(ECO_BASE_BAD)
+	@sed '0,/^DIEAREA /s/^DIEAREA .*/DIEAREA ( 0 0 ) ( 1 1 ) ;/' $(TOP)/final.def > $(ECO_BASE_BAD)/final.def
+	@cp $(TOP)/final.v $(ECO_BASE_BAD)/final.v
+	@$(call expect_refusal,cd $(ECO_BASE_BAD) && sha256sum --check --strict $(ECO_BASE_SUMS),final.def: FAILED)
+
+# The frozen exceptions must name every cell that the ECO rewired, and no
+# other. The check must refuse a list without one of them.
+eco-except-bad:
+	@sed 's/"rebuffer3982", //' $(ECO_PROJECT)/signoff/ore_top_eco.toml > $(ECO_BUILD)/bad_except.toml
+	@$(call expect_refusal,$(PYTHON) $(ECO_DIR)/check_except.py --config $(ECO_BUILD)/bad_except.toml \
+	    --report $(ECO_TOP)/eco_parity.rpt,FAIL except: not listed)
+
+# Each guard of the ECO script must stop it on a release top with one
+# fault: a spare flop on the other clock, and a second match where the
+# script needs one.
+ECO_GUARDS := $(ECO_BUILD)/guards
+ECO_SEEDS  := clock select reset address
+
+eco-guards-bad: eco-base
+	@status=0; for name in $(ECO_SEEDS); do \
+	    case $$name in \
+	        clock)   message='not on a buffered clk leaf' ;; \
+	        select)  message='select of index 4 is not unique' ;; \
+	        reset)   message='more than one buffered copy' ;; \
+	        address) message='bad-address term of apb_paddr' ;; \
+	    esac; \
+	    mkdir -p $(ECO_GUARDS)/$$name; \
+	    env $(TOP_BACKEND_ENV) RESULTS=$(ECO_GUARDS)/$$name ECO_BASE=$(ECO_BASE) SEED=$$name \
+	        SEED_DB=$(ECO_GUARDS)/$$name/base.odb $(PNR_RUN) $(ECO_PROJECT)/tests/cases/eco_seeds.tcl \
+	        > $(ECO_GUARDS)/$$name/seed.log 2>&1 || { echo "eco-guards-bad: seed $$name not made"; status=1; continue; }; \
+	    env $(TOP_BACKEND_ENV) RESULTS=$(ECO_GUARDS)/$$name ECO_BASE=$(ECO_GUARDS)/$$name/base.odb \
+	        $(PNR_RUN) $(FLOW_DIR)/top/eco_parity.tcl > $(ECO_GUARDS)/$$name/eco.log 2>&1 && \
+	        { echo "eco-guards-bad: FAIL, the script ran through seed $$name"; status=1; continue; }; \
+	    if grep -q "eco: .*$$message" $(ECO_GUARDS)/$$name/eco.log; then \
+	        echo "eco-guards-bad: PASS $$name, $$(grep -m1 -o "eco: .*$$message.*" $(ECO_GUARDS)/$$name/eco.log)"; \
+	    else echo "eco-guards-bad: FAIL $$name stopped otherwise: $$(grep -m1 'Error' $(ECO_GUARDS)/$$name/eco.log)"; status=1; fi; \
+	done; exit $$status
 
 top-eco-parity: eco-base
 	@$(STAMP) $(ECO_TOP)/eco_parity --in $(ECO_BASE) $(TOP_SETTINGS) $(TOP_SDC) $(SLICE_VIEWS) $(TOP_OPEN) \
@@ -82,6 +131,7 @@ top-eco-parity: eco-base
 	    $(ECO_TOP)/final.spef -- \
 	    env $(TOP_BACKEND_ENV) RESULTS=$(ECO_TOP) ECO_BASE=$(ECO_BASE) $(PNR_RUN) $(FLOW_DIR)/top/eco_parity.tcl
 	@grep '^eco:' $(ECO_TOP)/eco_parity.log
+	@$(PYTHON) $(ECO_DIR)/check_except.py --config $(ECO_PROJECT)/signoff/ore_top_eco.toml --report $(ECO_TOP)/eco_parity.rpt
 	@test -f $(SLICE_GDS) || { echo "top-eco-parity: $(SLICE_GDS) is missing"; exit 1; }
 	@$(call merge_top_gds,$(ECO_TOP))
 
@@ -113,7 +163,9 @@ eco-equiv: eco-synth
 signoff-eco: eco-synth top-eco-parity
 	@status=0; \
 	$(SIGNOFF) run signoff/ore_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-base-bad eco-except-bad eco-guards-bad || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) --no-print-directory eco-gatesim eco-gatesim-bad || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
@@ -132,3 +184,42 @@ eco-checks: $(CELL_MODELS)
 	@$(call run_reset_x,$(ECO_CHECKS)/reset_x,$(ECO_CHECKS)/reset-x.json) \
 	    --rtl $(ECO_TOP)/final.v $(SLICE_FINAL_V) --label 'ECO netlist' --timeout 1800 || true
 	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_summary.py $(ECO_CHECK_FILES)
+
+# ----------------------------------------------------------------------------
+# Patched bench on the ECO's netlist
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-gatesim eco-gatesim-bad
+
+# The register runs of the patched bench on the ECO's netlist with the routed
+# slices, from an unknown start and without delays, since the sign-off's
+# netlist runs take the ECO's synthesis. $(1) netlist, $(2) folder; a run
+# passes on the bench's own verdict.
+ECO_GATESIM       := $(ECO_BUILD)/gatesim
+ECO_GATESIM_TESTS := registers parity_slices
+ECO_GATESIM_BENCH  = $(ECO_SRC)/tb/models/fakeram_256x128.v $(ECO_SRC)/model/ore_ref_model.sv $(ECO_SRC)/tb/ore_top_tb.sv
+
+define run_eco_gatesim
+rm -rf $(2) && mkdir -p $(2) && \
+printf '%s\n' +incdir+$(ECO_SRC)/tb $(abspath $(CELL_MODELS) $(SLICE_FINAL_V) $(1) $(ECO_GATESIM_BENCH)) > $(2)/files.f && \
+status=0; for test in $(ECO_GATESIM_TESTS); do \
+    (cd $(2) && $(subst {files},files.f,$(subst {top},ore_top_tb,$(subst {arguments},+test=$$test,$(CHECK_SIM))))) \
+        > $(2)/$$test.log 2>&1 || true; \
+    if grep -q '^BENCH PASS' $(2)/$$test.log; then echo "eco-gatesim: $$test PASS"; \
+    elif grep -q '^BENCH FAIL' $(2)/$$test.log; then echo "eco-gatesim: $$test FAIL, $$(grep -m1 'ERROR\|Error' $(2)/$$test.log)"; status=1; \
+    else echo "eco-gatesim: $$test did not finish, $$(tail -1 $(2)/$$test.log)"; status=2; fi; \
+done; exit $$status
+endef
+
+eco-gatesim: eco-src $(CELL_MODELS)
+	@test -f $(ECO_TOP)/final.v || { echo "eco-gatesim: run top-eco-parity first"; exit 1; }
+	@$(call run_eco_gatesim,$(ECO_TOP)/final.v,$(ECO_GATESIM))
+
+# A netlist in which bit 0 of PARITY_SLICES never loads must fail the bench,
+# not stop it.
+eco-gatesim-bad: eco-src $(CELL_MODELS)
+	@mkdir -p $(ECO_GATESIM)_bad
+	@sed 's/\.D(eco_parity_next_0)/.D(1'"'"'b0)/' $(ECO_TOP)/final.v > $(ECO_GATESIM)_bad/final.v
+	@! cmp -s $(ECO_TOP)/final.v $(ECO_GATESIM)_bad/final.v
+	@status=0; ($(call run_eco_gatesim,$(ECO_GATESIM)_bad/final.v,$(ECO_GATESIM)_bad/run)) || status=$$?; \
+	test $$status -eq 1 && echo "eco-gatesim-bad: PASS, the bench failed on the bad netlist"

@@ -126,7 +126,7 @@
      for (int s = 0; s < 8; s++)
        read_expect(ADDR_POOL_STATUS + 12'(4 * s), 32'h0100_0100);
  
-@@ -2762,10 +2774,200 @@
+@@ -2762,10 +2774,272 @@
      read_expect(ADDR_PROTOCOL_ERRORS, 32'd1);
      write_frag_reserve(7);
      chain_cut_by_parity();
@@ -142,6 +142,17 @@
 +  always @(posedge clk)
 +    clk_rise_time = $realtime;
 +
++  // releases of words stored with a flipped bit, by slice
++  longint fault_release_cycle    [8];
++  bit     fault_release_in_reset [8];
++
++  always @(posedge clk)
++    for (int p = 0; p < 4; p++)
++      if (rel_valid[p] === 1'b1 && rel_ready[p] === 1'b1 && rel_event[p][79:16] === FAULT_SIGNATURE) begin
++        fault_release_cycle[rel_event[p][95:93]]    = cycle;
++        fault_release_in_reset[rel_event[p][95:93]] = presetn !== 1'b1;
++      end
++
 +  task automatic parity_error_in_slice(int slice);
 +    number_t number;
 +    request_for(7'(16 * slice + 5));
@@ -153,16 +164,19 @@
 +  // The write starts at a pclk edge that lies well clear of every clk edge,
 +  // so it reaches the core at the same clk edge in every trial. A one-beat
 +  // completion with a bad slot follows the write by a number of clk cycles
-+  // that each trial moves by one.
-+  task automatic meeting_trial(bit [11:0] address, bit [31:0] data, bit [6:0] queue, int delay,
-+                               output bit [31:0] after);
-+    number_t   number;
++  // that each trial moves by one. With more than one slice, queue + 16k of
++  // slice k enters on port k in the same cycle.
++  task automatic meeting_trial(bit [11:0] address, bit [31:0] data, bit [6:0] queue, int slices,
++                               int delay, output bit [31:0] after);
++    number_t   numbers [4];
 +    bit [31:0] unused;
 +    bit        error;
 +    bit        done;
-+    request_for(queue);
-+    wait_grants(grants_seen + 1, 200, "meeting");
-+    number = take_grant();
++    for (int k = 0; k < slices; k++)
++      request_for(queue + 7'(16 * k));
++    wait_grants(grants_seen + slices, 200, "meeting");
++    for (int k = 0; k < slices; k++)
++      numbers[k] = take_grant();
 +    do
 +      @(posedge pclk);
 +    while ($realtime - clk_rise_time < 0.15 || $realtime - clk_rise_time > 1.0);
@@ -172,7 +186,8 @@
 +        repeat (delay + 1)
 +          @(posedge clk);
 +        @(negedge clk);
-+        plant_parity_error(0, number.queue, number.number, 1, 0, 3);
++        for (int k = 0; k < slices; k++)
++          plant_parity_error(k, numbers[k].queue, numbers[k].number, 1, 0, 3);
 +      end
 +    join
 +    if (error || !done)
@@ -195,9 +210,9 @@
 +
 +    for (int k = 0; k < MEETING_DELAYS; k++) begin
 +      write_expect(ADDR_PARITY_ERRORS, 32'd0);
-+      meeting_trial(ADDR_PARITY_ERRORS, 32'hFFFF_FFFF, 7'd33, MEETING_FIRST + k, count);
++      meeting_trial(ADDR_PARITY_ERRORS, 32'hFFFF_FFFF, 7'd33, 1, MEETING_FIRST + k, count);
 +      write_expect(ADDR_PARITY_SLICES, 32'hFF);
-+      meeting_trial(ADDR_PARITY_SLICES, 32'h0000_0004, 7'd34, MEETING_FIRST + k, bits);
++      meeting_trial(ADDR_PARITY_SLICES, 32'h0000_0004, 7'd34, 1, MEETING_FIRST + k, bits);
 +      if (count > 1 || (bits & ~32'h0000_0004) != '0)
 +        fail($sformatf("meeting at delay %0d: PARITY_ERRORS %0d, PARITY_SLICES %h", MEETING_FIRST + k,
 +                       count, bits));
@@ -221,6 +236,36 @@
 +    for (int k = 0; k < MEETING_DELAYS; k++)
 +      $display("Meeting delay %0d: PARITY_ERRORS kept %b, PARITY_SLICES kept %b", MEETING_FIRST + k,
 +               counted[k], kept[k]);
++  endtask
++
++  // Bad words of slices 1 to 4 meet a clear of PARITY_ERRORS, which keeps
++  // only those read in the cycle of the clear or later. The counter goes
++  // from 0 straight to 4 between two delays only when the four words are
++  // read in one cycle, and every trial must set all four bits.
++  task automatic parity_errors_in_one_cycle();
++    bit [31:0] count;
++    int        crossing;
++
++    crossing = -1;
++    for (int k = 0; k < MEETING_DELAYS; k++) begin
++      write_expect(ADDR_PARITY_ERRORS, 32'd0);
++      meeting_trial(ADDR_PARITY_ERRORS, 32'hFFFF_FFFF, 7'd25, 4, MEETING_FIRST + k, count);
++      read_expect(ADDR_PARITY_SLICES, 32'h0000_001E);
++      $display("Four slices at delay %0d: PARITY_ERRORS %0d", MEETING_FIRST + k, count);
++      if (count != 0 && count != 4)
++        fail($sformatf("four slices at delay %0d: PARITY_ERRORS %0d, the reads fell in more than one cycle",
++                       MEETING_FIRST + k, count));
++      if (count == 4 && crossing < 0)
++        crossing = k;
++      if (count == 0 && crossing >= 0)
++        fail($sformatf("four slices at delay %0d: PARITY_ERRORS 0 after 4 at delay %0d", MEETING_FIRST + k,
++                       MEETING_FIRST + crossing));
++      write_expect(ADDR_PARITY_ERRORS, 32'd0);
++      write_expect(ADDR_PARITY_SLICES, 32'hFF);
++    end
++    if (crossing <= 0)
++      fail($sformatf("four slices: PARITY_ERRORS did not go from 0 to 4 between delays %0d and %0d",
++                     MEETING_FIRST, MEETING_FIRST + MEETING_DELAYS - 1));
 +  endtask
 +
 +  // Accesses from the first pclk cycle after a core reset either end with
@@ -255,6 +300,7 @@
 +    bit [31:0] value;
 +    bit        error;
 +    bit        done;
++    longint    sent;
 +
 +    read_expect(ADDR_PARITY_SLICES, 32'd0);
 +    write_expect(ADDR_PARITY_SLICES, 32'hFFFF_FFFF);
@@ -270,6 +316,17 @@
 +    end
 +    step(400);
 +    read_expect(ADDR_PARITY_SLICES, 32'h0000_00FF);
++
++    // writes to POOL_STATUS_4 (index 12) and FRAG_RESERVE keep the bits
++    write_expect(ADDR_POOL_STATUS + 12'h010, 32'hFFFF_FFFF);
++    read_settled(ADDR_POOL_STATUS + 12'h010);
++    read_expect(ADDR_PARITY_SLICES, 32'h0000_00FF);
++    write_frag_reserve(32'h0000_00F8);
++    read_expect(ADDR_FRAG_RESERVE, 32'd0);
++    read_expect(ADDR_PARITY_SLICES, 32'h0000_00FF);
++    write_frag_reserve(7);
++    read_expect(ADDR_FRAG_RESERVE, 32'd7);
++    read_settled(ADDR_STATUS);
 +
 +    // a read clears nothing, whatever apb_pwdata holds
 +    apb_access(1'b0, ADDR_PARITY_SLICES, 32'hFFFF_FFFF, value, error, done);
@@ -287,6 +344,7 @@
 +    read_expect(ADDR_PARITY_SLICES, 32'h0000_0000);
 +    read_settled(ADDR_PARITY_ERRORS);
 +
++    parity_errors_in_one_cycle();
 +    set_meets_clear();
 +
 +    // an APB reset alone keeps the bits, and accesses in the first cycle
@@ -306,6 +364,20 @@
 +    @(posedge pclk);
 +    write_expect(ADDR_PARITY_SLICES, 32'h0000_0004);
 +    read_expect(ADDR_PARITY_SLICES, 32'h0000_0020);
++
++    // A word read while presetn is low sets its bit, which reads back once
++    // the APB reset has ended. The bad word is sent after presetn falls and
++    // must be released before it rises, so its read lies inside the reset.
++    apb_reset_assert();
++    sent = cycle;
++    fault_release_cycle[1] = -1;
++    parity_error_in_slice(1);
++    if (fault_release_cycle[1] <= sent || !fault_release_in_reset[1])
++      fail($sformatf("bad word of slice 1 sent in cycle %0d of an APB reset, released in cycle %0d, %s", sent,
++                     fault_release_cycle[1], fault_release_in_reset[1] ? "presetn low" : "presetn high"));
++    apb_reset_release();
++    @(posedge pclk);
++    read_expect(ADDR_PARITY_SLICES, 32'h0000_0022);
 +
 +    // a core reset clears them
 +    access_after_core_reset(1'b0);
@@ -327,7 +399,7 @@
    // Run: random
    // ==========================================================================
    task automatic run_random();
-@@ -2977,6 +3179,8 @@
+@@ -2977,6 +3251,8 @@
        run_apb_reset();
      else if (test_name == "registers")
        run_registers();

@@ -36,6 +36,32 @@ set register_map {
     u_apb_regs.wdata_q[7]           spare_27_sdfh_0  pclk
 }
 
+# Each spare flop must hang on a leaf of the clock that its register needs,
+# through clock buffers alone.
+proc clock_port_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$net eq "NULL" ? "" : [[lindex [$net getBTerms] 0] getName]}]
+}
+
+foreach {register flop clock} $register_map {
+    set inst [$block findInst $flop]
+    if {$inst eq "NULL" || [set port [clock_port_of $inst]] ne $clock} {
+        error "eco: $flop for $register is not on a buffered $clock leaf"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Nets of the release netlist that the patch taps or breaks
 # ----------------------------------------------------------------------------
@@ -167,6 +193,9 @@ set select4_cell NULL
 foreach {inst pin} [loads_of [lindex $index_n 0] AND3] {
     set inputs [lmap pin {A B C} {name_of [cell_pin $inst $pin]}]
     if {[lsort $inputs] eq [lsort [lmap net [list [lindex $index_n 0] [lindex $index_n 1] $index2] {name_of $net}]]} {
+        if {$select4_cell ne "NULL"} {
+            error "eco: pool-status select of index 4 is not unique"
+        }
         set select4_cell $inst
     }
 }
@@ -188,6 +217,9 @@ set in_reset  [name_of $reset_net]
 set in_reset_far $in_reset
 foreach iterm [$reset_net getITerms] {
     if {![$iterm isOutputSignal] && [is_kind [$iterm getInst] BUF]} {
+        if {$in_reset_far ne $in_reset} {
+            error "eco: core reset term has more than one buffered copy"
+        }
         set in_reset_far [name_of [cell_pin [$iterm getInst] Y]]
     }
 }
@@ -223,6 +255,9 @@ set bad_low_sink NULL
 foreach {inverter pin} [loads_of [[$block findBTerm {apb_paddr[5]}] getNet] INV] {
     foreach {inst pin} [loads_of [cell_pin $inverter Y] AO21] {
         if {$pin eq "A2"} {
+            if {$bad_low_sink ne "NULL"} {
+                error "eco: bad-address term of apb_paddr\[5:4\] is not unique"
+            }
             set bad_low_sink $inst
             set paddr5 [name_of [cell_pin $inverter A]]
         }
@@ -542,6 +577,9 @@ foreach name $spares_used {
         [$block findInst $name] setDoNotTouch 1
     }
 }
+foreach name $lifted_nets {
+    [$block findNet $name] setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Metal only
@@ -585,6 +623,29 @@ write_spef $results/final.spef
 read_spef $results/final.spef
 set slack_after [slack_figures]
 
+# Worst paths through the spare cells now in use
+set spare_outputs {}
+foreach name $spares_used {
+    lappend spare_outputs {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
+}
+set new_paths {}
+foreach corner {slow fast} {
+    foreach delay {max min} {
+        set worst {}
+        foreach path [find_timing_paths -through $spare_outputs -path_delay $delay -scene $corner -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {![llength $worst] || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                    [get_full_name [get_property $path endpoint]]]
+            }
+        }
+        if {![llength $worst]} {
+            error "eco: no $delay path through the spare cells at $corner"
+        }
+        lappend new_paths [expr {$delay eq "max" ? "setup" : "hold"}] $corner {*}$worst
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
@@ -600,6 +661,9 @@ foreach name [lsort $spares_used] {
     puts $channel [format "  %-22s %-22s %8.3f %8.3f" $name [[[$block findInst $name] getMaster] getName] \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+set reconnected [lsort -unique [lmap {inst pin net} $connections {set inst}]]
+puts $channel "\ncells reconnected: [llength $reconnected]"
+puts $channel "  [join $reconnected "\n  "]"
 puts $channel "\nnets touched: [llength $touched] ($created new, $destroyed wires destroyed, dont_touch lifted on [llength $lifted_nets])"
 puts $channel "  [join [lsort $touched] "\n  "]"
 puts $channel "\nnets rerouted: [llength $rerouted]"
@@ -614,6 +678,10 @@ foreach layer [lsort -unique [concat [dict keys $use_before] [dict keys $use_aft
 puts $channel "\nslack in ps (release, ECO)"
 dict for {key value} $slack_before {
     puts $channel [format "  %-16s %10s %10s" $key $value [dict get $slack_after $key]]
+}
+puts $channel "\nworst paths through the spare cells in use (ps)"
+foreach {check corner slack start end} $new_paths {
+    puts $channel [format "  %-6s %-5s %8.1f  %s -> %s" $check $corner $slack $start $end]
 }
 close $channel
 
