@@ -78,6 +78,12 @@ clk     ``u_core_regs``  8, ``parity_slices_q``  46: 19 INV, 16 OAI21, 8 AOI21, 
 pclk    ``u_apb_regs``   5, ``wdata_q[7:3]``     15: 6 INV, 5 AO22, 3 NOR2, 1 OAI21    3
 ======  ===============  ======================  ====================================  ======
 
+Placed, the logic takes 69 gates (21 INV, 15 NAND2, 8 AOI21, 7 AO22, 5 BUF,
+5 NOR2, 4 OAI21, 4 OAI22) and the 13 flops, 82 cells in ten groups. The
+remapping to the group mix adds inverters and splits complex gates, and
+the five buffers are the hold buffers of the write data ports and the
+far copy of the clear.
+
 The nets that the change taps or breaks are listed in the following table.
 
 +-----------------------------------+-------+------------------------------------------------------+
@@ -119,14 +125,19 @@ release 1.1 (``build/eco/release_1.1/final.odb``) with
 and vias change: every cell, fill included, keeps its master and place,
 and the script stops if one does not. The spare cells are reconnected, the
 wires of every net whose pins changed are destroyed, and the global and
-detailed routes are made again for those nets. Antennas are mended with
-metal only. ``eco_parity.rpt`` lists the spares, the nets and the wire on
-each layer before and after.
+detailed routes are made again for those nets. The kit's technology LEF
+holds no antenna rules, so no antenna ratio is judged. ``eco_parity.rpt``
+lists the spares, the cells reconnected, the nets, the wire on each layer
+before and after, and the worst setup and hold through the spares in use.
 
-The base is the final top of release 1.1 as rebuilt with its own ``rst_n``
-port buffer (``rst_n_port_buffer6127``). ``make eco-base`` only copies its
-``final.odb``, ``final.def`` and ``final.v`` and never runs a stage of the
-top, so the ECO starts from exactly the released files.
+The base is the final top of release 1.1 as the release run R13 built it,
+with its own ``rst_n`` port buffer (``rst_n_port_buffer6127``). ``make
+eco-base`` checks the SHA-256 digests of the top's ``final.def`` and
+``final.v`` against ``release_1.1.sha256``, written from R13's files, and
+stops on a mismatch. It then copies ``final.odb``, ``final.def`` and
+``final.v`` and never runs a stage of the top, so the ECO starts from
+exactly the released files. ``make eco-base-bad`` shows the check refusing
+a DEF with one line changed.
 
 The script finds every net that it taps or breaks from the registers,
 ports and decode cells that give the net its meaning, and never by the
@@ -185,8 +196,18 @@ search gives the same nets, except the hold of the held data, which is
 ``net6154`` there because the repair after the clock tree numbered its
 buffers differently. On the top's placed and clock tree databases it finds
 the nets under their names at those stages. The frozen check of the ECO's
-sign-off lists the changed cells by name, ``rebuffer3982`` among them, so
-that list must be compared with ``eco_parity.rpt`` after a rebuild.
+sign-off lists the changed cells by name, ``rebuffer3982`` among them.
+``make top-eco-parity`` checks with ``check_except.py`` that the list
+holds exactly the cells that the script reconnected, and ``make
+eco-except-bad`` shows it refusing a list without ``rebuffer3982``.
+
+The script stops on a net or cell that is not unique where it needs one,
+and on a spare flop that does not hang on its register's clock through
+clock buffers alone. ``make eco-guards-bad`` seeds one fault of each kind
+into a copy of the release top (``tests/cases/eco_seeds.tcl``) and passes
+only when each stops the script with its own message. The roles of the
+AO32 and AND2 input pins are taken from the release netlist and are not
+traced further. The equivalence checks prove the result.
 
 The spare flops keep their scan and clock pins, so ``wdata_q[7:3]`` runs on
 the free ``pclk`` leaf with its own load and hold logic in place of the

@@ -16,7 +16,7 @@ SIGNOFF_CORES ?= 8
 # Every file of the project outside build/ and .git
 ECO_SOURCES := $(shell cd $(ECO_PROJECT) && find . -path ./build -prune -o -path ./.git -prune -o -type f -print)
 
-.PHONY: eco-src eco-function eco-synth eco-base eco-base-bad eco-except-bad eco-guards-bad top-eco-parity eco-equiv
+.PHONY: eco-src eco-function eco-synth eco-base eco-base-bad eco-except-bad eco-guards-bad top-eco-parity eco-handoff eco-check-outline eco-equiv
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -135,6 +135,15 @@ top-eco-parity: eco-base
 	@test -f $(SLICE_GDS) || { echo "top-eco-parity: $(SLICE_GDS) is missing"; exit 1; }
 	@$(call merge_top_gds,$(ECO_TOP))
 
+# The hand-off views of the ECO'd top, written as those of the release top
+ECO_HANDOFF := $(BUILD_DIR)/handoff/ore_top_eco
+
+eco-handoff: top-eco-parity
+	$(call top_views,$(ECO_TOP),$(ECO_HANDOFF),RESULTS=$(ECO_TOP))
+
+eco-check-outline: eco-handoff
+	$(call top_outline_check,$(ECO_TOP),$(ECO_HANDOFF))
+
 # ----------------------------------------------------------------------------
 # Equivalence of the ECO netlist with the patched RTL
 # ----------------------------------------------------------------------------
@@ -160,12 +169,12 @@ eco-equiv: eco-synth
 
 # The ECO's configuration, its own proof and the own checks on the ECO'd
 # top. A failing part still lets the others run.
-signoff-eco: eco-synth top-eco-parity
+signoff-eco: eco-synth top-eco-parity eco-handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/ore_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-base-bad eco-except-bad eco-guards-bad || status=1; \
+	$(MAKE) -k --no-print-directory eco-check-outline eco-base-bad eco-except-bad eco-guards-bad || status=1; \
 	$(MAKE) --no-print-directory eco-equiv || status=1; \
-	$(MAKE) --no-print-directory eco-gatesim eco-gatesim-bad || status=1; \
+	$(MAKE) -k --no-print-directory eco-gatesim eco-gatesim-bad || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 

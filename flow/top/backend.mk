@@ -118,40 +118,46 @@ top-gds: top-final $(TOP_SLICE_GDS)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-TOP_VIEW_ENV = $(TOP_ENV) HANDOFF_DIR=$(TOP_HANDOFF)
-
 # The folder keeps the views that the stamped steps wrote into it, so the
 # sums are taken over the views by name.
 TOP_VIEWS = ore_top.gds ore_top.lef ore_top.v $(foreach corner,slow typical fast,ore_top_$(corner).lib ore_top_$(corner).spef) \
             $(foreach mode,func shift,ore_top.$(mode).sdc)
 
 # Every shape of the merged stream and the abstract inside the die
+top_outline_check = $(PYTHON_KLAYOUT) $(PROJECT_DIR)/scripts/check_floorplan.py --level top --outline-only \
+    --def $(1)/final.def --settings $(TOP_SETTINGS) --lef $(CELL_LEFS) $(SLICE)/views/ore_slice.lef \
+    --gds $(1)/final.gds --abstract $(2)/ore_top.lef
+
 top-check-outline: top-gds top-handoff
-	$(PYTHON_KLAYOUT) $(PROJECT_DIR)/scripts/check_floorplan.py --level top --outline-only --def $(TOP)/final.def \
-	    --settings $(TOP_SETTINGS) --lef $(CELL_LEFS) $(SLICE)/views/ore_slice.lef --gds $(TOP)/final.gds \
-	    --abstract $(TOP_HANDOFF)/ore_top.lef
+	$(call top_outline_check,$(TOP),$(TOP_HANDOFF))
+
+# Views of a routed top: $(1) its results, $(2) the hand-off folder,
+# $(3) further settings of the view steps
+define top_views
+	@$(STAMP) $(1)/handoff_lef --in $(1)/final.odb $(FLOW_DIR)/top/handoff.tcl --out $(2)/ore_top.lef -- \
+	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=lef $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	@$(STAMP) $(1)/handoff_func --in $(1)/final.odb $(1)/final.spef $(TOP_SDC) $(FLOW_DIR)/top/handoff.tcl \
+	    --out $(2)/ore_top.func.sdc -- \
+	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=sdc MODE=func $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	@$(STAMP) $(1)/handoff_shift --in $(1)/final.odb $(1)/final.spef $(TOP_SHIFT_SDC) $(FLOW_DIR)/top/handoff.tcl \
+	    --out $(2)/ore_top.shift.sdc -- \
+	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=sdc MODE=shift SDC_FILE=$(TOP_SHIFT_SDC) $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	@$(STAMP) $(1)/handoff_slow --in $(1)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
+	    $(FLOW_DIR)/top/handoff.tcl --out $(2)/ore_top_slow.lib $(2)/ore_top_slow.spef -- \
+	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=lib CORNER=slow $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	@$(STAMP) $(1)/handoff_typical --in $(1)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
+	    $(FLOW_DIR)/top/handoff.tcl --out $(2)/ore_top_typical.lib $(2)/ore_top_typical.spef -- \
+	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=lib CORNER=typical LIB_FILES="$(LIB_FILES_TT)" \
+	    MACRO_LIB_FILES=$(SLICE)/views/ore_slice_typical.lib $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	@$(STAMP) $(1)/handoff_fast --in $(1)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
+	    $(FLOW_DIR)/top/handoff.tcl --out $(2)/ore_top_fast.lib $(2)/ore_top_fast.spef -- \
+	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=lib CORNER=fast LIB_FILES="$(LIB_FILES_FF)" \
+	    MACRO_LIB_FILES=$(SLICE)/views/ore_slice_fast.lib $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	cp $(1)/final.gds $(2)/ore_top.gds
+	cp $(1)/final.v $(2)/ore_top.v
+	@cd $(2) && sha256sum $(TOP_VIEWS) > SHA256SUMS
+	@ls -l $(2)
+endef
 
 top-handoff: top-gds
-	@$(STAMP) $(TOP)/handoff_lef --in $(TOP)/final.odb $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top.lef -- \
-	    env $(TOP_VIEW_ENV) VIEW=lef $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(TOP)/handoff_func --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC) $(FLOW_DIR)/top/handoff.tcl \
-	    --out $(TOP_HANDOFF)/ore_top.func.sdc -- \
-	    env $(TOP_VIEW_ENV) VIEW=sdc MODE=func $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(TOP)/handoff_shift --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SHIFT_SDC) $(FLOW_DIR)/top/handoff.tcl \
-	    --out $(TOP_HANDOFF)/ore_top.shift.sdc -- \
-	    env $(TOP_VIEW_ENV) VIEW=sdc MODE=shift SDC_FILE=$(TOP_SHIFT_SDC) $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(TOP)/handoff_slow --in $(TOP)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
-	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_slow.lib $(TOP_HANDOFF)/ore_top_slow.spef -- \
-	    env $(TOP_VIEW_ENV) VIEW=lib CORNER=slow $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(TOP)/handoff_typical --in $(TOP)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
-	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_typical.lib $(TOP_HANDOFF)/ore_top_typical.spef -- \
-	    env $(TOP_VIEW_ENV) VIEW=lib CORNER=typical LIB_FILES="$(LIB_FILES_TT)" \
-	    MACRO_LIB_FILES=$(SLICE)/views/ore_slice_typical.lib $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(TOP)/handoff_fast --in $(TOP)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
-	    $(FLOW_DIR)/top/handoff.tcl --out $(TOP_HANDOFF)/ore_top_fast.lib $(TOP_HANDOFF)/ore_top_fast.spef -- \
-	    env $(TOP_VIEW_ENV) VIEW=lib CORNER=fast LIB_FILES="$(LIB_FILES_FF)" \
-	    MACRO_LIB_FILES=$(SLICE)/views/ore_slice_fast.lib $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	cp $(TOP)/final.gds $(TOP_HANDOFF)/ore_top.gds
-	cp $(TOP)/final.v $(TOP_HANDOFF)/ore_top.v
-	@cd $(TOP_HANDOFF) && sha256sum $(TOP_VIEWS) > SHA256SUMS
-	@ls -l $(TOP_HANDOFF)
+	$(call top_views,$(TOP),$(TOP_HANDOFF))

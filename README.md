@@ -117,8 +117,9 @@ The test suite, which continuous integration runs, is
     make test
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the layout flow of the slice through global placement with the
-floorplan check (with the outline rule and its bad input) and the
+checks, the ECO configuration's lock, design and bench checks on the
+patched copy, the layout flow of the slice through global placement with
+the floorplan check (with the outline rule and its bad input) and the
 equivalence proof of that netlist, and the early sign-off of both levels.
 Other targets:
 
@@ -127,7 +128,9 @@ Other targets:
 | `make slice-final`| slice from RTL to routed database, GDS and views                    |
 | `make top-final`  | top from RTL to routed database and GDS, with the slice             |
 | `make handoff`    | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels             |
-| `make signoff`    | both levels and the views from a clean checkout, the outline check of both levels, the sign-off command on each level, and every own check with its bad input |
+| `make signoff`    | both levels and the views from a clean checkout, the outline check of both levels, the sign-off command on each level, every own check with its bad input, and the ECO of release 1.2 with `make signoff-eco`; `SIGNOFF_ARGS=--release` gives the release runs |
+| `make top-eco-parity` | the `PARITY_SLICES` ECO on the routed top of release 1.1 (`eco/README.rst`) |
+| `make signoff-eco`| the ECO's views, its sign-off, the bad inputs of its base, exception and guard checks, its own proof, the patched bench on its netlist and the own checks on the ECO'd top |
 | `make checks`     | the project's own checks beside sign-off (`checks-bad` shows each fail) |
 | `make model`      | the Murphi models (needs the Debian package rumur; outside CI)      |
 | `make doc-images` | the layout pictures of the documents (the top's drawn from its stream) |
