@@ -61,6 +61,49 @@ of the counter, which then keeps 0 or 4 of them and never a number between.
 A bad word is also read while ``presetn`` is low, and its release is seen
 inside that reset.
 
+``make eco-equiv`` proves the ECO's netlist equal to the patched RTL in two
+links, each a proof of its own that must end equivalent. In both links the
+slices are black boxes compared at their pins, ``scan_en`` is held at 0,
+``scan_out`` is taken off, and the run starts with ``rst_n`` and
+``presetn`` low for four clocks. Registers are free, not paired one to one,
+so each power-up of the later netlist must act as some power-up of the
+earlier design once the reset has run. Clock gates count as enables, and
+glitches and clock crossings are left to sign-off. The links are given in
+the following table, with the run times on four threads.
+
+====  ======================  ================================  =========================  ======  ==========
+Link  Reference               Netlist                           Guide                      Time    Verdict
+====  ======================  ================================  =========================  ======  ==========
+1     patched RTL, slices     ``build/eco/synth.v``             stages of that synthesis   8 s     equivalent
+      left out
+2     ``build/eco/synth.v``   ``build/ore_top_eco/final.v``,    none                       10 s    equivalent
+                              spare flops renamed
+====  ======================  ================================  =========================  ======  ==========
+
+Each link may take 900 s and 12 GB, and an undecided link fails the target.
+The chain is needed because a single proof of the ECO netlist against the
+RTL does not decide. Its guide is the stages of a synthesis in which
+``wdata_q[7:3]`` sit behind the held-data clock gate, while the ECO loads
+these bits through spare gates on a free ``pclk`` leaf, and the guide
+cannot lead from one form to the other. ``build/ore_top_eco/equiv_net.v``
+is the copy of the ECO netlist in which the thirteen spare flops carry the
+instance names of their registers in ``build/eco/synth/registers.tsv``.
+Only names change in it.
+
+``make eco-equiv-bad`` runs link 2 on a copy of that netlist in which the
+set term of ``PARITY_SLICES`` bit 0 (``spare_22_aoi21_0``) takes the parity
+pulse of slice 1. It passes only when the checker reports a difference.
+An undecided answer fails it too.
+
+``make eco-gatesim`` runs ``+test=registers`` and ``+test=parity_slices``
+of the patched bench on the ECO's netlist with the routed slices, in four
+states from an unknown start and without delays, because the sign-off's
+netlist runs take the ECO's synthesis and none of its spare cells. ``make
+eco-gatesim-bad`` runs them on a copy in which bit 0 never loads and passes
+only when the bench fails. ``make eco-checks`` runs the own checks of scan
+shift, flat timing, clock insertion and skew, IR sum and the four-state
+reset on the ECO'd top, with the results in ``build/checks_eco``.
+
 4 Logic
 -------
 
@@ -242,9 +285,9 @@ taken for it.
 
 ``make eco-synth`` synthesizes the patched top against the release slice
 views, as the top's own synthesis does, into ``build/eco/synth.v``.
-``make eco-equiv`` proves the ECO's netlist against the patched RTL, with
-the slices as black boxes. ``signoff/ore_top_eco.toml`` signs the ECO off
-against the start database, with no cell added or removed.
+``make eco-equiv`` proves the ECO's netlist against the patched RTL through
+that netlist, as section 3 describes. ``signoff/ore_top_eco.toml`` signs
+the ECO off against the start database, with no cell added or removed.
 
 6 Results
 ---------

@@ -16,7 +16,7 @@ SIGNOFF_CORES ?= 8
 # Every file of the project outside build/ and .git
 ECO_SOURCES := $(shell cd $(ECO_PROJECT) && find . -path ./build -prune -o -path ./.git -prune -o -type f -print)
 
-.PHONY: eco-src eco-function eco-synth eco-base eco-base-bad eco-except-bad eco-guards-bad top-eco-parity eco-handoff eco-check-outline eco-equiv
+.PHONY: eco-src eco-function eco-synth eco-base eco-base-bad eco-except-bad eco-guards-bad top-eco-parity eco-handoff eco-check-outline eco-equiv eco-equiv-bad
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -149,17 +149,37 @@ eco-check-outline: eco-handoff
 # ----------------------------------------------------------------------------
 
 # The slices are black boxes, compared at their pins, so their RTL stays
-# out of the reference. The proof takes the settings for the whole top with
-# both clocks. The spare flops take the names of their registers in a copy
-# of the netlist, and the held write data may be loaded by a clock gate or
-# by its own logic.
-ECO_EQUIV_RTL = $(filter-out %/ore_slice.sv,$(ECO_RTL))
+# out of the reference. The proof runs in two links: the patched RTL
+# against its own synthesis, guided by the synthesis stages, and that
+# netlist against the ECO netlist, registers free. A single proof from the
+# RTL to the ECO netlist stays undecided, because the stages cannot lead
+# wdata_q[7:3] from the held-data clock gate to the load logic of the
+# spare flops. The spare flops take the names of their registers in a copy
+# of the netlist.
+ECO_EQUIV_RTL    = $(filter-out %/ore_slice.sv,$(ECO_RTL))
+ECO_EQUIV_NET   := $(ECO_TOP)/equiv_net.v
+ECO_EQUIV_BOXES := $(SLICE)/views/ore_slice_slow.lib
+ECO_EQUIV_RENAME = $(PYTHON) $(ECO_DIR)/rename_registers.py --report $(ECO_TOP)/eco_parity.rpt \
+                   --registers $(ECO_SYNTH)/registers.tsv $(ECO_TOP)/final.v $(ECO_EQUIV_NET)
 
 eco-equiv: eco-synth
 	@test -f $(ECO_TOP)/final.v || { echo "eco-equiv: run top-eco-parity first"; exit 1; }
-	$(PYTHON) $(ECO_DIR)/rename_registers.py --report $(ECO_TOP)/eco_parity.rpt --registers $(ECO_SYNTH)/registers.tsv \
-	    $(ECO_TOP)/final.v $(ECO_TOP)/equiv_net.v
-	$(call equivalence,$(ECO_TOP)/equiv,ore_top,$(ECO_EQUIV_RTL),$(ECO_TOP)/equiv_net.v,$(ECO_SYNTH)/stages,scan_out,scan_en: 0,clk pclk,$(SLICE)/views/ore_slice_slow.lib,rst_n: 0$(comma) presetn: 0,4,$(EQUIV_TOP_SETTINGS))
+	$(call equivalence,$(ECO_TOP)/equiv_synth,ore_top,$(ECO_EQUIV_RTL),$(ECO_SYNTH_V),$(ECO_SYNTH)/stages,scan_out,scan_en: 0,clk pclk,$(ECO_EQUIV_BOXES),rst_n: 0$(comma) presetn: 0,4,$(EQUIV_ECO_SETTINGS))
+	$(ECO_EQUIV_RENAME)
+	$(call equivalence_netlists,$(ECO_TOP)/equiv_final,ore_top,$(ECO_SYNTH_V),$(ECO_EQUIV_NET),scan_out,scan_en: 0,clk pclk,$(ECO_EQUIV_BOXES),rst_n: 0$(comma) presetn: 0,4,$(EQUIV_ECO_SETTINGS))
+
+# The bad input sets PARITY_SLICES bit 0 from the parity pulse of slice 1,
+# the set term of bit 1, in a copy of the renamed netlist. It passes only
+# when the second link finds the difference.
+ECO_EQUIV_BAD := $(ECO_TOP)/equiv_bad_net.v
+
+eco-equiv-bad: eco-synth
+	@test -f $(ECO_TOP)/final.v || { echo "eco-equiv-bad: run top-eco-parity first"; exit 1; }
+	$(ECO_EQUIV_RENAME)
+	pulse=$$(sed -n 's/.* spare_22_aoi21_1 (\.A1(\([^)]*\)),.*/\1/p' $(ECO_EQUIV_NET)) && test -n "$$pulse" && \
+	    sed "s/\( spare_22_aoi21_0 (\.A1(\)[^)]*)/\1$$pulse)/" $(ECO_EQUIV_NET) > $(ECO_EQUIV_BAD)
+	test "$$(diff $(ECO_EQUIV_NET) $(ECO_EQUIV_BAD) | grep -c '^>')" = 1
+	$(call equivalence_netlists,$(ECO_TOP)/equiv_bad,ore_top,$(ECO_SYNTH_V),$(ECO_EQUIV_BAD),scan_out,scan_en: 0,clk pclk,$(ECO_EQUIV_BOXES),rst_n: 0$(comma) presetn: 0,4,$(EQUIV_ECO_SETTINGS),$(EQUIV_DIFFERS))
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO
@@ -173,7 +193,7 @@ signoff-eco: eco-synth top-eco-parity eco-handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/ore_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k --no-print-directory eco-check-outline eco-base-bad eco-except-bad eco-guards-bad || status=1; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
+	$(MAKE) -k --no-print-directory eco-equiv eco-equiv-bad || status=1; \
 	$(MAKE) -k --no-print-directory eco-gatesim eco-gatesim-bad || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
