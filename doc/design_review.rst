@@ -359,3 +359,142 @@ of a spare's data input. Its findings are listed in the following table.
 |         | that spares are a layout addition.       |          | netlists hold no spare and that cell     |                                  |                                |
 |         |                                          |          | figures count them apart.                |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+
+6 Review of the PARITY_SLICES ECO
+=================================
+
+The ECO of release 1.2 was reviewed against the requirements, the change
+request, the plan and the change alone, with the ECO's report and log. The
+review read the patched register blocks, the interface specification's
+register sections and the bench tasks that the patch calls, ran the
+patched bench's two register runs in the simulator with five one-line
+copies of the patched core register block, and checked the ECO script's
+gate mapping by hand against the patched RTL, which it matches. It did not
+read the run records, the sign-off reports or the ECO's netlist and DEF.
+Its findings are listed in the following table, with the fix made after
+it.
+
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| Finding | Failing case                             | Severity | Fix or reason                            | Cover                            | Status                         |
++=========+==========================================+==========+==========================================+==================================+================================+
+| DR-41   | The project's own equivalence proof of   | serious  | The own proof runs in two links, each a  | Own proof (make eco-equiv),      | Fixed in R14: both links       |
+|         | the ECO's netlist had no verdict, and no |          | decided proof: the patched RTL against   | gate-level runs (make            | EQUIVALENT, the bad netlist    |
+|         | simulation ran that netlist: the         |          | the ECO's synthesis, guided by its       | eco-gatesim) in R14              | NOT EQUIVALENT; the direct     |
+|         | sign-off's netlist runs take the ECO's   |          | stages, and that netlist against the     |                                  | proof stays undecided, listed. |
+|         | synthesis, which holds none of the 82    |          | ECO's netlist with the registers free.   |                                  |                                |
+|         | rewired spares.                          |          | One proof from the RTL to the ECO's      |                                  |                                |
+|         |                                          |          | netlist stays undecided, since the guide |                                  |                                |
+|         |                                          |          | cannot lead wdata_q[7:3] from the        |                                  |                                |
+|         |                                          |          | held-data clock gate to the spare flops' |                                  |                                |
+|         |                                          |          | load logic. The patched bench's register |                                  |                                |
+|         |                                          |          | runs pass on the ECO's netlist with the  |                                  |                                |
+|         |                                          |          | routed slices, and fail on a copy in     |                                  |                                |
+|         |                                          |          | which bit 0 never loads.                 |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-42   | The ECO's whole sign-off run had not     | serious  | Run to the end on one base, with the own | make signoff-eco; R14            | Fixed in R14.                  |
+|         | ended (drc, mutants, levels, goals,      |          | checks on the ECO's netlist, database    |                                  |                                |
+|         | faults, record), and the own checks on   |          | and report.                              |                                  |                                |
+|         | the ECO'd top had not run.               |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-43   | signoff run --release is never run on    | minor    | A release run and a recording run cannot | R14 release run                  | Fixed (stated); release run in |
+|         | the ECO: signoff-eco passes only         |          | share a run, so make signoff runs one    |                                  | R14.                           |
+|         | SIGNOFF_ARGS, empty by default.          |          | kind a call at every level, the ECO      |                                  |                                |
+|         |                                          |          | included: SIGNOFF_ARGS=--release gives   |                                  |                                |
+|         |                                          |          | the release run. Stated in the README.   |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-44   | The ECO changes twelve masks (M2 to M7,  | serious  | Eight tapped nets ran on M6 in release   | Layer table of eco_parity.rpt    | Open, listed. The layers that  |
+|         | V1 to V6). Whole wires of tapped nets    |          | 1.1 and five of them on M7 (net210 and   | and R14                          | change are stated.             |
+|         | are destroyed and rerouted, M7 on the    |          | net211, the address bits behind the port |                                  |                                |
+|         | touched nets grew from 142.4 to 603.0    |          | buffers, net6155, the hold of the held   |                                  |                                |
+|         | um, and no route with fewer layers was   |          | data, and the pool-select loads _16865_  |                                  |                                |
+|         | tried.                                   |          | to _16913_). The router reroutes a net   |                                  |                                |
+|         |                                          |          | whole once its pins change, so M6 and M7 |                                  |                                |
+|         |                                          |          | change with any cap on the new routes.   |                                  |                                |
+|         |                                          |          | Keeping an old wire and routing only a   |                                  |                                |
+|         |                                          |          | branch was not tried.                    |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-45   | Six nets that the ECO does not touch     | minor    | The six were moved aside by the detailed | R14, section 3                   | Explained; goal kept.          |
+|         | were rerouted (142 against 136), and the |          | router. A comparison of the two DEF      |                                  |                                |
+|         | goal of at most 144 is the measured      |          | files found exactly the 142 listed nets  |                                  |                                |
+|         | figure plus 2.                           |          | changed. The goal stays the ECO's        |                                  |                                |
+|         |                                          |          | target, with room for two.               |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-46   | The ECO's base was not tied to release   | serious  | eco-base checks the SHA-256 digests of   | make eco-base, eco-base-bad      | Fixed.                         |
+|         | 1.1: eco-base copied whatever top the    |          | the top's final DEF and netlist against  |                                  |                                |
+|         | checkout had built.                      |          | those of the release run R13 and stops   |                                  |                                |
+|         |                                          |          | on a mismatch. The check refuses a DEF   |                                  |                                |
+|         |                                          |          | with one line changed (eco-base-bad).    |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-47   | The [frozen] layers did not hold M1,     | minor    | M1 was added to the frozen layers, and   | Frozen check; R14 run 3          | Not fixed, stated: the check   |
+|         | although it does not change.             |          | the release run failed on it with 133    |                                  | cannot freeze M1 without V1.   |
+|         |                                          |          | changes. The five that it printed are    |                                  |                                |
+|         |                                          |          | new V1 vias, so the check counts the V1  |                                  |                                |
+|         |                                          |          | vias with M1, and the touched nets carry |                                  |                                |
+|         |                                          |          | no M1 wire. M1 left the list again. The  |                                  |                                |
+|         |                                          |          | table holds the supply layers that must  |                                  |                                |
+|         |                                          |          | stay, and its comment names those that   |                                  |                                |
+|         |                                          |          | may change (M2 to M7, V1 to V6).         |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-48   | The except list names release cells by   | minor    | The ECO report lists every cell whose    | make top-eco-parity,             | Fixed.                         |
+|         | their repair names, compared with the    |          | pins were reconnected, and               | eco-except-bad                   |                                |
+|         | ECO report by hand.                      |          | top-eco-parity checks that the except    |                                  |                                |
+|         |                                          |          | list holds exactly those. The check      |                                  |                                |
+|         |                                          |          | refuses a list without rebuffer3982      |                                  |                                |
+|         |                                          |          | (eco-except-bad).                        |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-49   | The bench did not tell index 4 from      | minor    | With all bits set, the bench writes all  | +test=registers and              | Fixed.                         |
+|         | index 12 in the clear. A copy that       |          | ones to POOL_STATUS_4 (0x030) and 0xF8   | +test=parity_slices              |                                |
+|         | decodes only the low three index bits    |          | to FRAG_RESERVE and checks that          |                                  |                                |
+|         | passed both runs.                        |          | PARITY_SLICES holds. The copy now fails  |                                  |                                |
+|         |                                          |          | both runs.                               |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-50   | Errors in several slices in one cycle,   | minor    | Bad words of four slices are moved       | +test=registers and              | Fixed.                         |
+|         | and an error read during an APB reset,   |          | across a clear of PARITY_ERRORS, which   | +test=parity_slices              |                                |
+|         | were not tested. A copy that keeps only  |          | keeps 0 or 4 of them and never a count   |                                  |                                |
+|         | the lowest pulse bit passed.             |          | between, so they are read in one cycle.  |                                  |                                |
+|         |                                          |          | One bad word is released while presetn   |                                  |                                |
+|         |                                          |          | is low. The copy now fails both runs.    |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-51   | Three net searches kept the last match   | minor    | The searches stop on a second match, and | make eco-guards-bad              | Fixed; pin roles stated.       |
+|         | without a uniqueness check, and the      |          | each spare flop's clock is traced        |                                  |                                |
+|         | spare flops' clocks were assumed.        |          | through clock buffers to the port of its |                                  |                                |
+|         |                                          |          | register's clock. Each of the four       |                                  |                                |
+|         |                                          |          | guards stops the script on a release top |                                  |                                |
+|         |                                          |          | with one seeded fault (eco-guards-bad).  |                                  |                                |
+|         |                                          |          | Pin roles of the AO32 and AND2 inputs    |                                  |                                |
+|         |                                          |          | are not traced further. The base is      |                                  |                                |
+|         |                                          |          | pinned (DR-46), and the equivalence      |                                  |                                |
+|         |                                          |          | checks prove the result.                 |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-52   | The antenna ratio of the new wires is    | minor    | The kit's technology LEF holds no        | None                             | Open, listed.                  |
+|         | not measured.                            |          | antenna rules, so neither the sign-off   |                                  |                                |
+|         |                                          |          | (antenna not applicable) nor the router  |                                  |                                |
+|         |                                          |          | can judge a ratio. A metal-only change   |                                  |                                |
+|         |                                          |          | could mend one only with metal jumpers.  |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-53   | The slack of the new paths was not       | note     | The ECO report gives the worst setup and | eco_parity.rpt; R14              | Fixed.                         |
+|         | reported, and hold at FF fell from 16.6  |          | hold through the spares used at both     |                                  |                                |
+|         | to 13.7 ps with no path named.           |          | corners. The 13.7 ps path runs from      |                                  |                                |
+|         |                                          |          | apb_pwdata[7] through spare_27_buf_0 and |                                  |                                |
+|         |                                          |          | spare_27_ao22_0 to spare_27_sdfh_0.      |                                  |                                |
+|         |                                          |          | Shift mode is timed by the sign-off.     |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-54   | dont_touch stayed off the 18 nets on     | note     | Restored before the database is saved.   | make top-eco-parity              | Fixed.                         |
+|         | which the script lifted it.              |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-55   | The router wrote 885.2 um of wire of 8   | note     | The same figure is reported by the       | R14, section 3                   | Closed.                        |
+|         | non-default-rule nets as taper, and the  |          | release's own final routing, and a       |                                  |                                |
+|         | rerouted count would not show a change   |          | comparison of the two DEF files found    |                                  |                                |
+|         | of width.                                |          | none of the 190 non-default-rule nets    |                                  |                                |
+|         |                                          |          | changed.                                 |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-56   | The ECO's notes said that make signoff   | minor    | Notes brought up to date. The gates are  | eco/README.rst                   | Fixed.                         |
+|         | and CI do not run the ECO, and the logic |          | remapped to the group mix when they are  |                                  |                                |
+|         | table (46 and 15 gates) did not match    |          | placed, which adds inverters and splits  |                                  |                                |
+|         | the 69 gates used.                       |          | complex gates.                           |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-57   | The CI time with the ECO's checks was    | note     | Measured on a clean clone through the CI | R14 test suite                   | Fixed.                         |
+|         | not given.                               |          | entry point: 20 min 14 s for the whole   |                                  |                                |
+|         |                                          |          | suite, about 2.5 minutes of it the ECO's |                                  |                                |
+|         |                                          |          | checks (bench 146 s).                    |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+

@@ -599,6 +599,13 @@ a ``clk`` part of a chain with no lockup latch and fail the shift. No spare
 has an asynchronous reset, so the reset synchronizers cannot be changed
 with spares.
 
+The ECO of release 1.2 (``PARITY_SLICES``) took 82 of the top's spare
+cells, in groups 22 to 29, 31 and 34 beside the register blocks, among them
+13 of the channel's 26 flops (R14). Its report ``eco_parity.rpt`` lists
+each cell used. No slice spare was used. Release 1.2 hands off the ECO'd
+top's views in ``build/handoff/ore_top_eco``, with the same names as those
+of release 1.1.
+
 Fill puts the kit's decap cells (``DECAPx1`` to ``DECAPx10``) in every gap
 of four sites and more and fillers in the rest. A metal-only change must
 keep the fill as it is. The kit gives no Liberty view of the decap cells, so
@@ -652,4 +659,11 @@ following table, each with its figure and run.
 +------------------------------+----------------------------------------+----------+
 | Decap leakage not counted    | the kit has no Liberty view of the     | R13      |
 |                              | decap cells                            |          |
++------------------------------+----------------------------------------+----------+
+| ECO routes whole nets        | the release 1.2 ECO changed M2 to M7   | R14      |
+|                              | and V1 to V6, since tapped nets on M6  |          |
+|                              | and M7 were rerouted whole             |          |
++------------------------------+----------------------------------------+----------+
+| No antenna rule in the kit   | no antenna ratio of any wire is        | R14      |
+|                              | judged, the ECO's new wires included   |          |
 +------------------------------+----------------------------------------+----------+

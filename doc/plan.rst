@@ -1323,5 +1323,12 @@ measured figures are given in the following table.
 | Lines and branches covered         | 100% and 100%    | R13, sign-off          |
 +------------------------------------+------------------+------------------------+
 
+Release 1.2 adds the register ``PARITY_SLICES`` as a metal-only ECO on the
+routed top of release 1.1 (R14). The RTL and bench changes are kept as
+patches in ``eco/``, so the frozen RTL above stays that of both levels'
+layouts. The ECO takes 82 of the top's 805 spare cells and changes wires
+and vias on M2 to M7 and no cell. Sign-off of the ECO'd top gives setup
++89.3 ps at SS and hold +15.5 ps at FF (R14).
+
 The sign-off verdicts and the open items are kept in the README and in
 ``signoff/pending``.

@@ -96,6 +96,18 @@ standard-cell area in um2, after synthesis for R01 and after the stage named for
 | R13 | d3d5016   | top       | --release,       | +89.4   | 0      | +43.1 / +15.6  |          | 0     | 3,818  |
 |     |           |           | clean rebuild    |         |        |                |          |       |        |
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R14 | ecff75e   | top ECO   | whole sign-off,  | +89.3   | 0      | +42.9 / +15.5  |          | 0     | 3,818  |
+|     |           |           | failed levels    |         |        |                |          |       |        |
+|     |           |           | (stale slice     |         |        |                |          |       |        |
+|     |           |           | report)          |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R14 | ecff75e   | slice     | --release        | +124.5  | 0      | +29.1 / +9.2   |          | 0     | 3,950  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R14 | 08adaaa   | top ECO   | --release,       | +89.3   | 0      | +42.9 / +15.5  |          | 0     | 3,818  |
+|     |           |           | failed frozen M1 |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R14 | 29651c5   | top ECO   | --release        | +89.3   | 0      | +42.9 / +15.5  |          | 0     | 3,818  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 
 The DRC column gives the router's own markers, and for the sign-off rows
 the kit's DRC deck in the sign-off command, beyond the classes a stock
@@ -118,6 +130,8 @@ The runs that decided something have short records.
 - R13: the release run of release 1.1 with the spare cells, the decap
   fill and every shape inside the outline, in three tries
   (r13_spares.rst).
+- R14: the release run of release 1.2, the ``PARITY_SLICES`` ECO on the
+  routed top of release 1.1 (r14_parity_slices_eco.rst).
 
 3 Test Suite
 ============
@@ -151,3 +165,10 @@ R13's suite ran through ``.ci/run`` on a clean clone of commit d3d5016
 with an empty home folder and passed in 20 min 47 s, while the release
 run's top flow and sign-off shared the host, and again on commit 8b4670f,
 the last before the release tag v1.1, in 15 min 49 s.
+
+R14's suite, with the ECO configuration's lock, design and bench checks
+on the patched copy, ran through ``.ci/run`` on a clean clone of commit
+29651c5 with an empty home folder and passed in 20 min 14 s, while the
+ECO's release sign-off shared the host. The ECO's checks took about 2.5
+minutes of it (bench 146 s). The lock check is not applicable in that
+clone.

@@ -18,6 +18,12 @@ are listed in `tools/README.rst`. The runs are recorded in `runs/`.
 
 ## Status
 
+**Release 1.2 (R14): the `PARITY_SLICES` ECO on the routed top of release
+1.1, SIGNOFF PASS with `signoff run --release` (31 checks).** Its figures and checks are given in the section
+Release 1.2 below and in the run record R14. The levels themselves are
+those of release 1.1, which the rest of this section and the table of
+targets describe.
+
 **SIGNOFF PASS at both levels (R13), release 1.1.** The spare cell groups,
 the decap fill and the outlines with every shape inside them were rebuilt
 from the RTL on a clean checkout. The sign-off command passed the slice
@@ -143,32 +149,62 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the team's synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst`. Only
 `signoff` gives a sign-off verdict.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 adds the register `PARITY_SLICES` at 0x010 (interface
-specification, section 10.5) as a metal-only ECO on the routed top of
-release 1.1, built from 82 of its spare cells. The released RTL, bench and
-scripts stay as they are. The change is kept as patches in `eco/`, which
-`make eco-src` applies to a copy, and `make top-eco-parity` runs the ECO
-script `flow/top/eco_parity.tcl` on the release database (142 nets
-rerouted on M2 to M7, no cell added, removed or moved). It is not signed
-off: the sign-off configuration `signoff/ore_top_eco.toml` passed in parts
-(lock, design, bench; equiv, rtl, structure, crossings, frozen; timing,
-routing, power and IR), the whole run had not ended, and the own
-equivalence proof has not reached a verdict. `eco/README.rst` gives the
-mapping, the figures and what is open.
+Release 1.2 is the tag `v1.2`, on the commit that completes this section.
+It adds the register `PARITY_SLICES` at 0x010 (interface specification,
+section 10.5), in which bit s is set when slice s reads a word with a
+parity error, as a metal-only ECO on the routed top of release 1.1. The
+released RTL, bench, scripts and both levels' layouts stay those of
+release 1.1, and make still rebuilds them unchanged. The change is kept as
+patches in `eco/`, which `make eco-src` applies to a copy, and `make
+top-eco-parity` runs the ECO script `flow/top/eco_parity.tcl` on the
+release top, after checking it against R13's digests. `eco/README.rst`
+gives the mapping and the checks, and the run record R14 the figures.
+
+The ECO takes 82 spare cells (13 flops) in ten groups beside the register
+blocks and reconnects 10 release cells. It adds, removes and moves no
+cell, fill included. It touches 136 nets and reroutes 142, and changes
+wires and vias on M2 to M7 and V1 to V6. M1, M8, M9, V7, V8 and the base
+layers are unchanged. Sign-off gives setup +89.3 ps at SS and hold +15.5
+ps at FF for the ECO'd top, against +89.4 and +15.6 ps for release 1.1
+(R14).
+
+The ECO's sign-off configuration `signoff/ore_top_eco.toml` includes the
+top's locked limits unchanged, with a frozen table against the release
+top and its own goals. It passed the ECO'd top with `signoff run
+--release`: SIGNOFF PASS, 31 checks, among them frozen, goals (0 cells
+added or removed, 142 nets rerouted against at most 144), equiv and rtl,
+slack in `func` and `shift` at SS, TT and FF, DRC on 313 of 1,564 windows,
+and bench, coverage and mutants on the patched copy (R14). The project's
+own proof passed as a chain of two proofs, the patched RTL against the
+ECO's synthesis and that netlist against the ECO's netlist, since one
+proof from the RTL to the ECO's netlist does not decide. The patched
+bench's register runs passed on the ECO's netlist. The own checks on the
+ECO'd top passed: scan shift through all 36 chains, flat timing +72.3 ps
+setup and +10.0 ps hold, flat insertion 483 ps and skew 78 ps, IR sum
+1.42% on VDD and 1.25% on VSS, and the four-state reset check. Each own
+check and guard refused its bad input. The change was reviewed once
+(design review, section 6, DR-41 to DR-57).
+
+Open for the ECO: M6 and M7 change, because the router reroutes tapped
+nets whole; the kit has no antenna rules, so the new wires' antenna ratio
+is not judged; the own proof is a chain, not one proof. `make signoff
+SIGNOFF_ARGS=--release` runs the ECO's release run after the levels, and
+the test suite runs the ECO configuration's lock, design and bench checks
+on the patched copy (20 min 14 s in all, R14).
 
 ## Release 1.1
 
-Release 1.1 is the tag `v1.1`, on the commit that completes this section.
-Its flow, constraints and checks are those of commit d3d5016 for the
-layouts, which the release run R13 rebuilt from a clean checkout and
-signed off at both levels, and commit 174cffb for the own checks, whose
-later changes mend the flat timing check (run record R13). The RTL and the
-testbench are those of release 1.0. Release 1.1 adds spare cells at both
-levels, decap fill, every shape inside its outline and the floorplan check
-that holds it, and the traced mutants. Release 1.0 stays buildable from
-its tag `v1.0`.
+Release 1.1 is the tag `v1.1` (commit a5b38db). Its flow, constraints and
+checks are those of commit d3d5016 for the layouts, which the release run
+R13 rebuilt from a clean checkout and signed off at both levels, and
+commit 174cffb for the own checks, whose later changes mend the flat
+timing check (run record R13). The RTL and the testbench are those of
+release 1.0. Release 1.1 adds spare cells at both levels, decap fill,
+every shape inside its outline and the floorplan check that holds it, and
+the traced mutants. Release 1.0 stays buildable from its tag `v1.0`, and
+release 1.1 from `v1.1`.
 
 ## Release 1.0
 
