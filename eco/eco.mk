@@ -16,7 +16,7 @@ SIGNOFF_CORES ?= 8
 # Every file of the project outside build/ and .git
 ECO_SOURCES := $(shell cd $(ECO_PROJECT) && find . -path ./build -prune -o -path ./.git -prune -o -type f -print)
 
-.PHONY: eco-src eco-function eco-synth eco-base eco-base-bad eco-except-bad eco-guards-bad top-eco-parity eco-handoff eco-check-outline eco-equiv eco-equiv-bad
+.PHONY: eco-src eco-function eco-synth eco-base eco-base-bad eco-except-bad eco-guards-bad top-eco-parity eco-handoff eco-image eco-check-outline eco-equiv eco-equiv-bad
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -140,6 +140,13 @@ ECO_HANDOFF := $(BUILD_DIR)/handoff/ore_top_eco
 
 eco-handoff: top-eco-parity
 	$(call top_views,$(ECO_TOP),$(ECO_HANDOFF),RESULTS=$(ECO_TOP))
+
+# The ECO's rerouted wires by layer, with the spares used (gates white,
+# flops yellow), for the documents
+eco-image: top-eco-parity
+	$(PYTHON_KLAYOUT) $(PROJECT_DIR)/scripts/eco_picture.py --def $(ECO_TOP)/final.def \
+	    --report $(ECO_TOP)/eco_parity.rpt --slice-lef $(SLICE)/views/ore_slice.lef \
+	    --out $(PROJECT_DIR)/doc/images/ore_top_eco_wires.png
 
 eco-check-outline: eco-handoff
 	$(call top_outline_check,$(ECO_TOP),$(ECO_HANDOFF))

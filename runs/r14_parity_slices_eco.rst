@@ -107,6 +107,15 @@ V5       26        78
 V6       14        50
 =======  ========  ========
 
+The rerouted wires are drawn in the following picture (``make
+eco-image``, from the ECO's DEF), with the channel between slices 5 and 6
+from the south edge up to the spine: M2 blue, M3 green, M4 ochre, M5 red, M6 violet and
+M7 cyan, the spare gates used white and the spare flops used yellow, and
+the slices' outlines grey.
+
+.. image:: ../doc/images/ore_top_eco_wires.png
+   :width: 200
+
 M6 and M7 change because eight of the tapped nets ran on M6 in release
 1.1 and five of them on M7 (``net210`` and ``net211``, the address bits
 behind their port buffers, ``net6155``, the hold of the held write data,

@@ -162,6 +162,8 @@ top-eco-parity` runs the ECO script `flow/top/eco_parity.tcl` on the
 release top, after checking it against R13's digests. `eco/README.rst`
 gives the mapping and the checks, and the run record R14 the figures.
 
+![ECO wires of release 1.2 (R14): the 142 rerouted nets in the channel below the spine, by layer, with the spares used](doc/images/ore_top_eco_wires.png)
+
 The ECO takes 82 spare cells (13 flops) in ten groups beside the register
 blocks and reconnects 10 release cells. It adds, removes and moves no
 cell, fill included. It touches 136 nets and reroutes 142, and changes
