@@ -57,23 +57,19 @@ endef
 # alone, since an undecided proof (exit 2) shows nothing.
 EQUIV_DIFFERS := 1
 
-# Job of one proof: $(1) top, $(2) Liberty files, $(3) held inputs, $(4) clocks,
-# $(5) reset and its level, $(6) reset cycles, $(7) further settings
-define EQUIV_JOB
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+# Keys of every proof: $(1) top, $(2) Liberty files, $(3) held inputs,
+# $(4) clocks, $(5) reset and its level, $(6) reset cycles, $(7) further
+# settings
+define EQUIV_KEYS
 verilog_design1_top: '$(1)'
 verilog_design2_top: '$(1)'
 liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(2),'$(lib)'))]
 mode: replace
 golden_x: free
-coarse_cells: true
 clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(4),'$(clock)'))]
 constants: {$(3)}
 reset: {$(5)}
 reset_cycles: $(6)
-hints: ['in/stages']
 threads: $(FLOW_THREADS)
 budget_wall_s: $(EQUIV_BUDGET)
 report_json: 'report.json'
@@ -81,25 +77,22 @@ log_file: 'equiv.log'
 $(7)
 endef
 
+# Job of one proof against the RTL's reference, guided by the synthesis
+# stages, with the arguments of EQUIV_KEYS
+define EQUIV_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+coarse_cells: true
+hints: ['in/stages']
+$(call EQUIV_KEYS,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
+endef
+
 # Job of a proof of one netlist against another, with the registers free
-# and no hints: $(1) top, $(2) Liberty files, $(3) held inputs, $(4) clocks,
-# $(5) reset and its level, $(6) reset cycles, $(7) further settings
+# and no hints, with the arguments of EQUIV_KEYS
 define EQUIV_NETLIST_JOB
 input_paths: ['in/golden.v', 'in/net.v']
-verilog_design1_top: '$(1)'
-verilog_design2_top: '$(1)'
-liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(2),'$(lib)'))]
-mode: replace
-golden_x: free
-clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(4),'$(clock)'))]
-constants: {$(3)}
-reset: {$(5)}
-reset_cycles: $(6)
-threads: $(FLOW_THREADS)
-budget_wall_s: $(EQUIV_BUDGET)
-report_json: 'report.json'
-log_file: 'equiv.log'
-$(7)
+$(call EQUIV_KEYS,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
 endef
 
 comma := ,
