@@ -425,12 +425,14 @@ it.
 |         |                                          |          | on a mismatch. The check refuses a DEF   |                                  |                                |
 |         |                                          |          | with one line changed (eco-base-bad).    |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
-| DR-47   | The [frozen] layers did not hold M1,     | minor    | M1 was added to the frozen layers, and   | Frozen check; R14 run 3          | Not fixed, stated: the check   |
-|         | although it does not change.             |          | the release run failed on it with 133    |                                  | cannot freeze M1 without V1.   |
-|         |                                          |          | changes. The five that it printed are    |                                  |                                |
-|         |                                          |          | new V1 vias, so the check counts the V1  |                                  |                                |
-|         |                                          |          | vias with M1, and the touched nets carry |                                  |                                |
-|         |                                          |          | no M1 wire. M1 left the list again. The  |                                  |                                |
+| DR-47   | The [frozen] layers did not hold M1,     | minor    | M1 was added to the frozen layers, and   | Frozen check; make eco-layers    | Fixed by the own check; the    |
+|         | although it does not change.             |          | the release run failed on it with 133    | and eco-layers-bad; R14 run 3    | sign-off's table cannot hold   |
+|         |                                          |          | changes. The five that it printed are    |                                  | M1.                            |
+|         |                                          |          | new V1 vias, whose M1 landing shapes the |                                  |                                |
+|         |                                          |          | check counts with M1. M1 left the list   |                                  |                                |
+|         |                                          |          | again, and an own check compares the     |                                  |                                |
+|         |                                          |          | merged M1 of the two streams instead: it |                                  |                                |
+|         |                                          |          | is unchanged over the whole die. The     |                                  |                                |
 |         |                                          |          | table holds the supply layers that must  |                                  |                                |
 |         |                                          |          | stay, and its comment names those that   |                                  |                                |
 |         |                                          |          | may change (M2 to M7, V1 to V6).         |                                  |                                |

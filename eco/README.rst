@@ -95,6 +95,12 @@ set term of ``PARITY_SLICES`` bit 0 (``spare_22_aoi21_0``) takes the parity
 pulse of slice 1. It passes only when the checker reports a difference.
 An undecided answer fails it too.
 
+``make eco-layers`` compares the merged M1 of the ECO's stream with that
+of the release stream over the whole die and fails on any difference,
+since the sign-off's frozen check counts the landing shapes of the new V1
+vias with M1. ``make eco-layers-bad`` shows it refusing M2, which the ECO
+changes.
+
 ``make eco-gatesim`` runs ``+test=registers`` and ``+test=parity_slices``
 of the patched bench on the ECO's netlist with the routed slices, in four
 states from an unknown start and without delays, because the sign-off's

@@ -16,7 +16,7 @@ SIGNOFF_CORES ?= 8
 # Every file of the project outside build/ and .git
 ECO_SOURCES := $(shell cd $(ECO_PROJECT) && find . -path ./build -prune -o -path ./.git -prune -o -type f -print)
 
-.PHONY: eco-src eco-function eco-synth eco-base eco-base-bad eco-except-bad eco-guards-bad top-eco-parity eco-handoff eco-image eco-check-outline eco-equiv eco-equiv-bad
+.PHONY: eco-src eco-function eco-synth eco-base eco-base-bad eco-except-bad eco-guards-bad top-eco-parity eco-handoff eco-image eco-layers eco-layers-bad eco-check-outline eco-equiv eco-equiv-bad
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -148,6 +148,18 @@ eco-image: top-eco-parity
 	    --report $(ECO_TOP)/eco_parity.rpt --slice-lef $(SLICE)/views/ore_slice.lef \
 	    --out $(PROJECT_DIR)/doc/images/ore_top_eco_wires.png
 
+# M1 of the ECO's stream against the release stream, merged with the
+# cells' own shapes. The frozen check counts the V1 vias with M1, so the
+# mask itself is compared here. The check must refuse M2, on which the ECO
+# routes.
+ECO_LAYERS = $(PYTHON_KLAYOUT) $(PROJECT_DIR)/scripts/layer_xor.py --before $(TOP)/final.gds --after $(ECO_TOP)/final.gds
+
+eco-layers: top-eco-parity
+	$(ECO_LAYERS) --layers M1 --frozen M1
+
+eco-layers-bad: top-eco-parity
+	@$(call expect_refusal,$(ECO_LAYERS) --layers M2 --frozen M2,FAIL layers: frozen layers changed: M2)
+
 eco-check-outline: eco-handoff
 	$(call top_outline_check,$(ECO_TOP),$(ECO_HANDOFF))
 
@@ -199,7 +211,7 @@ eco-equiv-bad: eco-synth
 signoff-eco: eco-synth top-eco-parity eco-handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/ore_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k --no-print-directory eco-check-outline eco-base-bad eco-except-bad eco-guards-bad || status=1; \
+	$(MAKE) -k --no-print-directory eco-layers eco-layers-bad eco-check-outline eco-base-bad eco-except-bad eco-guards-bad || status=1; \
 	$(MAKE) -k --no-print-directory eco-equiv eco-equiv-bad || status=1; \
 	$(MAKE) -k --no-print-directory eco-gatesim eco-gatesim-bad || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \

@@ -87,7 +87,12 @@ comparison of the two DEF files found exactly these 142 nets changed, and
 none of the 190 nets with a non-default rule, the clock nets among them.
 
 Wires and vias changed on M2 to M7 and V1 to V6. M1, M8, M9, V7 and V8
-did not change, nor any base layer. The wire of the touched nets on each
+did not change, nor any base layer. The new V1 vias on the cells' pins
+bring M1 landing shapes, so the sign-off's frozen check counts them with
+M1 (run 3), but they lie inside the pins: the own check ``make
+eco-layers`` found the merged M1 of the ECO's stream equal to that of the
+release stream over the whole die (0 shapes differ, 3 minutes), and it
+refuses M2, which changes (``make eco-layers-bad``). The wire of the touched nets on each
 layer is given in the following table.
 
 =======  ========  ========
@@ -220,6 +225,8 @@ verdicts of the proofs shortened to their outcome):
    eco-guards-bad: PASS select, eco: pool-status select of index 4 is not unique
    eco-guards-bad: PASS reset, eco: core reset term has more than one buffered copy
    eco-guards-bad: PASS address, eco: bad-address term of apb_paddr[5:4] is not unique
+   PASS layers: changed none; unchanged M1
+   FAIL layers: frozen layers changed: M2; changed: M2     (bad input, refused)
    GDS final.gds: 50 layers, 0 reach past the die
    LEF ore_top.lef: 4302 rectangles, 0 past the outline
 
