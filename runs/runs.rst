@@ -171,4 +171,5 @@ on the patched copy, ran through ``.ci/run`` on a clean clone of commit
 29651c5 with an empty home folder and passed in 20 min 14 s, while the
 ECO's release sign-off shared the host. The ECO's checks took about 2.5
 minutes of it (bench 146 s). The lock check is not applicable in that
-clone.
+clone. It passed again on commit cc43ab6, after the equivalence jobs took
+their shared keys from one template, in 18 min 54 s.

@@ -167,8 +167,8 @@ gives the mapping and the checks, and the run record R14 the figures.
 The ECO takes 82 spare cells (13 flops) in ten groups beside the register
 blocks and reconnects 10 release cells. It adds, removes and moves no
 cell, fill included. It touches 136 nets and reroutes 142, and changes
-wires and vias on M2 to M7 and V1 to V6. M1, M8, M9, V7, V8 and the base
-layers are unchanged. Sign-off gives setup +89.3 ps at SS and hold +15.5
+wires and vias on M2 to M7 and V1 to V6. M1 (by the own layer check on
+the streams), M8, M9, V7, V8 and the base layers are unchanged. Sign-off gives setup +89.3 ps at SS and hold +15.5
 ps at FF for the ECO'd top, against +89.4 and +15.6 ps for release 1.1
 (R14).
 
@@ -194,7 +194,7 @@ nets whole; the kit has no antenna rules, so the new wires' antenna ratio
 is not judged; the own proof is a chain, not one proof. `make signoff
 SIGNOFF_ARGS=--release` runs the ECO's release run after the levels, and
 the test suite runs the ECO configuration's lock, design and bench checks
-on the patched copy (20 min 14 s in all, R14).
+on the patched copy (18 min 54 s in all on commit cc43ab6, R14).
 
 ## Release 1.1
 
