@@ -136,7 +136,7 @@ Other targets:
 | `make handoff`    | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels             |
 | `make signoff`    | both levels and the views from a clean checkout, the outline check of both levels, the sign-off command on each level, every own check with its bad input, and the ECO of release 1.2 with `make signoff-eco`; `SIGNOFF_ARGS=--release` gives the release runs |
 | `make top-eco-parity` | the `PARITY_SLICES` ECO on the routed top of release 1.1 (`eco/README.rst`) |
-| `make signoff-eco`| the ECO's views, its sign-off, the bad inputs of its base, exception and guard checks, its own proof, the patched bench on its netlist and the own checks on the ECO'd top |
+| `make signoff-eco`| the ECO's views, its sign-off, the own M1 layer comparison with its bad input (M2), the outline check, the bad inputs of its base, exception and guard checks, its own proof, the patched bench on its netlist and the own checks on the ECO'd top |
 | `make checks`     | the project's own checks beside sign-off (`checks-bad` shows each fail) |
 | `make model`      | the Murphi models (needs the Debian package rumur; outside CI)      |
 | `make doc-images` | the layout pictures of the documents (the top's drawn from its stream) |
