@@ -269,5 +269,7 @@ release 1.1.
   netlist are R13's by digest. ``make eco-function`` was not run apart from
   the sign-off, whose bench, coverage and mutant checks ran on the patched
   copy.
+  R15 later ran ``make signoff`` whole, with the release bars, on a new
+  host from an empty build folder (r15_new_host.rst).
 - Two mutants of the top's draw survive, the same two as in R13, neither
   in the new logic.

@@ -108,6 +108,14 @@ standard-cell area in um2, after synthesis for R01 and after the stage named for
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 | R14 | 29651c5   | top ECO   | --release        | +89.3   | 0      | +42.9 / +15.5  |          | 0     | 3,818  |
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R15 | 65a5aea   | slice     | make signoff,    | +124.5  | 0      | +29.1 / +9.2   |          | 0     | 3,950  |
+|     |           |           | new host,        |         |        |                |          |       |        |
+|     |           |           | --release        |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R15 | 65a5aea   | top       | same run         | +89.4   | 0      | +43.1 / +15.6  |          | 0     | 3,818  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R15 | 65a5aea   | top ECO   | same run         | +89.3   | 0      | +42.9 / +15.5  |          | 0     | 3,818  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 
 The DRC column gives the router's own markers, and for the sign-off rows
 the kit's DRC deck in the sign-off command, beyond the classes a stock
@@ -132,6 +140,9 @@ The runs that decided something have short records.
   (r13_spares.rst).
 - R14: the release run of release 1.2, the ``PARITY_SLICES`` ECO on the
   routed top of release 1.1 (r14_parity_slices_eco.rst).
+- R15: ``make signoff`` with the release bars as one command on a new
+  host from an empty build folder, release 1.1 rebuilt and release 1.2's
+  ECO on it (r15_new_host.rst).
 
 3 Test Suite
 ============
@@ -173,3 +184,7 @@ ECO's release sign-off shared the host. The ECO's checks took about 2.5
 minutes of it (bench 146 s). The lock check is not applicable in that
 clone. It passed again on commit cc43ab6, after the equivalence jobs took
 their shared keys from one template, in 18 min 54 s.
+
+R15's suite ran through ``.ci/run`` on a clean clone of commit 65a5aea,
+the tag ``v1.2``, with a home folder of its own, and passed in 17 min
+53 s, while the release run R15 shared the host.

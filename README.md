@@ -24,6 +24,14 @@ Release 1.2 below and in the run record R14. The levels themselves are
 those of release 1.1, which the rest of this section and the table of
 targets describe.
 
+**Rebuilt whole on a new host (R15).** `make signoff SIGNOFF_ARGS=--release`
+ran as one command on the tag `v1.2` with an empty build folder and ended
+with exit status 0 after 133 minutes: release 1.1's levels rebuilt (the
+top's final DEF and netlist equal to release 1.1's by digest) and signed
+off with the release bars (slice 29 checks, top 30), every own check and
+its bad input passed, and the ECO repeated R14's figures and signed off
+with the release bars (31 checks).
+
 **SIGNOFF PASS at both levels (R13), release 1.1.** The spare cell groups,
 the decap fill and the outlines with every shape inside them were rebuilt
 from the RTL on a clean checkout. The sign-off command passed the slice
