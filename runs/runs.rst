@@ -187,4 +187,6 @@ their shared keys from one template, in 18 min 54 s.
 
 R15's suite ran through ``.ci/run`` on a clean clone of commit 65a5aea,
 the tag ``v1.2``, with a home folder of its own, and passed in 17 min
-53 s, while the release run R15 shared the host.
+53 s, while the release run R15 shared the host, and again on commit
+c2cf0a3, which adds the R15 record, in 18 min 16 s on an otherwise quiet
+host.
