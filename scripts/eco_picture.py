@@ -11,6 +11,8 @@ from pathlib import Path
 import klayout.db as kdb
 import klayout.lay as lay
 
+from check_floorplan import read_def
+
 COLOURS = {"M2": 0x4080ff, "M3": 0x40c040, "M4": 0xc0a020, "M5": 0xff5050, "M6": 0xb060ff, "M7": 0x40d0d0}
 OUTLINE, SLICE, SPARE_GATE, SPARE_FLOP = (1000, 0), (1001, 0), (1002, 0), (1003, 0)
 WIRE = 0.08
@@ -25,10 +27,8 @@ def report_list(report, title):
     sys.exit(f"eco_picture: {report} has no list '{title}'")
 
 
-def routes(definition, names):
+def routes(definition, units, names):
     text = Path(definition).read_text()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
     nets = text[text.index("\nNETS "):text.index("END NETS")]
     segments = []
     for block in nets.split(";\n"):
@@ -43,7 +43,7 @@ def routes(definition, names):
                 points.append(point)
                 last = point
             segments.extend((layer, a, b) for a, b in zip(points, points[1:]))
-    return die, segments
+    return segments
 
 
 def main():
@@ -57,7 +57,9 @@ def main():
 
     rerouted = {entry[0] for entry in report_list(args.report, "nets rerouted")}
     spares = report_list(args.report, "spare cells used")
-    die, segments = routes(args.definition, rerouted)
+    placed = read_def(args.definition)
+    die = placed["die"]
+    segments = routes(args.definition, placed["units"], rerouted)
     if not segments:
         sys.exit("eco_picture: no wire of a rerouted net found")
 
@@ -70,9 +72,10 @@ def main():
     layout.dbu = 0.001
     cell = layout.create_cell("eco")
     cell.shapes(layout.layer(*OUTLINE)).insert(kdb.DBox(*die))
-    text = Path(args.definition).read_text()
-    for x, y in re.findall(r"\bore_slice \+ (?:FIXED|PLACED) \( (\d+) (\d+) \)", text):
-        x, y = int(x) / 1000, int(y) / 1000
+    for component in placed["components"].values():
+        if component["master"] != "ore_slice" or component["x"] is None:
+            continue
+        x, y = component["x"], component["y"]
         cell.shapes(layout.layer(*SLICE)).insert(kdb.DBox(x, y, x + slice_width, y + slice_height))
     for layer, (x0, y0), (x1, y1) in segments:
         box = kdb.DBox(min(x0, x1) - WIRE, min(y0, y1) - WIRE, max(x0, x1) + WIRE, max(y0, y1) + WIRE)
