@@ -24,7 +24,7 @@ module ore_apb_regs
   output logic                    request,
   output logic [3:0]              request_index,
   output logic                    request_write,
-  output logic [RESERVE_BITS-1:0] request_data,
+  output logic [SLICE_COUNT-1:0]  request_data,
   input  logic                    acknowledge,
   input  logic [31:0]             response_data
 );
@@ -42,7 +42,7 @@ module ore_apb_regs
   logic                    reset_hit_q;
   logic [3:0]              index_q;
   logic                    write_q;
-  logic [RESERVE_BITS-1:0] wdata_q;
+  logic [SLICE_COUNT-1:0]  wdata_q;
   logic [31:0]             prdata_q;
 
   logic                    acknowledge_sync;
@@ -64,10 +64,10 @@ module ore_apb_regs
   // Access decode
   // --------------------------------------------------------------------------
 
-  // Registers sit at 0x000 to 0x00C and 0x020 to 0x03C, word aligned
+  // Registers sit at 0x000 to 0x010 and 0x020 to 0x03C, word aligned
   assign address_ok = (apb_paddr[11:6] == 6'd0)
                     & (apb_paddr[1:0] == 2'd0)
-                    & (apb_paddr[5:4] != 2'b01);
+                    & ((apb_paddr[5:4] != 2'b01) | (apb_paddr[3:2] == 2'd0));
 
   // An access is taken at its setup phase, so one that was cut by an APB
   // reset is never answered
@@ -151,7 +151,7 @@ module ore_apb_regs
       if (start) begin
         index_q <= apb_paddr[5:2];
         write_q <= apb_pwrite;
-        wdata_q <= apb_pwdata[RESERVE_BITS-1:0];
+        wdata_q <= apb_pwdata[SLICE_COUNT-1:0];
       end
       prdata_q <= finish ? response_data : 32'd0;
     end

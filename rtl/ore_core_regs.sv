@@ -13,7 +13,7 @@ module ore_core_regs
   input  logic                                        request,
   input  logic [3:0]                                  request_index,
   input  logic                                        request_write,
-  input  logic [RESERVE_BITS-1:0]                     request_data,
+  input  logic [SLICE_COUNT-1:0]                      request_data,
   output logic                                        acknowledge,
   output logic [31:0]                                 response_data,
 
@@ -35,6 +35,7 @@ module ore_core_regs
   localparam logic [3:0] INDEX_STATUS          = 4'd1;
   localparam logic [3:0] INDEX_PROTOCOL_ERRORS = 4'd2;
   localparam logic [3:0] INDEX_PARITY_ERRORS   = 4'd3;
+  localparam logic [3:0] INDEX_PARITY_SLICES   = 4'd4;
 
   // Count plus up to eight, held at all ones. The carry into the upper
   // bits is one AND tree, so the add stays shallow.
@@ -199,6 +200,26 @@ module ore_core_regs
   end
 
   // --------------------------------------------------------------------------
+  // PARITY_SLICES
+  // --------------------------------------------------------------------------
+
+  // Write one to clear. A parity pulse in the cycle of the clearing write
+  // sets its bit all the same, so no error goes unseen.
+  logic [SLICE_COUNT-1:0] parity_slices_q;
+  logic [SLICE_COUNT-1:0] parity_slices_clear;
+
+  assign parity_slices_clear = {SLICE_COUNT{write_access & (request_index == INDEX_PARITY_SLICES)}}
+                             & request_data;
+
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
+      parity_slices_q <= '0;
+    end else begin
+      parity_slices_q <= parity_pulse_q | (parity_slices_q & ~parity_slices_clear);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // FRAG_RESERVE and the response
   // --------------------------------------------------------------------------
 
@@ -217,6 +238,7 @@ module ore_core_regs
       INDEX_STATUS:          read_data[SLICE_COUNT-1:0]  = stat_reserve_pending;
       INDEX_PROTOCOL_ERRORS: read_data                   = protocol_count_q;
       INDEX_PARITY_ERRORS:   read_data                   = parity_count_q;
+      INDEX_PARITY_SLICES:   read_data[SLICE_COUNT-1:0]  = parity_slices_q;
       default: begin
         read_data[0 +: POOL_COUNT_BITS]  = stat_pool_free[pool_slice];
         read_data[16 +: POOL_COUNT_BITS] = stat_credits_free[pool_slice];
@@ -236,7 +258,7 @@ module ore_core_regs
     if (in_reset) begin
       frag_reserve_q <= RESERVE_BITS'(RESERVE_RESET);
     end else if (write_access & (request_index == INDEX_FRAG_RESERVE)) begin
-      frag_reserve_q <= request_data;
+      frag_reserve_q <= request_data[RESERVE_BITS-1:0];
     end
   end
 

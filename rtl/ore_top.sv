@@ -376,7 +376,7 @@ module ore_top
   logic                    request;
   logic [3:0]              request_index;
   logic                    request_write;
-  logic [RESERVE_BITS-1:0] request_data;
+  logic [SLICE_COUNT-1:0]  request_data;
   logic                    acknowledge;
   logic [31:0]             response_data;
 
