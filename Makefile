@@ -8,13 +8,12 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include model/model.mk
 include scripts/checks.mk
--include eco/eco.mk
 
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   := $(BUILD_DIR)/signoff
 
-.PHONY: all test test-function test-eco test-flow test-early handoff signoff signoff-slice signoff-top doc-images clean
+.PHONY: all test test-function test-flow test-early handoff signoff signoff-slice signoff-top doc-images clean
 
 all: slice-final top-final
 
@@ -24,18 +23,13 @@ handoff: slice-handoff top-handoff
 # Test suite (continuous integration)
 # ----------------------------------------------------------------------------
 
-test: test-function test-eco test-flow test-early
+test: test-function test-flow test-early
 
 test-function:
 	$(SIGNOFF) run signoff/ore_slice.toml -j $(SIGNOFF_CORES) --only lock,design \
 	    --out $(SIGNOFF_OUT)/ci_slice_function
 	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/ci_top_function
-
-# The ECO's configuration on the patched copy
-test-eco: eco-src
-	$(SIGNOFF) run signoff/ore_top_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
-	    --out $(SIGNOFF_OUT)/ci_eco_function
 
 test-flow: flow-ci
 
@@ -51,8 +45,7 @@ test-early: slice-global top-synth
 
 # make signoff rebuilds both levels to GDS and the hand-off views, then runs
 # the sign-off command at each level and every own check with its bad input.
-# The PARITY_SLICES ECO follows on the routed top, with its own sign-off,
-# proof and checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 # A failing level still lets the checks run, and the target fails at the end.
@@ -62,7 +55,6 @@ signoff: all handoff
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-bad || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 signoff-slice:

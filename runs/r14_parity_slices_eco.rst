@@ -118,7 +118,7 @@ from the south edge up to the spine: M2 blue, M3 green, M4 ochre, M5 red, M6 vio
 M7 cyan, the spare gates used white and the spare flops used yellow, and
 the slices' outlines grey.
 
-.. image:: ../doc/images/ore_top_eco_wires.png
+.. image:: images/r14_eco_wires.png
    :width: 200
 
 M6 and M7 change because eight of the tapped nets ran on M6 in release

@@ -31,20 +31,3 @@ ore_top,setup_slack_ns,0.089449
 ore_top,synth_cells,17212
 ore_top,timed_endpoints,23716
 ore_top,wire_length_um,500236
-ore_top_eco,bench_completions_per_cycle,4
-ore_top_eco,bench_empty_latency_cycles,11
-ore_top_eco,bench_releases_per_cycle,4
-ore_top_eco,cell_area_um2,3818.21
-ore_top_eco,core_area_um2,149416
-ore_top_eco,die_area_um2,149906
-ore_top_eco,die_aspect,1.37255
-ore_top_eco,excepted_endpoints,276
-ore_top_eco,exceptions,12
-ore_top_eco,hold_slack_ns,0.015481
-ore_top_eco,max_delays_ns,1.25
-ore_top_eco,period_ns,1.25
-ore_top_eco,power_mw,262.847
-ore_top_eco,setup_slack_ns,0.089338
-ore_top_eco,synth_cells,17087
-ore_top_eco,timed_endpoints,23742
-ore_top_eco,wire_length_um,501844
