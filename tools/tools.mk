@@ -46,17 +46,6 @@ unset_registers: chosen_after_reset
 clock_gates: as_enables
 endef
 
-# The same for the ECO proofs, which run beside a full sign-off and so are
-# held to 12 GB.
-define EQUIV_ECO_SETTINGS
-$(EQUIV_TOP_SETTINGS)
-budget_rss_gb: 12
-endef
-
-# Exit of a proof that found a difference. A bad-input run passes on this
-# alone, since an undecided proof (exit 2) shows nothing.
-EQUIV_DIFFERS := 1
-
 # Keys of every proof: $(1) top, $(2) Liberty files, $(3) held inputs,
 # $(4) clocks, $(5) reset and its level, $(6) reset cycles, $(7) further
 # settings
@@ -88,13 +77,6 @@ hints: ['in/stages']
 $(call EQUIV_KEYS,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
 endef
 
-# Job of a proof of one netlist against another, with the registers free
-# and no hints, with the arguments of EQUIV_KEYS
-define EQUIV_NETLIST_JOB
-input_paths: ['in/golden.v', 'in/net.v']
-$(call EQUIV_KEYS,$(1),$(2),$(3),$(4),$(5),$(6),$(7))
-endef
-
 comma := ,
 
 # Proof of a placed netlist against the RTL, in a folder of its own.
@@ -112,20 +94,6 @@ define equivalence
 	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml
 endef
 
-# Proof of a netlist against an earlier netlist of the same design, in a
-# folder of its own. $(1) folder, $(2) top, $(3) earlier netlist, $(4) netlist,
-# $(5) scan output port, $(6) held inputs, $(7) clocks, $(8) macro libraries,
-# $(9) reset and its level, $(10) reset cycles, $(11) further job settings,
-# $(12) exit that passes (0 when empty)
-define equivalence_netlists
-	rm -rf $(1) && mkdir -p $(1)/in
-	$(file > $(1).job.yaml,$(call EQUIV_NETLIST_JOB,$(2),$(LIB_FILES) $(8),$(6),$(7),$(9),$(10),$(11)))
-	cp $(1).job.yaml $(1)/job.yaml
-	$(PYTHON) $(FLOW_DIR)/common/strip_ports.py --top $(2) --port $(5) $(3) $(1)/in/golden.v
-	$(PYTHON) $(FLOW_DIR)/common/strip_ports.py --top $(2) --port $(5) $(4) $(1)/in/net.v
-	cd $$(realpath $(1)) && status=0 && $(EQUIV) --config job.yaml || status=$$?; \
-	    echo "equivalence: $(notdir $(1)) ended with exit $$status, $(or $(12),0) passes"; test $$status -eq $(or $(12),0)
-endef
 
 # ----------------------------------------------------------------------------
 # Command lines of the project checks, filled in by their scripts
