@@ -67,6 +67,7 @@ SLICE_PARAMS    = $(if $(STAGE_DEPTH),STAGE_DEPTH=$(STAGE_DEPTH))
 COMMON_TCL     := $(FLOW_DIR)/common/open.tcl $(PNR_HOOKS)
 SPARE_MIX      := $(FLOW_DIR)/common/spare_mix.tcl
 SPARE_TCL      := $(FLOW_DIR)/common/spares.tcl $(SPARE_MIX)
+REPORT_TCL     := $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/area.tcl
 
 SLICE_ENV = DESIGN=ore_slice RESULTS=$(SLICE) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
             MACRO_LEFS="$(SRAM_LEF)" MACRO_LIB_FILES="$(SRAM_LIB)" \
@@ -140,7 +141,7 @@ slice-global: slice-scan
 
 slice-place: slice-global
 	@$(STAMP) $(SLICE)/place --in $(SLICE)/4_global.odb $(SLICE_SETTINGS) $(SLICE_SDC) $(COMMON_TCL) \
-	    $(FLOW_DIR)/common/place_detail.tcl $(FLOW_DIR)/common/report.tcl --out $(SLICE)/5_placed.odb $(SLICE)/5_placed.def -- \
+	    $(FLOW_DIR)/common/place_detail.tcl $(REPORT_TCL) --out $(SLICE)/5_placed.odb $(SLICE)/5_placed.def -- \
 	    env $(SLICE_ENV) $(PNR_RUN) $(FLOW_DIR)/common/place_detail.tcl
 	@cat $(SLICE)/5_placed.metrics.json
 	@head -12 $(SLICE)/5_placed.worst.rpt
@@ -251,7 +252,7 @@ top-global: top-scan
 
 top-place: top-global
 	@$(STAMP) $(TOP)/place --in $(TOP)/4_global.odb $(TOP_SETTINGS) $(TOP_SDC) $(COMMON_TCL) \
-	    $(FLOW_DIR)/common/place_detail.tcl $(FLOW_DIR)/common/report.tcl --out $(TOP)/5_placed.odb $(TOP)/5_placed.def -- \
+	    $(FLOW_DIR)/common/place_detail.tcl $(REPORT_TCL) --out $(TOP)/5_placed.odb $(TOP)/5_placed.def -- \
 	    env $(TOP_ENV) $(PNR_RUN) $(FLOW_DIR)/common/place_detail.tcl
 	@cat $(TOP)/5_placed.metrics.json
 	@head -12 $(TOP)/5_placed.worst.rpt

@@ -19,7 +19,14 @@ TOLERANCE_PCT = 1.0
 HALO_LIMIT = 2.0
 CHANNEL_LIMIT = 12.0
 FILL = re.compile(r"^(FILLER|DECAP)")
-SPARE = re.compile(r"^spare_\d+_")
+
+
+def spare_pattern(check, path):
+    text = Path(check.need(path, "spare pattern")).read_text()
+    match = re.search(r"^set\s+spare_pattern\s+\{(.+)\}\s*$", text, re.M)
+    if match is None:
+        raise Unmet(f"{path} sets no spare_pattern")
+    return re.compile(match.group(1))
 
 
 def layout(check, path, what):
@@ -45,7 +52,7 @@ def boxes_of(placed, masters):
     return boxes
 
 
-def slice_utilization(check, path, masters, sites, halo):
+def slice_utilization(check, path, masters, sites, halo, spare):
     placed = layout(check, path, "slice DEF")
     try:
         core = core_of(placed, sites)
@@ -62,7 +69,7 @@ def slice_utilization(check, path, masters, sites, halo):
         if master.kind == "CORE" and not FILL.match(comp["master"]):
             cells += master.area
             count += 1
-            if SPARE.match(name):
+            if spare.match(name):
                 spares += master.area
     macros = boxes_of(placed, masters)
     kept_out = [(max(x0 - halo, core[0]), max(y0 - halo, core[1]), min(x1 + halo, core[2]), min(y1 + halo, core[3]))
@@ -122,6 +129,7 @@ def main():
     parser.add_argument("--slice-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--slice-settings", required=True)
+    parser.add_argument("--area-tcl", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
@@ -135,7 +143,8 @@ def main():
             raise Unmet("the slice settings give no macro_halo")
         if halo > HALO_LIMIT:
             check.miss(f"the slice's macro halo is {halo} um, over {HALO_LIMIT} um")
-        parts = [slice_utilization(check, args.slice_def, masters, sites, halo),
+        parts = [slice_utilization(check, args.slice_def, masters, sites, halo,
+                                   spare_pattern(check, args.area_tcl)),
                  top_channels(check, args.top_def, masters)]
         check.summary = ", ".join(parts) + f" (slice {TARGET_PCT:.0f}% +- {TOLERANCE_PCT:.0f}, channels at most " \
                                            f"{CHANNEL_LIMIT:.0f} um)"

@@ -190,7 +190,8 @@ UTIL_SLICE_DEF ?= $(call first_existing,$(SLICE)/final.def $(SLICE)/5_placed.def
 UTIL_TOP_DEF   ?= $(call first_existing,$(TOP)/final.def $(TOP)/5_placed.def)
 
 run_utilization = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_utilization.py --slice-def $(1) --top-def $(2) \
-    --slice-settings $(SLICE_SETTINGS) --lef $(CELL_LEFS) $(SRAM_LEF) $(SLICE)/views/ore_slice.lef --json $(3)
+    --slice-settings $(SLICE_SETTINGS) --area-tcl $(FLOW_DIR)/common/area.tcl \
+    --lef $(CELL_LEFS) $(SRAM_LEF) $(SLICE)/views/ore_slice.lef --json $(3)
 
 check-utilization:
 	@$(call run_utilization,$(UTIL_SLICE_DEF),$(UTIL_TOP_DEF),$(CHECKS)/utilization.json)

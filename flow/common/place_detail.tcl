@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/report.tcl
 load_stage 4_global
 read_constraints $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -52,7 +53,7 @@ check_placement -verbose
 # Spare groups stay where they were made legal, so later legalizing moves
 # only the repairs around them.
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^spare_\d+_} [$inst getName]]} {
+    if {[is_spare $inst]} {
         $inst setPlacementStatus FIRM
     }
 }
@@ -102,7 +103,6 @@ close $channel
 # Utilization: cells and taps over the core less macros and halos
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/common/report.tcl
 set area [area_figures $macro_halo]
 
 set summary [format {{"design": "%s", "stage": "placed", "worst_slack_ps": %.1f, "wns_ps": %.1f, "tns_ps": %.1f, "hold_ps": %.1f, "cells": %d, "cell_area_um2": %.1f, "core_um2": %.1f, "blocked_um2": %.1f, "utilization": %.4f}} \

@@ -2,6 +2,8 @@
 # report.tcl    Stage figures for timing, clock tree and area
 # ============================================================================
 
+source $::env(FLOW_DIR)/common/area.tcl
+
 proc scene_names {} {
     lmap scene [sta::scenes] {$scene name}
 }
@@ -80,64 +82,6 @@ proc clock_sinks {} {
 }
 
 # ----------------------------------------------------------------------------
-# Area and cells
-# ----------------------------------------------------------------------------
-
-# Cells and taps over the core less the macros and their halos, as in the
-# placement report. Fill and decap are left out.
-proc area_figures {halo_um} {
-    set block [ord::get_db_block]
-    set core  [$block getCoreArea]
-    set dbu   [$block getDbUnitsPerMicron]
-    set halo  [ord::microns_to_dbu $halo_um]
-    set area 0.0
-    set count 0
-    set slvt 0
-    set spares 0
-    set spare_area 0.0
-    set blocked {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-            set box [$inst getBBox]
-            lappend blocked [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
-                [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
-            continue
-        }
-        if {[$master isFiller] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
-        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-        incr count
-        if {[regexp {_SL$} [$master getName]]} {
-            incr slvt
-        }
-        if {[regexp {^spare_\d+_} [$inst getName]]} {
-            incr spares
-            set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
-        }
-    }
-    set xs [lsort -integer -unique [concat {*}[lmap b $blocked {list [lindex $b 0] [lindex $b 2]}]]]
-    set ys [lsort -integer -unique [concat {*}[lmap b $blocked {list [lindex $b 1] [lindex $b 3]}]]]
-    set blocked_area 0.0
-    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-            set cx [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
-            set cy [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
-            foreach b $blocked {
-                if {$cx > [lindex $b 0] && $cx < [lindex $b 2] && $cy > [lindex $b 1] && $cy < [lindex $b 3]} {
-                    set blocked_area [expr {$blocked_area + double([lindex $xs $i+1] - [lindex $xs $i]) * ([lindex $ys $j+1] - [lindex $ys $j])}]
-                    break
-                }
-            }
-        }
-    }
-    set core_area [expr {double([$core dx]) * [$core dy]}]
-    dict create cells $count cell_area_um2 [expr {$area / $dbu / $dbu}] \
-        core_um2 [expr {$core_area / $dbu / $dbu}] blocked_um2 [expr {$blocked_area / $dbu / $dbu}] \
-        utilization [expr {$area / ($core_area - $blocked_area)}] slvt_share [expr {double($slvt) / $count}] \
-        spare_cells $spares spare_area_um2 [expr {$spare_area / $dbu / $dbu}]
-}
-
-# ----------------------------------------------------------------------------
 # Stage summary
 # ----------------------------------------------------------------------------
 
@@ -162,9 +106,7 @@ proc report_stage {stage {halo_um 0} {extra {}}} {
             }
         }
     }
-    dict for {name value} [area_figures $halo_um] {
-        dict set figures $name [expr {[string is integer $value] ? $value : [format %.4f $value]}]
-    }
+    set figures [dict merge $figures [area_figures $halo_um]]
 
     set channel [open $::results/$stage.metrics.json w]
     puts $channel [json_text $figures]

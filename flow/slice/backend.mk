@@ -6,7 +6,7 @@
 # parasitics are written one corner a session.
 SLICE_CORNER_ENV = LIB_FILES_SLOW="$(LIB_FILES)" LIB_FILES_FAST="$(LIB_FILES_FF)" LIB_FILES_TYPICAL="$(LIB_FILES_TT)"
 SLICE_REPAIR_ENV = $(SLICE_ENV) $(SLICE_CORNER_ENV) CORNERS="slow fast"
-SLICE_STAGE_IN   = $(SLICE_SETTINGS) $(SLICE_SDC) $(COMMON_TCL) $(FLOW_DIR)/common/report.tcl
+SLICE_STAGE_IN   = $(SLICE_SETTINGS) $(SLICE_SDC) $(COMMON_TCL) $(REPORT_TCL)
 
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -105,7 +105,7 @@ slice-views: slice-final-db
 slice-sdc: slice-final-db
 	@for mode in $(SLICE_MODES); do \
 	    $(STAMP) $(SLICE)/sdc_$$mode --in $(SLICE)/final.odb $(PROJECT_DIR)/constraints/ore_slice.$$mode.sdc \
-	        $(COMMON_TCL) $(FLOW_DIR)/common/write_sdc.tcl --out $(SLICE)/views/ore_slice.$$mode.sdc -- \
+	        $(COMMON_TCL) $(REPORT_TCL) $(FLOW_DIR)/common/write_sdc.tcl --out $(SLICE)/views/ore_slice.$$mode.sdc -- \
 	        env $(SLICE_ENV) MODE=$$mode SDC_FILE=$(PROJECT_DIR)/constraints/ore_slice.$$mode.sdc \
 	        SDC_OUT=$(SLICE)/views/ore_slice.$$mode.sdc $(PNR_RUN) $(FLOW_DIR)/common/write_sdc.tcl || exit 1; \
 	done

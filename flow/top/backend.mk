@@ -87,7 +87,7 @@ top-eco: top-route
 
 top-final: top-eco
 	@$(STAMP) $(TOP)/final --in $(TOP)/9_eco.odb $(TOP_SETTINGS) $(TOP_SDC) $(SLICE_VIEWS) $(TOP_OPEN) \
-	    $(TOP)/bumps.tcl $(FLOW_DIR)/top/final.tcl \
+	    $(TOP)/bumps.tcl $(FLOW_DIR)/top/final.tcl $(FLOW_DIR)/common/area.tcl \
 	    --out $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef -- \
 	    env $(TOP_BACKEND_ENV) $(PNR_RUN) $(FLOW_DIR)/top/final.tcl
 	@$(STAMP) $(TOP)/final_shift --in $(TOP)/final.odb $(TOP)/final.spef $(TOP_SHIFT_SDC) $(SLICE_VIEWS) $(TOP_OPEN) \

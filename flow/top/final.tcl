@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/top/open.tcl
+source $::env(FLOW_DIR)/common/area.tcl
 load_stage 9_eco
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
@@ -49,65 +50,7 @@ read_spef $results/final.spef
 # Area and cells
 # ----------------------------------------------------------------------------
 
-set core [$block getCoreArea]
-set halo [ord::microns_to_dbu $macro_halo]
-set cells 0
-set slvt 0
-set registers 0
-set spares 0
-set spare_area 0.0
-set cell_area 0.0
-set tap_area 0.0
-set boxes {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    if {[$master isBlock]} {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {max([$box xMin] - $halo, [$core xMin])}] [expr {max([$box yMin] - $halo, [$core yMin])}] \
-            [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]]
-    } elseif {[string match TAPCELL* $name]} {
-        set tap_area [expr {$tap_area + $area}]
-    } elseif {![$master isFiller]} {
-        incr cells
-        set cell_area [expr {$cell_area + $area}]
-        if {[string match *_SL $name]} {
-            incr slvt
-        }
-        if {[regexp {^(SDF|DFF)} $name]} {
-            incr registers
-        }
-        if {[regexp {^spare_\d+_} [$inst getName]]} {
-            incr spares
-            set spare_area [expr {$spare_area + $area}]
-        }
-    }
-}
-
-# The halos of abutting slices overlap, so the blocked area is summed over
-# the grid of the boxes' own edges.
-set xs [lsort -integer -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
-set ys [lsort -integer -unique [concat {*}[lmap box $boxes {list [lindex $box 1] [lindex $box 3]}]]]
-set blocked 0.0
-foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
-    foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
-        foreach box $boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1} {
-                set blocked [expr {$blocked + double($x1 - $x0) * ($y1 - $y0)}]
-                break
-            }
-        }
-    }
-}
-set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {($cell_area + $tap_area) / ($core_area - $blocked)}]
-set area_figures [dict create cells $cells registers $registers slvt_share [format %.4f [expr {double($slvt) / $cells}]] \
-    cell_area_um2 [format %.1f [expr {$cell_area / $dbu2}]] utilization [format %.4f $utilization] \
-    spare_cells $spares spare_area_um2 [format %.1f [expr {$spare_area / $dbu2}]] \
-    drc $markers wiring $opens]
+set area_figures [dict merge [area_figures $macro_halo] [dict create drc $markers wiring $opens]]
 
 # ----------------------------------------------------------------------------
 # Static drop at the bumps, as the flow sees it
