@@ -15,7 +15,7 @@ through an APB slave on the south edge.
 
 Ordered queue q (0 to 127) is served by slice q[6:4] as its local queue
 q[3:0]. The slice is visible only through the rules below, the ``STATUS``
-bits and the ``POOL_STATUS_s`` registers.
+and ``PARITY_SLICES`` bits and the ``POOL_STATUS_s`` registers.
 
 2 Ports
 =======
@@ -457,6 +457,9 @@ handshake.
 +------------------+---------------------+--------------------+-------------+----------------------------------------------+
 | 0x00C            | ``PARITY_ERRORS``   | read, write clears | 0           | [31:0] words read with a parity error        |
 +------------------+---------------------+--------------------+-------------+----------------------------------------------+
+| 0x010            | ``PARITY_SLICES``   | read, write 1 to   | 0           | [7:0] parity error seen, bit s for slice s   |
+|                  |                     | clear              |             |                                              |
++------------------+---------------------+--------------------+-------------+----------------------------------------------+
 | 0x020 + 4s, s =  | ``POOL_STATUS_s``   | read               | 0x0100_0100 | [8:0] free pool entries (0 to 256) and       |
 | 0 to 7           |                     |                    |             | [24:16] free credits (0 to 256) of slice s   |
 +------------------+---------------------+--------------------+-------------+----------------------------------------------+
@@ -491,26 +494,12 @@ without a change.
 a core reset, and whenever the slice has no open numbers and no fragments
 held, it reads 0x0100_0100, unless entries were lost behind a parity error.
 
-10.5 PARITY_SLICES (ECO Revision)
----------------------------------
+10.5 PARITY_SLICES
+------------------
 
-A revision of the top after release 1.1 adds the register
-``PARITY_SLICES`` as a metal-only change. It shows which slices have read a
-word with a parity error, where ``PARITY_ERRORS`` gives only their number.
-The slices are unchanged. In releases 1.0 and 1.1 the address 0x010 is not mapped,
-and an access to it ends with ``apb_pslverr`` (section 10.2). The rest of
-the map and of sections 10.2 to 10.4 is the same in both.
-
-The revision adds the following row to the register map of section 10.1.
-
-+------------------+---------------------+--------------------+-------------+----------------------------------------------+
-| Address          | Name                | Access             | Reset       | Bits                                         |
-+==================+=====================+====================+=============+==============================================+
-| 0x010            | ``PARITY_SLICES``   | read, write 1 to   | 0           | [7:0] parity error seen, bit s for slice s   |
-|                  |                     | clear              |             |                                              |
-+------------------+---------------------+--------------------+-------------+----------------------------------------------+
-
-The fields of ``PARITY_SLICES`` are given in the following table.
+``PARITY_SLICES`` shows which slices have read a word with a parity error,
+where ``PARITY_ERRORS`` gives only their number. Its fields are given in
+the following table.
 
 +--------+------------------------+-------+--------------------------------------------------------------+
 | Bits   | Access                 | Reset | Meaning                                                      |
