@@ -601,10 +601,9 @@ with spares.
 
 The ECO of release 1.2 (``PARITY_SLICES``) took 82 of the top's spare
 cells, in groups 22 to 29, 31 and 34 beside the register blocks, among them
-13 of the channel's 26 flops (R14). Its report ``eco_parity.rpt`` lists
-each cell used. No slice spare was used. Release 1.2 hands off the ECO'd
-top's views in ``build/handoff/ore_top_eco``, with the same names as those
-of release 1.1.
+13 of the channel's 26 flops (R14). No slice spare was used. Release 1.2 is
+built from commit 65a5aea, and its views, make targets and spares used are
+given in the Samsun-ORE Release Notes, section 4.
 
 Fill puts the kit's decap cells (``DECAPx1`` to ``DECAPx10``) in every gap
 of four sites and more and fillers in the rest. A metal-only change must
