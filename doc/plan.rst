@@ -733,7 +733,7 @@ table sets this need against six groups.
 Five groups would lack read cells (15), so each register block gets six.
 A trial synthesis of such a register, restricted to the group's cell types,
 took 8 flops and 46 gates in the core register block and 5 flops and 15
-gates for held write data in the APB block. Indices 4 to 7 (0x010 to
+gates for held write data in the APB block. Indices 5 to 7 (0x014 to
 0x01C) of the core register map are free, so a new register needs no
 wider index across the clock crossing.
 
@@ -1269,7 +1269,9 @@ run), and assertions that wait for the first reset (found by the top's
 gate-level run on the final netlist). A later RTL change needs a reason from
 a report, a review or a failing test, and the sign-off runs of both levels
 are repeated after it. Coverage of the RTL by the testbench is part of the
-test suite from the freeze on.
+test suite from the freeze on. The one change since is the register
+``PARITY_SLICES`` of release 1.3 (section 13), taken into the RTL at commit
+9819ad1 from release 1.2's patches without change.
 
 Figures from the flow are named by their run (R01, R02 and so on) in the
 run list, and figures not so named are plan values or estimates. The main
@@ -1323,12 +1325,10 @@ measured figures are given in the following table.
 | Lines and branches covered         | 100% and 100%    | R13, sign-off          |
 +------------------------------------+------------------+------------------------+
 
-Release 1.2 adds the register ``PARITY_SLICES`` as a metal-only ECO on the
-routed top of release 1.1 (R14). The RTL and bench changes are kept as
-patches in ``eco/``, so the frozen RTL above stays that of both levels'
-layouts. The ECO takes 82 of the top's 805 spare cells and changes wires
-and vias on M2 to M7 and no cell. Sign-off of the ECO'd top gives setup
-+89.3 ps at SS and hold +15.5 ps at FF (R14).
+Release 1.2 added the register ``PARITY_SLICES`` as a metal-only ECO on
+the routed top of release 1.1 (R14), built from commit 65a5aea. Release 1.3
+takes the register into the RTL, the model and the testbench, so that it
+stands in the base layers, and both levels are rebuilt from it.
 
 The sign-off verdicts and the open items are kept in the README and in
 ``signoff/pending``.
