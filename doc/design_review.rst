@@ -363,6 +363,10 @@ of a spare's data input. Its findings are listed in the following table.
 6 Review of the PARITY_SLICES ECO
 =================================
 
+The make targets, scripts and files that the rows of this section name
+are those of commit 65a5aea, from which release 1.2 is built (release
+notes, section 4). They left main with the ECO stream in release 1.3.
+
 The ECO of release 1.2 was reviewed against the requirements, the change
 request, the plan and the change alone, with the ECO's report and log. The
 review read the patched register blocks, the interface specification's
