@@ -154,15 +154,15 @@ def attached(netlist, masters, inst):
 # Spare groups
 # ----------------------------------------------------------------------------
 
-def spare_cells(settings):
+def spare_cells(settings, mix="spare_mix"):
     """Masters and counts of one spare group, its tie cell included."""
-    items = settings["spare_mix"]
+    items = settings[mix]
     cells = [(items[index], int(items[index + 1])) for index in range(0, len(items), 2)]
     return cells + [(settings["spare_tie"], settings["spare_ties"])]
 
 
-def spare_area(settings, masters):
-    return sum(masters[name].area * count for name, count in spare_cells(settings))
+def spare_area(settings, masters, mix="spare_mix"):
+    return sum(masters[name].area * count for name, count in spare_cells(settings, mix))
 
 
 def spare_lattice(box, reach):

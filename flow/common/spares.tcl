@@ -12,7 +12,8 @@ source $::env(FLOW_DIR)/common/spare_mix.tcl
 # detailed placer makes it legal. Logic inputs and the flops' D pins hang
 # on the group's tie-low cells, in turn. The flops take the scan enable and the clock
 # port of their region here, and their chain pins when the chains are
-# stitched.
+# stitched. A group in a channel joins the channel's fence, which would
+# otherwise push every spare out to the band when the cells are legalized.
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set row   [ord::microns_to_dbu 0.27]
@@ -20,7 +21,10 @@ set enable [$block findNet $scan_enable]
 set spare_cells {}
 set spare_nets {}
 foreach group $spare_groups {
-    lassign $group name x y clock
+    lassign $group name x y clock region mix
+    if {$mix eq ""} {
+        set mix spare_mix
+    }
     set clock_net [$block findNet $clock]
     if {$clock_net eq "NULL" || [$block findBTerm $clock] eq "NULL"} {
         error "spare group $name: no clock port $clock"
@@ -36,7 +40,7 @@ foreach group $spare_groups {
         lappend spare_nets $low
     }
     set next 0
-    foreach {master count} $spare_mix {
+    foreach {master count} [set $mix] {
         set cell [$db findMaster $master]
         if {$cell eq "NULL"} {
             error "spare cell $master is not in the libraries"
@@ -74,6 +78,15 @@ foreach group $spare_groups {
         $inst setLocation $cursor $bottom
         $inst setPlacementStatus PLACED
         incr cursor $width
+    }
+    if {$region ne "" && [info exists channel_fence] && $channel_fence} {
+        set fence [$block findGroup $region]
+        if {$fence eq "NULL"} {
+            error "spare group $name: no fence $region"
+        }
+        foreach inst $members {
+            $fence addInst $inst
+        }
     }
     set spare_cells [concat $spare_cells $members]
 }

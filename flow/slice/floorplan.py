@@ -154,14 +154,6 @@ def main():
     blocked = covered * (macro_height - core_north + halo)
     free = width * (height - core_south - core_north) - blocked
 
-    # Spare groups on a lattice over the logic band, none in the channels
-    band = (0.0, core_south, width, round(height - macro_height - halo, 4))
-    spares = [{"name": f"spare_{index:02d}", "x": x, "y": y, "clock": settings["spare_clock"]}
-              for index, (x, y) in enumerate(design.spare_lattice(band, settings["spare_reach"]))]
-    spare_area = len(spares) * design.spare_area(settings, masters)
-    routed_area = placed_area * settings["route_growth"] + spare_area
-    expected = routed_area / free
-
     channels = [
         {"name": "bank01", "x0": placements[0]["x"] + macro_width, "x1": placements[1]["x"]},
         {"name": "bank23", "x0": placements[2]["x"] + macro_width, "x1": placements[3]["x"]},
@@ -169,6 +161,19 @@ def main():
     ]
     for entry in channels:
         entry.update(y0=round(height - macro_height - halo, 4), y1=round(height - core_north, 4))
+
+    # Spare groups on a lattice over the logic band and one over each channel
+    reach = settings["spare_reach"]
+    band = (0.0, core_south, width, round(height - macro_height - halo, 4))
+    places = [(x, y, "", "spare_mix") for x, y in design.spare_lattice(band, reach)]
+    for entry in channels:
+        box = (entry["x0"], entry["y0"], entry["x1"], entry["y1"])
+        places += [(x, y, entry["name"], "spare_channel_mix") for x, y in design.spare_lattice(box, reach)]
+    spares = [{"name": f"spare_{index:02d}", "x": x, "y": y, "clock": settings["spare_clock"],
+               "region": region, "mix": mix} for index, (x, y, region, mix) in enumerate(places)]
+    spare_area = sum(design.spare_area(settings, masters, group["mix"]) for group in spares)
+    routed_area = placed_area * settings["route_growth"] + spare_area
+    expected = routed_area / free
 
     # ------------------------------------------------------------------------
     # Pins on the south edge in data-flow order
@@ -245,7 +250,7 @@ def write_tcl(path, plan):
         lines.append(f"    {{{entry['name']} {entry['x0']} {entry['y0']} {entry['x1']} {entry['y1']}}}")
     lines += ["}", "set spare_groups {"]
     for group in plan["spare_groups"]:
-        lines.append(f"    {{{group['name']} {group['x']} {group['y']} {group['clock']}}}")
+        lines.append(f"    {{{group['name']} {group['x']} {group['y']} {group['clock']} {{{group['region']}}} {group['mix']}}}")
     lines += ["}", "set pin_places {"]
     for pin in plan["pins"]:
         lines.append(f"    {{{{{pin['name']}}} {pin['layer']} {pin['edge']} {pin['x']} {pin['y']}}}")
