@@ -298,12 +298,12 @@ of a spare's data input. Its findings are listed in the following table.
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 | Finding | Failing case                             | Severity | Fix or reason                            | Cover                            | Status                         |
 +=========+==========================================+==========+==========================================+==================================+================================+
-| DR-30   | The slice's 3 x 2 lattice covers only    | serious  | The channel fences keep the cells on the | Plan section 8.4; integration    | Open, listed. A change in a    |
-|         | the logic band. A cell at the top of the |          | SRAM pins alone, so the channels stay    | notes, section 12                | channel reaches a band group   |
-|         | pool channel, about (104, 139) um, is 98 |          | free of spares. The claim is narrowed to |                                  | over up to about 98 um.        |
-|         | um from the nearest group, and the claim |          | the logic band, and the distance of a    |                                  |                                |
-|         | that every logic cell has a group within |          | channel cell is stated.                  |                                  |                                |
-|         | 25 um was false for the channels (about  |          |                                          |                                  |                                |
+| DR-30   | The slice's 3 x 2 lattice covers only    | serious  | The channel fences keep the cells on the | Plan section 8.4; integration    | Fixed in R16 for gates. Two    |
+|         | the logic band. A cell at the top of the |          | SRAM pins alone, so the channels stay    | notes, section 12                | groups a channel, each channel |
+|         | pool channel, about (104, 139) um, is 98 |          | free of spares. The claim is narrowed to |                                  | cell within 21.4 um. No flops, |
+|         | um from the nearest group, and the claim |          | the logic band, and the distance of a    |                                  | as the chains are full, so a   |
+|         | that every logic cell has a group within |          | channel cell is stated.                  |                                  | channel register takes flops   |
+|         | 25 um was false for the channels (about  |          |                                          |                                  | from the band, up to 98 um.    |
 |         | 21% of the free core).                   |          |                                          |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 | DR-31   | The six pclk groups stood at y = 48.4 to | serious  | The twelve groups of the two register    | Plan section 8.4; group places   | Fixed in R13.                  |

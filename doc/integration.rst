@@ -580,8 +580,9 @@ the following table (R13).
 +-------+-------------------------------------------------+--------+---------------+
 | Level | Places                                          | Groups | Flops         |
 +=======+=================================================+========+===============+
-| Slice | logic band, 3 x 2 lattice, none in the SRAM     | 6      | 12 ``clk``    |
-|       | channels                                        |        |               |
+| Slice | logic band, 3 x 2 lattice                       | 6      | 12 ``clk``    |
++-------+-------------------------------------------------+--------+---------------+
+| Slice | SRAM channels, two a channel                    | 6      | none          |
 +-------+-------------------------------------------------+--------+---------------+
 | Top   | spine, 11 x 2 lattice                           | 22     | 44 ``clk``    |
 +-------+-------------------------------------------------+--------+---------------+
@@ -592,8 +593,10 @@ the following table (R13).
 
 Six groups beside each register block carry one 8-bit register with set and
 clear terms, its decode and its read-mux bits. Every cell of the slice's
-logic band and of the top's spine and channel has a group within 25 um. A
-cell in a slice's SRAM channel can be up to about 98 um from one. A spare
+logic band and SRAM channels and of the top's spine and channel has a group
+within 25 um (R16). The channel groups have no flops, since the slice's
+chains are full, so a register in a channel takes its flops from a band
+group up to about 98 um away. A spare
 flop must keep its clock: a ``clk`` spare clocked from ``pclk`` would sit in
 a ``clk`` part of a chain with no lockup latch and fail the shift. No spare
 has an asynchronous reset, so the reset synchronizers cannot be changed
@@ -653,8 +656,8 @@ following table, each with its figure and run.
 | SDC views need the netlist   | 2,160 port delays refer to register    | R11      |
 |                              | pins inside the block (section 6)      |          |
 +------------------------------+----------------------------------------+----------+
-| Spares far from SRAM channel | up to about 98 um from a slice's       | R13      |
-| cells                        | channel cells to the nearest group     |          |
+| No spare flops in the SRAM   | a channel register takes flops from a  | R16      |
+| channels                     | band group up to about 98 um away      |          |
 +------------------------------+----------------------------------------+----------+
 | Decap leakage not counted    | the kit has no Liberty view of the     | R13      |
 |                              | decap cells                            |          |

@@ -588,7 +588,7 @@ factors are those measured in R09.
 +-----------------------------------------------------+-------------+
 | Routed, 8% for the clock tree and hold repair       | 4,052 um2   |
 +-----------------------------------------------------+-------------+
-| Spare cells, 6 groups (section 8.4)                 | 15.6 um2    |
+| Spare cells, 12 groups (section 8.4)                | 26.6 um2    |
 +-----------------------------------------------------+-------------+
 | Utilization after routing                           | 54.2%       |
 +-----------------------------------------------------+-------------+
@@ -599,8 +599,11 @@ nearest step lies within 0.22 points of a target. The prediction with the
 growth factors above missed the routed result by 0.07 points in R11, and
 the hold repair alone moved the routed area by 25 um2 (0.34 points,
 section 9). The three together come to 0.63 points, within the 1 point.
-The spares add a known 0.21 points, which the prediction includes, so they
-take none of the margin.
+The spares add a known 0.35 points, which the prediction includes, so they
+take none of the margin. In R16 the six channel groups added 0.14 points
+of spares and the repairs about 0.9 points more than in R13, most of it
+hold buffers on scan inputs (2,148 to 2,364) and on data inputs (176 to
+278). The routed slice came to 54.8%, inside the window by 0.24 points.
 
 The macros face pin edge to pin edge across narrow channels. The channels
 hold only the SRAM input and output registers and the address multiplexers.
@@ -738,8 +741,9 @@ gates for held write data in the APB block. Indices 5 to 7 (0x014 to
 wider index across the clock crossing.
 
 The groups stand on a lattice of the fewest equal cells whose corners lie
-within 25 um of their centre. Every cell of the slice's logic band and of
-the top's spine and channel therefore has a group within 25 um. The
+within 25 um of their centre. Every cell of the slice's logic band and SRAM
+channels and of the top's spine and channel therefore has a group within
+25 um. The
 following table gives the groups of each level.
 
 +-------+---------------------------------------------+--------+-------+----------+
@@ -747,6 +751,9 @@ following table gives the groups of each level.
 +=======+=============================================+========+=======+==========+
 | Slice | Logic band, 3 x 2 lattice at x = 17.9,      | 6      | 12    | ``clk``  |
 |       | 53.8, 89.6 um and y = 14.3, 41.7 um         |        |       |          |
++-------+---------------------------------------------+--------+-------+----------+
+| Slice | SRAM channels, two a channel at x = 20.9,   | 6      | none  |          |
+|       | 62.7, 103.9 um and y = 76.5, 118.7 um       |        |       |          |
 +-------+---------------------------------------------+--------+-------+----------+
 | Top   | Spine, 11 x 2 lattice, 41.2 um apart along  | 22     | 44    | ``clk``  |
 |       | it, 12.4 um from its edges                  |        |       |          |
@@ -772,10 +779,18 @@ Both register blocks are placed in the channel below the spine, next to
 the sequence and APB pins at its mouth, and their cells mix there
 (``u_core_regs`` and ``u_apb_regs`` at y = 100 to 156 um in R12). Their
 groups are therefore stacked in one column with the clocks in turn. The
-SRAM channels of the slice hold no groups, since their fences keep the
-cells on the SRAM pins alone, so a channel cell is up to about 98 um from a
-group. The top's west margin holds only the clock trunk and three port
+top's west margin holds only the clock trunk and three port
 buffers, and the north part of the channel holds no cell.
+
+Each SRAM channel of the slice holds two groups on a lattice of the same
+rule over the channel. They join the channel's fence, which would
+otherwise push them out to the band when the cells are legalized. They
+carry the group's gates and ties without the two flops (21 cells, 1.85
+um2), because the slice's 5,472 function flops and the band's 12 spare
+flops fill its four chains to the 1,371-flop bound of section 13. A change
+in a channel that needs a register takes its flops from the band groups,
+up to about 98 um away. In R16 every channel cell has a group within 21.4
+um, where it was up to 98.2 um, and every band cell one within 22.6 um.
 
 The groups are inserted after global placement with every input on one of
 the group's tie-low cells and every output open. The detailed placer makes
@@ -792,8 +807,8 @@ metal change can add the latch. The synchronizers' flops have an
 asynchronous reset, which no spare has, so a change to them is not
 covered.
 
-Spares add 0.21 points to the slice's utilization (15.6 um2), which the
-outline of section 8.1 takes within its window.
+Spares add 0.35 points to the slice's utilization (264 cells, 26.6 um2 in
+R16), which the outline of section 8.1 takes within its window.
 
 Fill uses the kit's decap cells (``DECAPx1`` to ``DECAPx10``) in every gap
 of four sites and more and fillers in the rest. A metal-only change keeps
