@@ -37,16 +37,16 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
-      "+test=latency",
+      "+test=latency,apb_reset",
       "+test=order",
       "+test=stall",
       "+test=pool",
       "+test=protocol",
       "+test=core_reset",
-      "+test=apb_reset",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=registers,core_reset +clk_period_ns=1.0"
     ]
   },
   "spec": "doc/interface.rst",
