@@ -1050,6 +1050,16 @@ slices where they stand and does not reach inside the design. Its runs are
 listed in the following table. Each run ends in ``BENCH PASS`` or
 ``BENCH FAIL`` and has a watchdog.
 
+The bench runs at any ``clk`` period from 1.0 to 1.25 ns (``+period_ns``,
+overridden by ``+clk_period_ns``). Every window that it counts in ``clk``
+cycles against ``pclk`` follows the ratio of the two periods, so that an
+APB access and a core event still meet inside it. A run may name several
+tests (``+test=latency,apb_reset``), which then run one after the other with
+both resets and a fresh reference model between them. Sign-off allows
+twelve runs, so two tests share one run, and the run
+``+test=registers,core_reset +clk_period_ns=1.0`` shows the clock crossing
+at a second ratio of the two clocks.
+
 +------------------------------------------+--------------------------------------------------------------+
 | Run                                      | Content                                                      |
 +==========================================+==============================================================+
@@ -1082,14 +1092,18 @@ listed in the following table. Each run ends in ``BENCH PASS`` or
 |                                          | after it, APB access during it, transfers and accesses in    |
 |                                          | the first cycle after it                                     |
 +------------------------------------------+--------------------------------------------------------------+
-| ``+test=apb_reset``                      | APB reset in mid-traffic and in mid-access, access in the    |
-|                                          | first cycle after it                                         |
+| ``+test=apb_reset`` (in the run of       | APB reset in mid-traffic and in mid-access, access in the    |
+| ``latency``)                             | first cycle after it                                         |
 +------------------------------------------+--------------------------------------------------------------+
 | ``+test=registers``                      | register map, reset values, read-only writes, unmapped       |
 |                                          | addresses, counter clear, parity errors planted through the  |
 |                                          | SRAM model, chains cut by them, a seventh fragment stored    |
 |                                          | with its chain flag set, once with the flag's parity broken  |
-|                                          | and once with it sound                                       |
+|                                          | and once with it sound, ``PARITY_SLICES`` with its meetings  |
+|                                          | with clearing writes                                         |
++------------------------------------------+--------------------------------------------------------------+
+| ``+test=registers,core_reset``           | both runs again with ``clk`` at 1.0 ns                       |
+| ``+clk_period_ns=1.0``                   |                                                              |
 +------------------------------------------+--------------------------------------------------------------+
 | ``+test=random +seed=1`` and ``+seed=2`` | random traffic, random-spread completion rate reported       |
 +------------------------------------------+--------------------------------------------------------------+
@@ -1203,7 +1217,8 @@ behaviour, which the RTL follows.
   the head advance, and every lookup adds the set still held. The lookup at
   the head plus two needs at least four sequence numbers.
 
-All twelve testbench runs pass in the simulator and in Verilator. Eight
+All twelve testbench runs pass in the simulator and in Verilator, and each
+passes at 1.0 ns as well. Eight
 copies of the RTL, each with one fault, were each caught by their covering
 run. Parity paths, the stop of a chain at a pointer error and counter
 saturation cannot be reached from the ports. Clearing a counter while
