@@ -1071,14 +1071,13 @@ sources.VSS = [
 [[allow]]
 what   = "unread_input"
 names  = [
-    "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
     "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
     "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]",
     "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
     "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
     "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"
 ]
-reason = "FRAG_RESERVE is the only writable field, so write data bits 31 to 3 are never read"
+reason = "FRAG_RESERVE and PARITY_SLICES take write data bits 7 to 0, so bits 31 to 8 are never read"
 
 [[allow]]
 what   = "latch"

@@ -132,8 +132,8 @@ set eco_hold_margin    15
 # the most delay a cell.
 set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# FRAG_RESERVE is the only writable field, so write data bits 31 to 3 have
-# no load.
+# FRAG_RESERVE and PARITY_SLICES take write data bits 7 to 0, so bits 31 to
+# 8 have no load.
 set unread_inputs      {apb_pwdata*}
 
 # ----------------------------------------------------------------------------
