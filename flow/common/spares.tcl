@@ -79,7 +79,10 @@ foreach group $spare_groups {
         $inst setPlacementStatus PLACED
         incr cursor $width
     }
-    if {$region ne "" && [info exists channel_fence] && $channel_fence} {
+    if {$region ne ""} {
+        if {![info exists channel_fence] || !$channel_fence} {
+            error "spare group $name: channel $region has no fence to hold it"
+        }
         set fence [$block findGroup $region]
         if {$fence eq "NULL"} {
             error "spare group $name: no fence $region"
