@@ -575,7 +575,7 @@ example ``spare_07_nand2_1``), with NN the group.
 
 The gates, tie cells and tie nets are marked dont_touch in the database, and
 every spare cell is fixed in place. The groups of each level are listed in
-the following table (R13).
+the following table (R13, the slice's channel groups R16).
 
 +-------+-------------------------------------------------+--------+---------------+
 | Level | Places                                          | Groups | Flops         |

@@ -590,7 +590,7 @@ factors are those measured in R09.
 +-----------------------------------------------------+-------------+
 | Spare cells, 12 groups (section 8.4)                | 26.6 um2    |
 +-----------------------------------------------------+-------------+
-| Utilization after routing                           | 54.2%       |
+| Utilization after routing                           | 54.4%       |
 +-----------------------------------------------------+-------------+
 
 The utilization after routing must lie within 1 point of 54%. One width
@@ -603,7 +603,10 @@ The spares add a known 0.35 points, which the prediction includes, so they
 take none of the margin. In R16 the six channel groups added 0.14 points
 of spares and the repairs about 0.9 points more than in R13, most of it
 hold buffers on scan inputs (2,148 to 2,364) and on data inputs (176 to
-278). The routed slice came to 54.8%, inside the window by 0.24 points.
+278). The two placements differ only by the channel groups, so the repair
+varies by more than the 0.34 points taken above. The routed slice came to
+54.8%, 0.24 points (about 18 um2 of cells) below the top of the window,
+which is all the room left for a later change that adds cells.
 
 The macros face pin edge to pin edge across narrow channels. The channels
 hold only the SRAM input and output registers and the address multiplexers.
