@@ -504,3 +504,87 @@ it.
 |         |                                          |          | suite, about 2.5 minutes of it the ECO's |                                  |                                |
 |         |                                          |          | checks (bench 146 s).                    |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+
+7 Review of Release 1.3
+=======================
+
+The change of release 1.3, from commit f71a35a to 8488c5e, was reviewed
+against the requirements, the plan and the interface specification alone.
+The review read the whole change, the register blocks, the testbench and
+the spare and area scripts it touches, and the top's sign-off
+configuration. It ran the twelve testbench runs in the simulator at 1.0
+and 1.1 ns, a sweep of ``registers,core_reset`` over seven periods from
+1.0 to 1.25 ns, runs of tests alone against the same tests combined, and
+ten copies of the RTL with one-line faults, of which nine failed the
+bench. It did not run Verilator, the sign-off command or the layout flow,
+and did not read the run records. It found no fault in the register's RTL
+against section 10.5, in the removal of the ECO stream or in the windows
+that follow the clock ratio. Its findings are listed in the following
+table, with the fix made after it.
+
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| Finding | Failing case                             | Severity | Fix or reason                            | Cover                            | Status                         |
++=========+==========================================+==========+==========================================+==================================+================================+
+| DR-58   | The meeting of a parity error with a     | serious  | At every delay of the sweep, a write of  | +test=registers at 1.25 and 1.0  | Fixed in 1b2fb77.              |
+|         | write that clears other bits (interface  |          | F7 meets an error in slice 3 with bit 2  | ns, which fail on that copy in   |                                |
+|         | specification, section 10.5) had no      |          | set beforehand and must leave exactly    | the simulator                    |                                |
+|         | trial. Every trial cleared the register  |          | 08.                                      |                                  |                                |
+|         | and wrote only the error's own bit, so a |          |                                          |                                  |                                |
+|         | copy of the RTL whose clear drops the    |          |                                          |                                  |                                |
+|         | error of a bit written 0 passed          |          |                                          |                                  |                                |
+|         | registers at both ratios.                |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-59   | The top's sign-off listed write data     | minor    | Bits 31 to 8 listed, the reason and the  | Structure check on the           | Fixed in 401fbef.              |
+|         | bits 7 to 3 as unread inputs, with a     |          | settings comment brought up to date.     | synthesized top, 24 bits listed  |                                |
+|         | reason from before PARITY_SLICES. A      |          |                                          |                                  |                                |
+|         | netlist that lost them would pass the    |          |                                          |                                  |                                |
+|         | structure check (the gate-level runs     |          |                                          |                                  |                                |
+|         | would still fail).                       |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-60   | A run that names several tests does not  | minor    | Stated in the bench and the plan. The    | Grants lines of the two runs     | Accepted, stated.              |
+|         | start each as it would alone. The clock  |          | combined run keeps every check of both   |                                  |                                |
+|         | phases and the generator's draws differ  |          | tests with a stimulus of its own.        |                                  |                                |
+|         | (apb_reset alone 578 grants, after       |          |                                          |                                  |                                |
+|         | latency 561), so the lone apb_reset      |          |                                          |                                  |                                |
+|         | stimulus left the list.                  |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-61   | The README and the release notes said    | minor    | Both brought up to date with R16, naming | README status, release notes     | Fixed with the R16 record.     |
+|         | that the channel spares were still to    |          | 95ae9a0 and cfa108d.                     | section 5                        |                                |
+|         | come and named no commit for the spare   |          |                                          |                                  |                                |
+|         | and bench changes.                       |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-62   | The plan, the integration notes and      | minor    | The R16 record and its row in the run    | runs/r16_release_1_3.rst         | Fixed with the R16 record.     |
+|         | DR-30 quoted R16 figures before any R16  |          | list.                                    |                                  |                                |
+|         | record was in the change.                |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-63   | The plan's predicted utilization still   | minor    | 54.4% predicted, and the margin          | Utilization check on R16         | Fixed in d9f9d58.              |
+|         | read 54.2% with 12 spare groups, and the |          | restated: 0.24 points (about 18 um2)     |                                  |                                |
+|         | margin was not restated against R16's    |          | below the window's top.                  |                                  |                                |
+|         | repair growth.                           |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-64   | The plan said that every run passes at   | note     | All twelve runs were run at 1.25 and 1.0 | R16 record, section 5            | Stated.                        |
+|         | 1.0 ns without saying in which           |          | ns in the simulator and at 1.0 ns in     |                                  |                                |
+|         | simulator.                               |          | Verilator, by hand, and at 1.25 ns in    |                                  |                                |
+|         |                                          |          | sign-off.                                |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-65   | The bench takes 35 of its 40 s, and near | note     | The registers watchdog is 45 us. The     | +test=registers at 1.112 ns      | Fixed in 1b2fb77.              |
+|         | a 9:1 ratio (1.112 ns) registers used    |          | twelve runs take 34.5 s.                 |                                  |                                |
+|         | 27.4 of its 30 us watchdog.              |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-66   | The utilization check still counts the   | note     | Stated in the R16 record.                | R16 record, section 3            | Accepted, stated.              |
+|         | taps as cells, so its slice cell count   |          |                                          |                                  |                                |
+|         | differs from the stage reports'. The     |          |                                          |                                  |                                |
+|         | percentage agrees, since both include    |          |                                          |                                  |                                |
+|         | the taps' area.                          |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-67   | A spare group in a channel was left      | note     | The spare stage stops with an error.     | A slice placement with the       | Fixed in 460fd4a.              |
+|         | unfenced without a message when the      |          |                                          | fences off, run by hand: the     |                                |
+|         | channel fences were off.                 |          |                                          | stage stopped at spare_06        |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-68   | The base register adds 8 clk and 5 pclk  | note     | Figures renewed from R16. The release    | R16 own scan check               | Fixed with the R16 record.     |
+|         | flops at the top, so the scan figures of |          | notes say where the ECO rows are.        |                                  |                                |
+|         | plan section 13 and the integration      |          |                                          |                                  |                                |
+|         | notes change, and the run list's sign-   |          |                                          |                                  |                                |
+|         | off figures drop release 1.2's ECO rows, |          |                                          |                                  |                                |
+|         | which stay at 65a5aea.                   |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
