@@ -372,7 +372,8 @@ again.
 | ``STATUS``                         | 0                                | kept                             |
 +------------------------------------+----------------------------------+----------------------------------+
 | ``PROTOCOL_ERRORS``,               | 0                                | kept                             |
-| ``PARITY_ERRORS``                  |                                  |                                  |
+| ``PARITY_ERRORS``,                 |                                  |                                  |
+| ``PARITY_SLICES``                  |                                  |                                  |
 +------------------------------------+----------------------------------+----------------------------------+
 | Core ports                         | ready and valid low during the   | run on                           |
 |                                    | reset                            |                                  |
