@@ -35,6 +35,12 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold cells are weak, and those on the SRAM inputs stand at the channel
+# mouths, outside the fences, so their wires up the channel break the slew
+# limit (160 in the first build with channel spares), which the router then
+# takes around and the ECO stage mends. They are mended here instead.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/7_groute.congestion.rpt
