@@ -770,7 +770,7 @@ following table gives the groups of each level.
 +-------+---------------------------------------------+--------+-------+----------+
 
 The following picture shows the groups as placed at the top and in each
-slice (R13): ``clk`` groups red, ``pclk`` groups green, slice outlines
+slice (R16): ``clk`` groups red, ``pclk`` groups green, slice outlines
 white, SRAMs yellow and signal pins cyan. It is drawn by
 scripts/layout_picture.py from the top's stream with the routing and the
 supply grid hidden (``make doc-images``).
