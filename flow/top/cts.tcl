@@ -42,13 +42,17 @@ buffer_ports -inputs -outputs
 # delay. Each gets a buffer of its own unless a repair has given it one: in
 # R13 the reset synchronizers were placed next to the rst_n pin, and no
 # repair buffered its short net. The setup repair removes such a buffer
-# from a path with slack, so it is kept by dont_touch.
+# from a path with slack, so it is kept by dont_touch, the one a repair
+# gave too (R16 lost it after the tree).
 foreach port $reset_ports {
     set loads [[$block findNet $port] getITerms]
-    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    insert_buffer -net $port -buffer_cell $port_buffer_cell -buffer_name ${port}_port_buffer -net_name ${port}_port
-    [[lindex [[$block findNet $port] getITerms] 0] getInst] setDoNotTouch 1
-    puts "port buffer on $port"
+    if {!([llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+        insert_buffer -net $port -buffer_cell $port_buffer_cell -buffer_name ${port}_port_buffer -net_name ${port}_port
+        puts "port buffer on $port"
+    }
+    set buffer [[lindex [[$block findNet $port] getITerms] 0] getInst]
+    $buffer setDoNotTouch 1
+    puts "port buffer [$buffer getName] on $port kept"
 }
 
 # ----------------------------------------------------------------------------
