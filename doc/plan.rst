@@ -602,8 +602,8 @@ section 9). The three together come to 0.63 points, within the 1 point.
 The spares add a known 0.35 points, which the prediction includes, so they
 take none of the margin. In R16 the six channel groups added 0.14 points
 of spares and the repairs about 0.9 points more than in R13, most of it
-hold buffers on scan inputs (2,148 to 2,364) and on data inputs (176 to
-278). The two placements differ only by the channel groups, so the repair
+hold buffers on scan inputs (2,148 to 2,373) and on data inputs (176 to
+281). The two placements differ only by the channel groups, so the repair
 varies by more than the 0.34 points taken above. The routed slice came to
 54.8%, 0.24 points (about 18 um2 of cells) below the top of the window,
 which is all the room left for a later change that adds cells.
