@@ -434,7 +434,7 @@ on the scan chains.
 ======
 
 Every flop but the six of the reset synchronizers is a scan flop, the spare
-flops included (R13). The 36 chains are listed in the following table.
+flops included (R16). The 36 chains are listed in the following table.
 
 +-----------+----------------------------+--------+----------------------------------+
 | Chains    | Domain                     | Flops  | Ports                            |
@@ -442,12 +442,12 @@ flops included (R13). The 36 chains are listed in the following table.
 | 0 to 31   | slice s holds chains 4s to | 1,371  | ``scan_in[4s+3:4s]``,            |
 |           | 4s+3, ``clk``              |        | ``scan_out[4s+3:4s]``            |
 +-----------+----------------------------+--------+----------------------------------+
-| 32 to 34  | top, ``clk``               | 1,288  | ``scan_in[34:32]``,              |
+| 32 to 34  | top, ``clk``               | 1,291  | ``scan_in[34:32]``,              |
 |           |                            | at     | ``scan_out[34:32]``              |
 |           |                            | most   |                                  |
 +-----------+----------------------------+--------+----------------------------------+
-| 35        | top, 1,224 ``clk`` flops,  | 1,288  | ``scan_in[35]``,                 |
-|           | then 64 ``pclk`` flops     |        | ``scan_out[35]``                 |
+| 35        | top, 1,222 ``clk`` flops,  | 1,291  | ``scan_in[35]``,                 |
+|           | then 69 ``pclk`` flops     |        | ``scan_out[35]``                 |
 +-----------+----------------------------+--------+----------------------------------+
 
 A shift holds ``scan_en`` at 1 and pulses ``clk`` and ``pclk`` in phase from
