@@ -20,6 +20,13 @@ thousand bytes of their record dates) and signed them off at both levels.
 Figures marked with an earlier run come from that run on the previous
 outline of 443.2 x 334.8 um. Unmarked figures are specification values.
 
+Release 1.3 (R16) rebuilt both levels with ``PARITY_SLICES`` in the top and
+spare groups in the slices' SRAM channels, in the same outline, pins,
+bumps and grid. Its views were made by the same targets and signed off,
+but not read again as a whole in the integrator's tools. Figures marked
+R16 were measured on them, and the run records give the rest of R16's
+figures.
+
 2 Views
 =======
 

@@ -1313,40 +1313,40 @@ measured figures are given in the following table.
 +------------------------------------+------------------+------------------------+
 | Figure                             | Value            | Source                 |
 +====================================+==================+========================+
-| Slice cells after synthesis        | 19,521, and 138  | R13                    |
+| Slice cells after synthesis        | 19,521, and 264  | R16                    |
 |                                    | spares in layout |                        |
 +------------------------------------+------------------+------------------------+
-| Top cells after synthesis          | 17,212, and 805  | R13                    |
+| Top cells after synthesis          | 17,135, and 805  | R16                    |
 |                                    | spares in layout |                        |
 +------------------------------------+------------------+------------------------+
-| Slice outline                      | 107.568 x 140.40 | R13                    |
+| Slice outline                      | 107.568 x 140.40 | R16                    |
 |                                    | um               |                        |
 +------------------------------------+------------------+------------------------+
-| Die                                | 453.6 x 330.48   | R13                    |
+| Die                                | 453.6 x 330.48   | R16                    |
 |                                    | um, 1.373:1      |                        |
 +------------------------------------+------------------+------------------------+
-| Slice utilization after routing    | 53.7%            | R13, own check         |
+| Slice utilization after routing    | 54.8%            | R16, own check         |
 +------------------------------------+------------------+------------------------+
-| Slice setup and hold slack         | +124.5 ps SS,    | R13, sign-off          |
-|                                    | +9.2 ps FF       |                        |
+| Slice setup and hold slack         | +178.5 ps SS,    | R16, sign-off          |
+|                                    | +10.1 ps FF      |                        |
 +------------------------------------+------------------+------------------------+
-| Top setup and hold slack           | +89.4 ps SS,     | R13, sign-off          |
-|                                    | +15.6 ps FF      |                        |
+| Top setup and hold slack           | +98.3 ps SS,     | R16, sign-off          |
+|                                    | +16.5 ps FF      |                        |
 +------------------------------------+------------------+------------------------+
-| Flat setup and hold slack          | +72.3 ps SS,     | R13, own check         |
-|                                    | +10.0 ps FF      |                        |
+| Flat setup and hold slack          | +81.1 ps SS,     | R16, own check         |
+|                                    | +10.6 ps FF      |                        |
 +------------------------------------+------------------+------------------------+
-| Slice IR at the virus power        | 0.43% VDD,       | R13, sign-off          |
-|                                    | 0.27% VSS        |                        |
+| Slice IR at the virus power        | 0.50% VDD,       | R16, sign-off          |
+|                                    | 0.33% VSS        |                        |
 +------------------------------------+------------------+------------------------+
-| Top IR at the virus power          | 0.71% VDD,       | R13, sign-off          |
+| Top IR at the virus power          | 0.70% VDD,       | R16, sign-off          |
 |                                    | 0.73% VSS        |                        |
 +------------------------------------+------------------+------------------------+
-| IR of both levels at 1.25 times    | 1.43% VDD,       | R13, own check         |
-| the virus power                    | 1.25% VSS        |                        |
+| IR of both levels at 1.25 times    | 1.50% VDD,       | R16, own check         |
+| the virus power                    | 1.33% VSS        |                        |
 +------------------------------------+------------------+------------------------+
-| Scan chains                        | slice 1,371, top | R13, own check         |
-|                                    | 1,286 to 1,288   |                        |
+| Scan chains                        | slice 1,371, top | R16, own check         |
+|                                    | 1,290 to 1,291   |                        |
 |                                    | flops            |                        |
 +------------------------------------+------------------+------------------------+
 | ``completions_per_cycle``          | 4.000            | testbench              |
@@ -1355,13 +1355,13 @@ measured figures are given in the following table.
 +------------------------------------+------------------+------------------------+
 | ``empty_latency_cycles``           | 11               | testbench              |
 +------------------------------------+------------------+------------------------+
-| Lines and branches covered         | 100% and 100%    | R13, sign-off          |
+| Lines and branches covered         | 100% and 100%    | R16, sign-off          |
 +------------------------------------+------------------+------------------------+
 
 Release 1.2 added the register ``PARITY_SLICES`` as a metal-only ECO on
 the routed top of release 1.1 (R14), built from commit 65a5aea. Release 1.3
 takes the register into the RTL, the model and the testbench, so that it
-stands in the base layers, and both levels are rebuilt from it.
+stands in the base layers, and both levels were rebuilt from it in R16.
 
 The sign-off verdicts and the open items are kept in the README and in
 ``signoff/pending``.

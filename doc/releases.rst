@@ -8,7 +8,9 @@ Samsun-ORE Release Notes
 Samsun-ORE is released as the hard block ``ore_top`` with its hardened
 slice ``ore_slice``. A release is named by its commit, because tags do not
 travel with every clone. Where a clone carries them, the tags ``v1.0``,
-``v1.1`` and ``v1.2`` point at the same commits. The releases are listed in
+``v1.1``, ``v1.2`` and ``v1.3`` point at the same commits, except that
+``v1.3`` marks the commit that completes release 1.3's records, after
+dc93eab. The releases are listed in
 the following table.
 
 +---------+-----------+----------+----------------------------------------+-----------------------------------------+
@@ -23,8 +25,9 @@ the following table.
 | 1.2     | 65a5aea   | R14, R15 | SIGNOFF PASS with ``--release`` of the | ``PARITY_SLICES`` as a metal-only ECO   |
 |         |           |          | ECO'd top, 31 checks                   | on the routed top of release 1.1        |
 +---------+-----------+----------+----------------------------------------+-----------------------------------------+
-| 1.3     | to come   | R16      | in preparation                         | ``PARITY_SLICES`` in the base, spare    |
-|         |           |          |                                        | groups in the slices' SRAM channels     |
+| 1.3     | dc93eab   | R16      | SIGNOFF PASS with ``--release``,       | ``PARITY_SLICES`` in the base, spare    |
+|         |           |          | slice 29 checks, top 30                | groups in the slices' SRAM channels,    |
+|         |           |          |                                        | bench at 1.0 to 1.25 ns                 |
 +---------+-----------+----------+----------------------------------------+-----------------------------------------+
 
 A release is rebuilt from an empty build folder by checking out its commit
@@ -32,15 +35,15 @@ and running the make targets of that commit, as each section gives. The
 main sign-off figures of the releases are given in the following table, in
 ps at SS for setup and at FF for hold.
 
-==============================  ===============  ===============  ==================
-Figure                          1.0 (R12)        1.1 (R13)        1.2 (R14)
-==============================  ===============  ===============  ==================
-Slice setup, hold               +125.5, +8.7     +124.5, +9.2     as release 1.1
-Top setup, hold                 +57.1, +8.6      +89.4, +15.6     +89.3, +15.5
-Slice IR, VDD and VSS           0.42%, 0.26%     0.43%, 0.27%     as release 1.1
-Top IR, VDD and VSS             0.84%, 0.72%     0.71%, 0.73%     0.71%, 0.73%
-Spare cells, slice and top      none             138, 805         138, 805 (82 used)
-==============================  ===============  ===============  ==================
+==============================  ===============  ===============  ==================  ===============
+Figure                          1.0 (R12)        1.1 (R13)        1.2 (R14)           1.3 (R16)
+==============================  ===============  ===============  ==================  ===============
+Slice setup, hold               +125.5, +8.7     +124.5, +9.2     as release 1.1      +178.5, +10.1
+Top setup, hold                 +57.1, +8.6      +89.4, +15.6     +89.3, +15.5        +98.3, +16.5
+Slice IR, VDD and VSS           0.42%, 0.26%     0.43%, 0.27%     as release 1.1      0.50%, 0.33%
+Top IR, VDD and VSS             0.84%, 0.72%     0.71%, 0.73%     0.71%, 0.73%        0.70%, 0.73%
+Spare cells, slice and top      none             138, 805         138, 805 (82 used)  264, 805
+==============================  ===============  ===============  ==================  ===============
 
 2 Release 1.0
 =============
@@ -346,15 +349,60 @@ The ECO notes of that commit are read with ``git show
 5 Release 1.3
 =============
 
-Release 1.3 is in preparation. It changes the following:
+Release 1.3 prepares the base layers for the next tapeout and is built
+from commit dc93eab. R16 rebuilt both levels from it on a clean clone and
+signed them off with the release bars (``runs/r16_release_1_3.rst``).
 
-- ``PARITY_SLICES`` is in the RTL, model and bench of the base (commit
-  9819ad1), from release 1.2's two patches, so the top's layout will hold
-  it as ordinary logic and take no spare for it.
-- The ECO stream has left main (commits aee17a1 and 41adbd9), since its
-  base is release 1.1's layout. Release 1.2 stays buildable from 65a5aea.
-- The stage reports and the utilization check take their cell and area
-  figures from one definition (commit b5307eb). Slice cell counts now
-  leave out the tap cells, as the top's did.
-- Spare groups are to be added in the slices' SRAM channels, and both
-  levels rebuilt and signed off. The run record will be R16.
+5.1 Change
+----------
+
+The changes are listed in the following table, each with its commit.
+
++-----------+--------------------------------------------------------------+
+| Commit    | Change                                                       |
++===========+==============================================================+
+| 9819ad1   | ``PARITY_SLICES`` in the RTL, model and bench, from release  |
+|           | 1.2's two patches applied without change. The top takes it   |
+|           | as ordinary logic (8 ``clk`` flops, 5 more held write-data   |
+|           | flops on ``pclk``), and no spare is used.                    |
++-----------+--------------------------------------------------------------+
+| aee17a1,  | The ECO stream leaves main: patches, ECO script, layer and   |
+| 41adbd9   | picture scripts, sign-off configuration, make targets and    |
+|           | its part of the test suite. Its rows in ``runs/signoff.csv`` |
+|           | are those of commit 65a5aea.                                 |
++-----------+--------------------------------------------------------------+
+| b5307eb   | One definition of the spare-name pattern and of the cell     |
+|           | and area figures (``flow/common/area.tcl``). Slice cell      |
+|           | counts leave out the taps, as the top's did.                 |
++-----------+--------------------------------------------------------------+
+| 95ae9a0   | Two spare groups in each of the slice's SRAM channels,       |
+|           | members of the channel's fence, with gates and ties and no   |
+|           | flops.                                                       |
++-----------+--------------------------------------------------------------+
+| cfa108d,  | The bench's windows follow the ratio of the clock periods,   |
+| 1b2fb77   | runs may name several tests, one run stays at 1.0 ns, and a  |
+|           | clearing write of the other bits meets a parity error.       |
++-----------+--------------------------------------------------------------+
+| 6fd304d   | The slice's global route repairs the limits again after the  |
+|           | hold repair, which keeps the ECO stage at 15 s.              |
++-----------+--------------------------------------------------------------+
+| 8520777   | The top keeps its reset port buffers by dont_touch in every  |
+|           | case.                                                        |
++-----------+--------------------------------------------------------------+
+
+5.2 Verdict
+-----------
+
+``signoff run --release`` passed ``ore_slice`` (29 checks, record 17 of
+17) and ``ore_top`` (30 checks, record 19 of 19), and the slice's whole run
+with ``--record`` passed (28 checks). Every own check passed and refused
+its bad input. The test suite passed through ``.ci/run`` in 18 min 59 s on
+commit 6fd304d and in 18 min 18 s on d3ffc0c, each while R16 shared the
+host.
+
+5.3 Rebuild
+-----------
+
+Check out dc93eab or a later commit of release 1.3's records and run
+``make signoff``, then ``signoff run --release`` at each level. The
+figures of R16 are recorded in ``runs/signoff.csv``.

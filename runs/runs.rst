@@ -116,6 +116,22 @@ standard-cell area in um2, after synthesis for R01 and after the stage named for
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 | R15 | 65a5aea   | top ECO   | same run         | +89.3   | 0      | +42.9 / +15.5  |          | 0     | 3,818  |
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R16 | b49b0d2   | slice     | make signoff,    | +177.2  | 0      | +30.1 / +10.1  |          | 0     | 4,030  |
+|     |           |           | --record, ECO    |         |        |                |          |       |        |
+|     |           |           | stage 12 min,    |         |        |                |          |       |        |
+|     |           |           | stopped          |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R16 | 6fd304d   | slice     | make signoff,    | +178.5  | 0      | +30.1 / +10.1  |          | 0     | 4,032  |
+|     |           |           | --record         |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R16 | 6fd304d   | top       | same run, failed |         |        |                |          |       |        |
+|     |           |           | electrical       |         |        |                |          |       |        |
+|     |           |           | (``rst_n``)      |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R16 | dc93eab   | slice     | --release        | +178.5  | 0      | +30.1 / +10.1  |          | 0     | 4,032  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R16 | dc93eab   | top       | --release        | +98.3   | 0      | +38.4 / +16.5  |          | 0     | 3,811  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 
 The DRC column gives the router's own markers, and for the sign-off rows
 the kit's DRC deck in the sign-off command, beyond the classes a stock
@@ -143,6 +159,9 @@ The runs that decided something have short records.
 - R15: ``make signoff`` with the release bars as one command on a new
   host from an empty build folder, release 1.1 rebuilt and release 1.2's
   ECO on it (r15_new_host.rst).
+- R16: the release run of release 1.3, ``PARITY_SLICES`` in the base
+  layers and spare groups in the slices' SRAM channels, in three tries
+  (r16_release_1_3.rst).
 
 3 Test Suite
 ============
@@ -190,3 +209,11 @@ the tag ``v1.2``, with a home folder of its own, and passed in 17 min
 53 s, while the release run R15 shared the host, and again on commit
 c2cf0a3, which adds the R15 record, in 18 min 16 s on an otherwise quiet
 host.
+
+R16's suite ran through ``.ci/run`` on a clean clone with a home folder of
+its own. On commit b49b0d2 it passed in 30 min 31 s, of which the slice's
+ECO stage took 680 s, while R16's first try shared the host. The fix in
+6fd304d brought that stage to 15 s, and the suite passed on 6fd304d in 18
+min 59 s while R16's second try shared the host, and on d3ffc0c in 18 min 18 s
+while the top's ``--release`` run shared it. The suite no longer holds the
+ECO configuration's checks.

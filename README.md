@@ -9,9 +9,9 @@ queues, each with four 256x128 slot banks and a 256x128 fragment pool, and
 top logic with the completion crossbar, the release arbiter, sequence
 routing and APB registers. It is built in ASAP7 for 800 MHz.
 
-<img src="doc/images/ore_top_final.png" width="480" alt="Top layout after routing (R13)">
+<img src="doc/images/ore_top_final.png" width="480" alt="Top layout after routing (R16)">
 
-The top after routing (R13): slices white, SRAMs yellow, signal pins cyan
+The top after routing (R16): slices white, SRAMs yellow, signal pins cyan
 and cells violet, with routing and the supply grid hidden.
 
 The specification is in `doc/plan.rst`, the ports and registers in
@@ -21,19 +21,13 @@ review table in `doc/design_review.rst` and the release notes in
 
 ## Status
 
-The latest release is 1.2 (commit 65a5aea). The release notes give each
-release with its commit, run, verdict and rebuild.
-
-Main is preparing release 1.3. The register `PARITY_SLICES` (0x010) is in
-the RTL, model and bench since commit 9819ad1, and the slices' SRAM
-channels are to get spare groups. Both levels will then be rebuilt and
-signed off in run R16. Until then no layout of main is signed off.
-
-The figures below are those of release 1.1's levels, from the release run
-R13 on commit d3d5016 (own checks on 174cffb). `signoff run --release`
-passed `ore_slice` (29 checks) and `ore_top` (30 checks), every own check
-passed and failed on its bad input, and `signoff/pending` is empty. Every
-target in the table is met.
+The latest release is 1.3, built from commit dc93eab and signed off in
+the release run R16 (`runs/r16_release_1_3.rst`). Its figures are those of
+the table below. `signoff run --release` passed `ore_slice` (29 checks)
+and `ore_top` (30 checks) with every recorded figure compared, and the
+slice's whole run passed too. Every own check passed and failed on its bad
+input, and `signoff/pending` is empty. Every target in the table is met.
+Earlier releases name their commits in the release notes.
 
 What stays open, though no check fails on it, is listed with its figure in
 the integration notes, section 13:
@@ -48,39 +42,52 @@ the integration notes, section 13:
   visible at a port (specification, section 14).
 - Decap leakage is in no power figure, since the kit has no Liberty view
   of the decap cells.
-- A cell in a slice's SRAM channel is up to about 98 um from a spare group.
+- The spare groups in the slices' SRAM channels have no flops, since the
+  slice's scan chains are full, so a channel register takes its flops
+  from a band group up to about 98 um away.
+- The slice's utilization is 0.24 points below the top of its window.
 
-The RTL was frozen at commit a0d30aa (specification, section 15), and a
-later change needs a reason from a report, a review or a failing test.
-Commit 9819ad1 took in release 1.2's register.
+The RTL was frozen at commit a0d30aa (specification, section 15). The one
+change since is the register `PARITY_SLICES`, taken in at commit 9819ad1.
+
+## Release 1.3
+
+Release 1.3 is commit dc93eab (tag `v1.3` on the commit that completes its
+records). It puts the register `PARITY_SLICES` (0x010), which release 1.2
+added as a metal-only ECO, into the RTL, model and testbench, so that it
+stands in the base layers and takes no spare cell. The ECO stream has left
+main, and release 1.2 stays buildable from commit 65a5aea. The testbench
+passes at any `clk` period from 1.0 to 1.25 ns, and keeps a run at 1.0 ns
+in its list. Each slice SRAM channel holds two spare groups. The release
+notes, section 5, give the change in full.
 
 ## Targets and results
 
 The targets are the specification's, and every measured figure comes from
-R13 (`runs/runs.rst`). "Sign-off" marks a figure of the sign-off command,
+R16 (`runs/runs.rst`). "Sign-off" marks a figure of the sign-off command,
 "own" one of the project's own checks (`make checks`).
 
-| Target | Specification | Measured (R13) |
+| Target | Specification | Measured (R16) |
 |---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,250 ps | slice +124.5 ps, top +89.4 ps (sign-off), flat +72.3 ps (own) |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | slice +9.2 ps, top +15.6 ps (sign-off), flat +10.0 ps (own) |
+| Setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | slack >= 0 at 1,250 ps | slice +178.5 ps, top +98.3 ps (sign-off), flat +81.1 ps (own) |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | slice +10.1 ps, top +16.5 ps (sign-off), flat +10.6 ps (own) |
 | Modes func and shift | clean | clean at SS, TT and FF at both levels (sign-off) |
 | Sustained throughput | 4 completions and 4 releases a cycle (goal 3.96) | 4.000 and 4.000, also on the final netlists (sign-off) |
 | Completion to release, empty queue | at most 12 cycles | 11 |
-| Clock insertion from `clk` | at most 595 ps | slice 200, top 483, flat 483 ps (own, SS) |
-| Clock skew, SRAM clock pins included | at most 100 ps | slice 41, top 42, flat 78 ps (own, SS) |
-| SLVT share | at most 35% | slice 2.3%, top 0.6% (own) |
-| Static IR, whole block at 1.25 times the virus power | at most 3% per rail | VDD 1.43%, VSS 1.25% (own sum of the sign-off's drops) |
-| Slice IR at the virus power | 0.6% | VDD 0.43%, VSS 0.27% (sign-off) |
-| Top IR at the virus power, slices at 31.18 mW | 1.8% | VDD 0.71%, VSS 0.73% (sign-off) |
+| Clock insertion from `clk` | at most 595 ps | slice 200, top 456, flat 456 ps (own, SS) |
+| Clock skew, SRAM clock pins included | at most 100 ps | slice 28, top 28, flat 41 ps (own, SS) |
+| SLVT share | at most 35% | slice 3.2%, top 1.6% (own) |
+| Static IR, whole block at 1.25 times the virus power | at most 3% per rail | VDD 1.50%, VSS 1.33% (own sum of the sign-off's drops) |
+| Slice IR at the virus power | 0.6% | VDD 0.50%, VSS 0.33% (sign-off) |
+| Top IR at the virus power, slices at 31.18 mW | 1.8% | VDD 0.70%, VSS 0.73% (sign-off) |
 | Bumps | 50 um pitch, VDD and VSS alternating | 63 bumps on a 50 um lattice, 32 VDD and 31 VSS, M8 and M9 straps of 2 um every 6.25 um a net |
-| Slice utilization | 54%, within 1 point | 53.7% after routing, 0.21 points of it spares (own) |
+| Slice utilization | 54%, within 1 point | 54.8% after routing, 0.35 points of it spares (own) |
 | Top channels | at most 12 um | 11.66 um (own) |
 | Outline | slice at most 15,120 um2, die at most 150,000 um2, aspect 1.35 to 1.45 | slice 107.568 x 140.40 um (15,103 um2), die 453.6 x 330.48 um (149,906 um2), 1.373:1 (sign-off) |
 | Every shape inside the outline | GDS and LEF of each level | 0 shapes past the die at both levels (own) |
-| Scan chains | every chain shifted | 36 chains, slice 1,371 flops, top 1,286 to 1,288 (own) |
-| Virus against sustained standard-cell power | virus higher | 51.3 against 47.1 mW (own, TT estimate) |
-| Cells after synthesis (estimate) | slice about 20,800, top about 16,000 | slice 19,521 and 138 spares, top 17,212 and 805 spares |
+| Scan chains | every chain shifted | 36 chains, slice 1,371 flops, top 1,290 to 1,291 (own) |
+| Virus against sustained standard-cell power | virus higher | 51.2 against 46.8 mW (own, TT estimate) |
+| Cells after synthesis (estimate) | slice about 20,800, top about 16,000 | slice 19,521 and 264 spares, top 17,135 and 805 spares |
 | Sign-off verdict | SIGNOFF PASS at every level | slice and top PASS with `--release` |
 
 ## Use
