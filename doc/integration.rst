@@ -666,6 +666,14 @@ following table, each with its figure and run.
 | No spare flops in the SRAM   | a channel register takes flops from a  | R16      |
 | channels                     | band group up to about 98 um away      |          |
 +------------------------------+----------------------------------------+----------+
+| Slice utilization headroom   | 54.8%, 0.24 points (about 18 um2 of    | R16      |
+|                              | cells) below the window's top          |          |
++------------------------------+----------------------------------------+----------+
+| SRAM clocks late at FF       | all five SRAM clock buffers on one     | R16      |
+|                              | leaf net, 19.5 ps after the registers' |          |
+|                              | mean at FF, which adds hold cells on   |          |
+|                              | the SRAM inputs                        |          |
++------------------------------+----------------------------------------+----------+
 | Decap leakage not counted    | the kit has no Liberty view of the     | R13      |
 |                              | decap cells                            |          |
 +------------------------------+----------------------------------------+----------+
