@@ -112,9 +112,10 @@ the slice), while the stage reports count them apart (26,704 cells and
 4 Testbench at Two Periods
 ==========================
 
-All twelve runs of the bench passed in the simulator at 1.25 and at 1.0
-ns before the release, run by hand, and in Verilator at 1.25 ns in
-sign-off and at 1.0 ns by hand. The run
+All twelve runs of the final bench passed in the simulator at 1.25 and
+at 1.0 ns, run by hand, and in Verilator at 1.25 ns in sign-off and at 1.0
+ns by hand, with the bench that the top's ``--release`` run built (each
+run with ``+period_ns=1.0`` appended). The run
 ``+test=registers,core_reset +clk_period_ns=1.0`` keeps the second ratio
 in sign-off. Its clock check reads "clk: the runs applied 1.0, 1.25 ns".
 The meeting of a parity error with a clearing write falls at delay 7 at
