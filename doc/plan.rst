@@ -1364,4 +1364,4 @@ takes the register into the RTL, the model and the testbench, so that it
 stands in the base layers, and both levels were rebuilt from it in R16.
 
 The sign-off verdicts and the open items are kept in the README and in
-``signoff/pending``.
+``tb/pending``, the one list of open items of every configuration.
