@@ -3,12 +3,13 @@
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [file normalize [info script]]] ore_grade.tcl]
 
 # ----------------------------------------------------------------------------
 # Clock and mode
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period $ore_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
@@ -41,7 +42,7 @@ set_timing_derate -cell_check -late  1.10 $sram
 # ----------------------------------------------------------------------------
 
 set outside [at_mean_arrival clk]
-set budget  625
+set budget  [ore_budget slice]
 
 # completion beat from the crossbar
 set_input_delay  {*}$outside -max $budget [get_ports {beat_valid beat_port* beat_queue* beat_seq* beat_event* beat_dest* beat_first beat_last}]

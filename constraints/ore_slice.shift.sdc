@@ -3,6 +3,7 @@
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [file normalize [info script]]] ore_grade.tcl]
 
 # ----------------------------------------------------------------------------
 # Clock and mode

@@ -3,12 +3,13 @@
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [file normalize [info script]]] ore_grade.tcl]
 
 # ----------------------------------------------------------------------------
 # Clocks and mode
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 1250  [get_ports clk]
+create_clock -name clk  -period $ore_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold  10 [get_clocks {clk pclk}]
@@ -36,23 +37,23 @@ set_timing_derate -net_delay  -late  1.05
 set core [at_mean_arrival clk]
 
 # completion ports, west
-set_input_delay  {*}$core -max 560 [get_ports -filter "direction == input"  cmp*]
-set_output_delay {*}$core -max 560 [get_ports -filter "direction == output" cmp*]
+set_input_delay  {*}$core -max [ore_budget cmp] [get_ports -filter "direction == input"  cmp*]
+set_output_delay {*}$core -max [ore_budget cmp] [get_ports -filter "direction == output" cmp*]
 
 # release ports, east
-set_input_delay  {*}$core -max 500 [get_ports -filter "direction == input"  rel*]
-set_output_delay {*}$core -max 500 [get_ports -filter "direction == output" rel*]
+set_input_delay  {*}$core -max [ore_budget rel] [get_ports -filter "direction == input"  rel*]
+set_output_delay {*}$core -max [ore_budget rel] [get_ports -filter "direction == output" rel*]
 
 # sequence request and grant, south
-set_input_delay  {*}$core -max 625 [get_ports {seq_req_valid seq_req_queue*}]
-set_output_delay {*}$core -max 625 [get_ports seq_req_ready]
-set_input_delay  {*}$core -max 680 [get_ports seq_gnt_ready]
-set_output_delay {*}$core -max 680 [get_ports {seq_gnt_valid seq_gnt_num*}]
+set_input_delay  {*}$core -max [ore_budget seq_req] [get_ports {seq_req_valid seq_req_queue*}]
+set_output_delay {*}$core -max [ore_budget seq_req] [get_ports seq_req_ready]
+set_input_delay  {*}$core -max [ore_budget seq_gnt] [get_ports seq_gnt_ready]
+set_output_delay {*}$core -max [ore_budget seq_gnt] [get_ports {seq_gnt_valid seq_gnt_num*}]
 
 # scan inputs, scan outputs of chains 0 to 34 and the enable
 set core_scan_out [delete_from_list [get_ports scan_out[*]] [get_ports scan_out[35]]]
-set_input_delay  {*}$core -max 625 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core -max 625 $core_scan_out
+set_input_delay  {*}$core -max [ore_budget scan] [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core -max [ore_budget scan] $core_scan_out
 
 # ----------------------------------------------------------------------------
 # pclk interfaces
@@ -61,12 +62,12 @@ set_output_delay {*}$core -max 625 $core_scan_out
 set apb [at_mean_arrival pclk]
 
 # APB slave, south
-set_input_delay  {*}$apb -max 4000 [get_ports -filter "direction == input"  apb_*]
-set_output_delay {*}$apb -max 4000 [get_ports -filter "direction == output" apb_*]
+set_input_delay  {*}$apb -max $ore_apb_budget [get_ports -filter "direction == input"  apb_*]
+set_output_delay {*}$apb -max $ore_apb_budget [get_ports -filter "direction == output" apb_*]
 
 # Chain 35 ends on the pclk registers, so its output takes the APB clock
 # and budget.
-set_output_delay {*}$apb -max 4000 [get_ports scan_out[35]]
+set_output_delay {*}$apb -max $ore_apb_budget [get_ports scan_out[35]]
 
 # ----------------------------------------------------------------------------
 # Early side of every clocked port
@@ -84,7 +85,7 @@ set_output_delay {*}$apb  -min 0 $pclk_outputs
 
 # scan_en also reaches the pclk registers, so it takes the APB clock beside
 # clk. These come last, since a delay set without -add_delay would drop them.
-set_input_delay  {*}$apb -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb -max $ore_apb_budget -add_delay [get_ports scan_en]
 set_input_delay  {*}$apb -min 0    -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -93,7 +94,7 @@ set_input_delay  {*}$apb -min 0    -add_delay [get_ports scan_en]
 
 # rst_n and presetn are asserted at any time and released through the
 # two-flop reset synchronizers, so only their wire delay is bounded.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $ore_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # The synchronizers take the release, so the ports have no hold check.
 set_false_path -hold -from [get_ports {rst_n presetn}]
@@ -104,11 +105,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Register requests, their held data and the core reset enter pclk through
 # two-flop synchronizers. One core period keeps the bits of a word together.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $ore_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # Acknowledges and read data return to clk through two-flop synchronizers,
 # under the same bound.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $ore_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # The clocks have no phase relation, so a hold check across them means
 # nothing. The synchronizers take the metastable case.
