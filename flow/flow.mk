@@ -18,7 +18,17 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_PROCS    ?= /opt/signoff/sdc.tcl
 FLOW_THREADS := 8
-STAMP        := $(PYTHON) $(FLOW_DIR)/common/stamp.py
+
+# One layout of each level is built for the 1 GHz grade and signed off at
+# both grades. constraints/ore_grade.tcl gives each grade's period and port
+# budgets; every stage that reads the constraints takes the grade as an input.
+ORE_GRADE    := 1ghz
+GRADE_TCL    := $(PROJECT_DIR)/constraints/ore_grade.tcl
+
+# Hand-off constraints of each grade, named as the sign-off configurations
+GRADES       := 800mhz 1ghz
+grade_name    = $(if $(filter 800mhz,$(2)),$(1),$(1)_$(2))
+STAMP        := $(PYTHON) $(FLOW_DIR)/common/stamp.py --var=grade=$(ORE_GRADE)
 PNR_HOOKS    := $(TOOLS_DIR)/pnr_hooks.tcl
 
 # ----------------------------------------------------------------------------
@@ -49,7 +59,7 @@ SRAM_LIB  := $(LIB_DIR)/fakeram_256x128.lib
 # clock gates come only from the RTL and the scan swap.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-export FLOW_DIR FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_FILES DONT_USE SDC_PROCS PNR_HOOKS
+export FLOW_DIR FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_FILES DONT_USE SDC_PROCS PNR_HOOKS ORE_GRADE
 
 design_files = $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
@@ -64,7 +74,7 @@ SLICE_SDC      := $(PROJECT_DIR)/constraints/ore_slice.func.sdc
 SLICE_SETTINGS := $(FLOW_DIR)/slice/settings.tcl
 STAGE_DEPTH    ?=
 SLICE_PARAMS    = $(if $(STAGE_DEPTH),STAGE_DEPTH=$(STAGE_DEPTH))
-COMMON_TCL     := $(FLOW_DIR)/common/open.tcl $(PNR_HOOKS)
+COMMON_TCL     := $(FLOW_DIR)/common/open.tcl $(PNR_HOOKS) $(GRADE_TCL)
 SPARE_MIX      := $(FLOW_DIR)/common/spare_mix.tcl
 SPARE_TCL      := $(FLOW_DIR)/common/spares.tcl $(SPARE_MIX)
 REPORT_TCL     := $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/area.tcl
@@ -81,7 +91,7 @@ SLICE_ENV = DESIGN=ore_slice RESULTS=$(SLICE) SETTINGS=$(SLICE_SETTINGS) SDC_FIL
 # ----------------------------------------------------------------------------
 
 slice-synth:
-	@$(STAMP) $(SLICE)/synth --in $(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) $(SDC_PROCS) \
+	@$(STAMP) $(SLICE)/synth --in $(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) $(SDC_PROCS) $(GRADE_TCL) \
 	    --var "$(LIB_FILES)" "$(DONT_USE)" "$(SLICE_PARAMS)" --out $(SLICE)/synth.v -- \
 	    env $(SLICE_ENV) SYNTH_DIR=$(SLICE)/synth SYNTH_NETLIST=$(SLICE)/synth.v RTL_FILES="$(SLICE_RTL)" \
 	    SYNTH_PARAMETERS="$(SLICE_PARAMS)" SYNTH_BLACKBOXES="" $(SYNTH_RUN)
@@ -94,7 +104,7 @@ SLICE_DEPTHS := 2 3 4
 
 slice-depths:
 	@for depth in $(SLICE_DEPTHS); do \
-	    $(STAMP) $(SLICE)/depth_$$depth/synth --in $(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) \
+	    $(STAMP) $(SLICE)/depth_$$depth/synth --in $(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) $(GRADE_TCL) \
 	        --var "$(LIB_FILES)" "$(DONT_USE)" --out $(SLICE)/depth_$$depth/synth.v -- \
 	        env $(SLICE_ENV) SYNTH_DIR=$(SLICE)/depth_$$depth SYNTH_NETLIST=$(SLICE)/depth_$$depth/synth.v RTL_FILES="$(SLICE_RTL)" \
 	        SYNTH_PARAMETERS="STAGE_DEPTH=$$depth" SYNTH_BLACKBOXES="" $(SYNTH_RUN) || exit 1; \
@@ -158,13 +168,13 @@ slice-image: slice-place
 SLICE_VIEWS := $(SLICE)/views/ore_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/ore_slice_$(corner).lib)
 
 slice-abstract: slice-place
-	@$(STAMP) $(SLICE)/abstract_slow --in $(SLICE)/5_placed.odb $(SLICE_SDC) $(FLOW_DIR)/slice/abstract.tcl \
+	@$(STAMP) $(SLICE)/abstract_slow --in $(SLICE)/5_placed.odb $(SLICE_SDC) $(GRADE_TCL) $(FLOW_DIR)/slice/abstract.tcl \
 	    --out $(SLICE)/views/ore_slice.lef $(SLICE)/views/ore_slice_slow.lib -- \
 	    env $(SLICE_ENV) CORNER=slow $(PNR_RUN) $(FLOW_DIR)/slice/abstract.tcl
-	@$(STAMP) $(SLICE)/abstract_typical --in $(SLICE)/5_placed.odb $(SLICE_SDC) $(FLOW_DIR)/slice/abstract.tcl \
+	@$(STAMP) $(SLICE)/abstract_typical --in $(SLICE)/5_placed.odb $(SLICE_SDC) $(GRADE_TCL) $(FLOW_DIR)/slice/abstract.tcl \
 	    --out $(SLICE)/views/ore_slice_typical.lib -- \
 	    env $(SLICE_ENV) CORNER=typical LIB_FILES="$(LIB_FILES_TT)" $(PNR_RUN) $(FLOW_DIR)/slice/abstract.tcl
-	@$(STAMP) $(SLICE)/abstract_fast --in $(SLICE)/5_placed.odb $(SLICE_SDC) $(FLOW_DIR)/slice/abstract.tcl \
+	@$(STAMP) $(SLICE)/abstract_fast --in $(SLICE)/5_placed.odb $(SLICE_SDC) $(GRADE_TCL) $(FLOW_DIR)/slice/abstract.tcl \
 	    --out $(SLICE)/views/ore_slice_fast.lib -- \
 	    env $(SLICE_ENV) CORNER=fast LIB_FILES="$(LIB_FILES_FF)" $(PNR_RUN) $(FLOW_DIR)/slice/abstract.tcl
 
@@ -216,7 +226,7 @@ TOP_ENV = DESIGN=ore_top RESULTS=$(TOP) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_
 .PHONY: top-synth top-plan top-floorplan top-pdn top-scan top-global top-place top-image top-check
 
 top-synth: slice-views
-	@$(STAMP) $(TOP)/synth --in $(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(SDC_PROCS) $(SLICE)/views/ore_slice_slow.lib \
+	@$(STAMP) $(TOP)/synth --in $(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(SDC_PROCS) $(GRADE_TCL) $(SLICE)/views/ore_slice_slow.lib \
 	    --var "$(LIB_FILES)" "$(DONT_USE)" --out $(TOP)/synth.v -- \
 	    env $(TOP_ENV) SYNTH_DIR=$(TOP)/synth SYNTH_NETLIST=$(TOP)/synth.v RTL_FILES="$(TOP_RTL)" \
 	    SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="ore_slice" $(SYNTH_RUN)

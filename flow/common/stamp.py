@@ -32,7 +32,7 @@ def main():
     parser.add_argument("stage", help="path of the stage, without suffix")
     parser.add_argument("--in", dest="inputs", nargs="*", default=[])
     parser.add_argument("--out", dest="outputs", nargs="*", default=[])
-    parser.add_argument("--var", dest="words", nargs="*", default=[])
+    parser.add_argument("--var", dest="words", nargs="*", action="extend", default=[])
     argv = sys.argv[1:]
     if "--" not in argv:
         sys.exit("stamp: no command after --")

@@ -19,6 +19,8 @@ set text [read $channel]
 close $channel
 regsub -all -line {^\s*set_driving_cell\s.*$} $text "" text
 regsub -all -line {^\s*set_case_analysis\s.*$} $text "" text
+# The copy reads the grade file beside the original.
+regsub -all {\[info script\]} $text [list $::env(SDC_FILE)] text
 set sdc $results/abstract_$corner.sdc
 set channel [open $sdc w]
 puts -nonewline $channel $text

@@ -103,12 +103,16 @@ slice-views: slice-final-db
 	    $(PNR_RUN) $(FLOW_DIR)/slice/abstract.tcl
 
 slice-sdc: slice-final-db
-	@for mode in $(SLICE_MODES); do \
-	    $(STAMP) $(SLICE)/sdc_$$mode --in $(SLICE)/final.odb $(PROJECT_DIR)/constraints/ore_slice.$$mode.sdc \
-	        $(COMMON_TCL) $(REPORT_TCL) $(FLOW_DIR)/common/write_sdc.tcl --out $(SLICE)/views/ore_slice.$$mode.sdc -- \
-	        env $(SLICE_ENV) MODE=$$mode SDC_FILE=$(PROJECT_DIR)/constraints/ore_slice.$$mode.sdc \
-	        SDC_OUT=$(SLICE)/views/ore_slice.$$mode.sdc $(PNR_RUN) $(FLOW_DIR)/common/write_sdc.tcl || exit 1; \
-	done
+	@$(foreach grade,$(GRADES),$(foreach mode,$(SLICE_MODES),$(call slice_sdc,$(grade),$(mode),$(call grade_name,ore_slice,$(grade)).$(mode).sdc)))
+
+# Constraints of one grade and mode: $(1) grade, $(2) mode, $(3) file name
+define slice_sdc
+	$(STAMP) $(SLICE)/sdc_$(1)_$(2) --in $(SLICE)/final.odb $(PROJECT_DIR)/constraints/ore_slice.$(2).sdc \
+	    $(COMMON_TCL) $(REPORT_TCL) $(FLOW_DIR)/common/write_sdc.tcl --var $(1) --out $(SLICE)/views/$(3) -- \
+	    env $(SLICE_ENV) ORE_GRADE=$(1) MODE=$(2) SDC_FILE=$(PROJECT_DIR)/constraints/ore_slice.$(2).sdc \
+	    SDC_OUT=$(SLICE)/views/$(3) $(PNR_RUN) $(FLOW_DIR)/common/write_sdc.tcl
+	
+endef
 
 # ----------------------------------------------------------------------------
 # Every shape of the stream and the abstract inside the outline
@@ -131,8 +135,6 @@ slice-handoff: slice-final slice-views slice-sdc
 	@for corner in $(SLICE_CORNERS); do \
 	    cp $(SLICE)/views/ore_slice_$$corner.lib $(SLICE)/views/ore_slice_$$corner.spef $(HANDOFF)/ || exit 1; \
 	done
-	@for mode in $(SLICE_MODES); do \
-	    cp $(SLICE)/views/ore_slice.$$mode.sdc $(HANDOFF)/ || exit 1; \
-	done
+	@cp $(foreach grade,$(GRADES),$(foreach mode,$(SLICE_MODES),$(SLICE)/views/$(call grade_name,ore_slice,$(grade)).$(mode).sdc)) $(HANDOFF)/
 	@cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	@ls -l $(HANDOFF)

@@ -7,7 +7,7 @@ TOP_SLICE_VIEWS ?= slice-views
 TOP_SLICE_GDS   ?= slice-gds
 
 TOP_SHIFT_SDC   := $(PROJECT_DIR)/constraints/ore_top.shift.sdc
-TOP_OPEN        := $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/top/open.tcl $(PNR_HOOKS)
+TOP_OPEN        := $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/top/open.tcl $(PNR_HOOKS) $(GRADE_TCL)
 TOP_HANDOFF     := $(BUILD_DIR)/handoff/ore_top
 SLICE_GDS       := $(SLICE)/final.gds
 CELL_GDS        ?= $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
@@ -43,7 +43,7 @@ top-pdn: top-bumps
 # they stand in the build.
 BUMPS_CHECK = $(PYTHON) $(FLOW_DIR)/top/bumps.py --plan $(TOP)/plan.json --settings $(TOP_SETTINGS) \
     --tcl $(TOP)/bumps.tcl --json $(TOP)/bumps.json --sources $(TOP)/power_sources.toml --vsrc $(TOP)/bumps \
-    --check $(PROJECT_DIR)/signoff/ore_top.toml
+    --check $(PROJECT_DIR)/signoff/ore_top.common.toml
 
 top-bumps-check:
 	$(BUMPS_CHECK)
@@ -121,7 +121,17 @@ top-gds: top-final $(TOP_SLICE_GDS)
 # The folder keeps the views that the stamped steps wrote into it, so the
 # sums are taken over the views by name.
 TOP_VIEWS = ore_top.gds ore_top.lef ore_top.v $(foreach corner,slow typical fast,ore_top_$(corner).lib ore_top_$(corner).spef) \
-            $(foreach mode,func shift,ore_top.$(mode).sdc)
+            $(foreach grade,$(GRADES),$(foreach mode,func shift,$(call grade_name,ore_top,$(grade)).$(mode).sdc))
+
+# Constraints of one grade and mode against the built tree: $(1) to $(3) as
+# for top_views, $(4) grade, $(5) mode
+define top_sdc_view
+	@$(STAMP) $(1)/handoff_$(4)_$(5) --in $(1)/final.odb $(1)/final.spef $(PROJECT_DIR)/constraints/ore_top.$(5).sdc $(GRADE_TCL) \
+	    $(FLOW_DIR)/top/handoff.tcl --var $(4) --out $(2)/$(call grade_name,ore_top,$(4)).$(5).sdc -- \
+	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=sdc MODE=$(5) ORE_GRADE=$(4) SDC_FILE=$(PROJECT_DIR)/constraints/ore_top.$(5).sdc \
+	    SDC_NAME=$(call grade_name,ore_top,$(4)).$(5).sdc $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
+	
+endef
 
 # Every shape of the merged stream and the abstract inside the die
 top_outline_check = $(PYTHON_KLAYOUT) $(PROJECT_DIR)/scripts/check_floorplan.py --level top --outline-only \
@@ -136,20 +146,15 @@ top-check-outline: top-gds top-handoff
 define top_views
 	@$(STAMP) $(1)/handoff_lef --in $(1)/final.odb $(FLOW_DIR)/top/handoff.tcl --out $(2)/ore_top.lef -- \
 	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=lef $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(1)/handoff_func --in $(1)/final.odb $(1)/final.spef $(TOP_SDC) $(FLOW_DIR)/top/handoff.tcl \
-	    --out $(2)/ore_top.func.sdc -- \
-	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=sdc MODE=func $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(1)/handoff_shift --in $(1)/final.odb $(1)/final.spef $(TOP_SHIFT_SDC) $(FLOW_DIR)/top/handoff.tcl \
-	    --out $(2)/ore_top.shift.sdc -- \
-	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=sdc MODE=shift SDC_FILE=$(TOP_SHIFT_SDC) $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(1)/handoff_slow --in $(1)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
+	$(foreach grade,$(GRADES),$(foreach mode,func shift,$(call top_sdc_view,$(1),$(2),$(3),$(grade),$(mode))))
+	@$(STAMP) $(1)/handoff_slow --in $(1)/final.odb $(TOP_SDC) $(GRADE_TCL) $(SLICE_VIEWS) \
 	    $(FLOW_DIR)/top/handoff.tcl --out $(2)/ore_top_slow.lib $(2)/ore_top_slow.spef -- \
 	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=lib CORNER=slow $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(1)/handoff_typical --in $(1)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
+	@$(STAMP) $(1)/handoff_typical --in $(1)/final.odb $(TOP_SDC) $(GRADE_TCL) $(SLICE_VIEWS) \
 	    $(FLOW_DIR)/top/handoff.tcl --out $(2)/ore_top_typical.lib $(2)/ore_top_typical.spef -- \
 	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=lib CORNER=typical LIB_FILES="$(LIB_FILES_TT)" \
 	    MACRO_LIB_FILES=$(SLICE)/views/ore_slice_typical.lib $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl
-	@$(STAMP) $(1)/handoff_fast --in $(1)/final.odb $(TOP_SDC) $(SLICE_VIEWS) \
+	@$(STAMP) $(1)/handoff_fast --in $(1)/final.odb $(TOP_SDC) $(GRADE_TCL) $(SLICE_VIEWS) \
 	    $(FLOW_DIR)/top/handoff.tcl --out $(2)/ore_top_fast.lib $(2)/ore_top_fast.spef -- \
 	    env $(TOP_ENV) HANDOFF_DIR=$(2) $(3) VIEW=lib CORNER=fast LIB_FILES="$(LIB_FILES_FF)" \
 	    MACRO_LIB_FILES=$(SLICE)/views/ore_slice_fast.lib $(PNR_RUN) $(FLOW_DIR)/top/handoff.tcl

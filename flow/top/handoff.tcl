@@ -20,7 +20,7 @@ switch $view {
         source $::env(PLATFORM_DIR)/setRC.tcl
         set_propagated_clock [all_clocks]
         read_spef $results/final.spef
-        write_sdc $handoff/ore_top.$::env(MODE).sdc
+        write_sdc $handoff/$::env(SDC_NAME)
     }
     lib {
         # The model must not count the port's driving cell into every arc, so
@@ -30,6 +30,8 @@ switch $view {
         set text [read $channel]
         close $channel
         regsub -all -line {^\s*set_driving_cell\s.*$} $text "" text
+        # The copy reads the grade file beside the original.
+        regsub -all {\[info script\]} $text [list $::env(SDC_FILE)] text
         set sdc $results/handoff_$::env(CORNER).sdc
         set channel [open $sdc w]
         puts -nonewline $channel $text
