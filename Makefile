@@ -10,10 +10,10 @@ include flow/flow.mk
 include scripts/checks.mk
 
 SIGNOFF       ?= signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 SIGNOFF_OUT   := $(BUILD_DIR)/signoff
 
-.PHONY: all test test-function test-flow test-early handoff signoff signoff-slice signoff-top doc-images clean
+.PHONY: all test test-function test-layout test-flow test-early handoff signoff signoff-slice signoff-top doc-images clean
 
 all: slice-final top-final
 
@@ -23,21 +23,36 @@ handoff: slice-handoff top-handoff
 # Test suite (continuous integration)
 # ----------------------------------------------------------------------------
 
-test: test-function test-flow test-early
+# The function checks and the layout part run side by side. One bench
+# serves both grades, so design, bench, coverage and mutants run once, at
+# the top of the 800 MHz grade; every configuration's lock and constraints
+# are read.
+test:
+	$(MAKE) --no-print-directory -j 2 test-function test-layout
+
+test-layout: test-flow
+	$(MAKE) --no-print-directory test-early
 
 test-function:
 	$(SIGNOFF) run signoff/ore_slice.toml -j $(SIGNOFF_CORES) --only lock,design \
 	    --out $(SIGNOFF_OUT)/ci_slice_function
+	$(SIGNOFF) run signoff/ore_slice_1ghz.toml -j $(SIGNOFF_CORES) --only lock,design \
+	    --out $(SIGNOFF_OUT)/ci_slice_1ghz_function
+	$(SIGNOFF) run signoff/ore_top_1ghz.toml -j $(SIGNOFF_CORES) --only lock,design \
+	    --out $(SIGNOFF_OUT)/ci_top_1ghz_function
 	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/ci_top_function
 
 test-flow: flow-ci
 
-test-early: slice-global top-synth
-	$(SIGNOFF) run signoff/ore_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE)/4_global.def \
-	    --out $(SIGNOFF_OUT)/ci_slice_early
-	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES) --early $(TOP)/synth.v \
-	    --out $(SIGNOFF_OUT)/ci_top_early
+EARLY_CONFIGS := ore_slice ore_slice_1ghz ore_top ore_top_1ghz
+early_input    = $(if $(filter ore_slice%,$(1)),$(SLICE)/4_global.def,$(TOP)/synth.v)
+
+test-early: $(addprefix early-,$(EARLY_CONFIGS))
+
+early-%: slice-global top-synth
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(call early_input,$*) \
+	    --out $(SIGNOFF_OUT)/ci_$*_early
 
 # ----------------------------------------------------------------------------
 # Sign-off, one level at a time
@@ -57,11 +72,22 @@ signoff: all handoff
 	$(MAKE) --no-print-directory checks-bad || status=1; \
 	exit $$status
 
+# Both grades of a level are judged side by side, the slice before the top,
+# since each top takes the slice's report of its grade.
+SLICE_CONFIGS := ore_slice ore_slice_1ghz
+TOP_CONFIGS   := ore_top ore_top_1ghz
+
 signoff-slice:
-	$(SIGNOFF) run signoff/ore_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-config-,$(SLICE_CONFIGS))
 
 signoff-top: signoff-slice
-	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-config-,$(TOP_CONFIGS))
+
+signoff-config-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/$*.log 2>&1 \
+	    || { tail -40 $(SIGNOFF_OUT)/$*.log; exit 1; }
+	@tail -40 $(SIGNOFF_OUT)/$*.log
 
 # ----------------------------------------------------------------------------
 # Layout pictures of the documents, reduced from the flow's own

@@ -59,6 +59,10 @@ SRAM_LIB  := $(LIB_DIR)/fakeram_256x128.lib
 # clock gates come only from the RTL and the scan swap.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# Synthesis maps to LVT and RVT. SLVT is left to timing repair, which takes it
+# only on paths that still miss.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
 export FLOW_DIR FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_FILES DONT_USE SDC_PROCS PNR_HOOKS ORE_GRADE
 
 design_files = $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c \
@@ -92,8 +96,8 @@ SLICE_ENV = DESIGN=ore_slice RESULTS=$(SLICE) SETTINGS=$(SLICE_SETTINGS) SDC_FIL
 
 slice-synth:
 	@$(STAMP) $(SLICE)/synth --in $(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) $(SDC_PROCS) $(GRADE_TCL) \
-	    --var "$(LIB_FILES)" "$(DONT_USE)" "$(SLICE_PARAMS)" --out $(SLICE)/synth.v -- \
-	    env $(SLICE_ENV) SYNTH_DIR=$(SLICE)/synth SYNTH_NETLIST=$(SLICE)/synth.v RTL_FILES="$(SLICE_RTL)" \
+	    --var "$(LIB_FILES)" "$(SYNTH_DONT_USE)" "$(SLICE_PARAMS)" --out $(SLICE)/synth.v -- \
+	    env $(SLICE_ENV) DONT_USE="$(SYNTH_DONT_USE)" SYNTH_DIR=$(SLICE)/synth SYNTH_NETLIST=$(SLICE)/synth.v RTL_FILES="$(SLICE_RTL)" \
 	    SYNTH_PARAMETERS="$(SLICE_PARAMS)" SYNTH_BLACKBOXES="" $(SYNTH_RUN)
 	@$(PYTHON) $(FLOW_DIR)/common/count_cells.py --netlist $(SLICE)/synth.v --top ore_slice \
 	    --lef $(CELL_LEFS) $(SRAM_LEF) --json $(SLICE)/synth/cells.json
@@ -105,8 +109,8 @@ SLICE_DEPTHS := 2 3 4
 slice-depths:
 	@for depth in $(SLICE_DEPTHS); do \
 	    $(STAMP) $(SLICE)/depth_$$depth/synth --in $(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC) $(GRADE_TCL) \
-	        --var "$(LIB_FILES)" "$(DONT_USE)" --out $(SLICE)/depth_$$depth/synth.v -- \
-	        env $(SLICE_ENV) SYNTH_DIR=$(SLICE)/depth_$$depth SYNTH_NETLIST=$(SLICE)/depth_$$depth/synth.v RTL_FILES="$(SLICE_RTL)" \
+	        --var "$(LIB_FILES)" "$(SYNTH_DONT_USE)" --out $(SLICE)/depth_$$depth/synth.v -- \
+	        env $(SLICE_ENV) DONT_USE="$(SYNTH_DONT_USE)" SYNTH_DIR=$(SLICE)/depth_$$depth SYNTH_NETLIST=$(SLICE)/depth_$$depth/synth.v RTL_FILES="$(SLICE_RTL)" \
 	        SYNTH_PARAMETERS="STAGE_DEPTH=$$depth" SYNTH_BLACKBOXES="" $(SYNTH_RUN) || exit 1; \
 	    $(PYTHON) $(FLOW_DIR)/common/count_cells.py --netlist $(SLICE)/depth_$$depth/synth.v --top ore_slice \
 	        --lef $(CELL_LEFS) $(SRAM_LEF) --json $(SLICE)/depth_$$depth/cells.json || exit 1; \
@@ -227,8 +231,8 @@ TOP_ENV = DESIGN=ore_top RESULTS=$(TOP) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_
 
 top-synth: slice-views
 	@$(STAMP) $(TOP)/synth --in $(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(SDC_PROCS) $(GRADE_TCL) $(SLICE)/views/ore_slice_slow.lib \
-	    --var "$(LIB_FILES)" "$(DONT_USE)" --out $(TOP)/synth.v -- \
-	    env $(TOP_ENV) SYNTH_DIR=$(TOP)/synth SYNTH_NETLIST=$(TOP)/synth.v RTL_FILES="$(TOP_RTL)" \
+	    --var "$(LIB_FILES)" "$(SYNTH_DONT_USE)" --out $(TOP)/synth.v -- \
+	    env $(TOP_ENV) DONT_USE="$(SYNTH_DONT_USE)" SYNTH_DIR=$(TOP)/synth SYNTH_NETLIST=$(TOP)/synth.v RTL_FILES="$(TOP_RTL)" \
 	    SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="ore_slice" $(SYNTH_RUN)
 	@$(PYTHON) $(FLOW_DIR)/common/count_cells.py --netlist $(TOP)/synth.v --top ore_top \
 	    --lef $(CELL_LEFS) $(SLICE)/views/ore_slice.lef --json $(TOP)/synth/cells.json

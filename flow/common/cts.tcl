@@ -91,15 +91,19 @@ proc pin_middle {pin scene} {
 # The SRAM clock pins lie at the far end of the pin edge, some 85 um from the
 # logic band, and each has 25 fF. A leaf net stretched that far gave a slew
 # of 160 ps at the pin, so each pin gets a buffer beside it, fed from the net
-# of the tree that brings it closest to the wanted lead over the registers.
-# The lead is set at the slow corner, where skew is judged. Measured at the
-# fast corner instead, a 10 ps lead became 40 to 60 ps at the slow corner
-# after routing (R08), because buffers slow down more than wires. Routed
-# wires also bring the SRAM pins 3 to 20 ps earlier than the placement
-# estimate here, so the slice asks for a small lag.
+# of the tree that brings it closest to the wanted lag behind the registers.
+# The lag is judged at both corners with every SRAM buffer in place. Judged
+# at the slow corner alone, all five went onto one leaf net and came 19.5 ps
+# late at the fast corner after routing (R16), because the long wires slow
+# down less than the buffers, and hold repair into the SRAMs grew by 500
+# cells. Routed wires bring the SRAM pins about 10 ps earlier than the
+# placement estimate here at both corners, so the lag asked for is that much.
 estimate_parasitics -placement
 set register_pins [lindex [clock_sinks] 0]
-set register_mean [dict get [latency_figures $register_pins $macro_clock_scene] mean]
+set register_mean {}
+dict for {scene lag} $macro_clock_lag {
+    dict set register_mean $scene [dict get [latency_figures $register_pins $scene] mean]
+}
 set tree [ungated_tree $clock_port]
 set db [ord::get_db]
 
@@ -138,6 +142,7 @@ proc strap_middles {straps y} {
 set site [ord::microns_to_dbu 0.054]
 
 set index 0
+set macro_buffers {}
 foreach iterm $macro_clocks {
     set macro [$iterm getInst]
     set pin [$iterm getBBox]
@@ -170,7 +175,6 @@ foreach iterm $macro_clocks {
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
     foreach group [$block getGroups] {
         set region [$group getRegion]
         if {$region eq "NULL"} continue
@@ -181,32 +185,64 @@ foreach iterm $macro_clocks {
         }
     }
 
-    # The three nearest nets of each depth are tried. The port's own net is
-    # left out, to keep a long wire off the slice's clock pin.
-    set candidates {}
-    foreach item $tree {
-        lassign $item tree_net depth
-        if {!$depth} continue
-        dict lappend candidates $depth [list [driver_distance $tree_net [$pin xMin] [$edge yMin]] $tree_net]
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers $buffer
+    incr index
+}
+
+# Distance of one SRAM's clock from the wanted lag, the worse of both corners
+proc macro_clock_miss {macro} {
+    set worst 0.0
+    set lags {}
+    dict for {scene lag} $::macro_clock_lag {
+        set pin [get_pins [$macro getName]/$::macro_clock_pin]
+        set measured [expr {[pin_middle $pin $scene] - [dict get $::register_mean $scene]}]
+        dict set lags $scene $measured
+        set worst [expr {max($worst, abs($measured - $lag))}]
     }
-    set best ""
-    set input [$buffer findITerm A]
-    dict for {depth nets} $candidates {
-        foreach candidate [lrange [lsort -real -index 0 $nets] 0 2] {
-            $input connect [lindex $candidate 1]
-            estimate_parasitics -placement
-            set lead [expr {$register_mean - [pin_middle [get_pins [$macro getName]/$macro_clock_pin] $macro_clock_scene]}]
-            set miss [expr {abs($lead - $macro_clock_lead)}]
-            if {$best eq "" || $miss < [lindex $best 0]} {
-                set best [list $miss [lindex $candidate 1] $lead]
-            }
+    list $worst $lags
+}
+
+# The three nearest nets of each depth are tried. The port's own net is left
+# out, to keep a long wire off the slice's clock pin. A first pass places each
+# SRAM with those before it connected, a second chooses again with all five.
+set tree_candidates {}
+foreach item $tree {
+    lassign $item tree_net depth
+    if {$depth} {
+        lappend tree_candidates $item
+    }
+}
+foreach pass {1 2} {
+    foreach buffer $macro_buffers iterm $macro_clocks {
+        set macro [$iterm getInst]
+        set pin [$iterm getBBox]
+        set edge [$macro getBBox]
+        set candidates {}
+        foreach item $tree_candidates {
+            lassign $item tree_net depth
+            dict lappend candidates $depth [list [driver_distance $tree_net [$pin xMin] [$edge yMin]] $tree_net]
+        }
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
+        set best ""
+        dict for {depth nets} $candidates {
+            foreach candidate [lrange [lsort -real -index 0 $nets] 0 2] {
+                $input connect [lindex $candidate 1]
+                estimate_parasitics -placement
+                lassign [macro_clock_miss $macro] miss lags
+                if {$best eq "" || $miss < [lindex $best 0]} {
+                    set best [list $miss [lindex $candidate 1] $lags]
+                }
+                $input disconnect
+            }
+        }
+        $input connect [lindex $best 1]
+        puts [format "pass %d: macro clock %s from %s, lag %s ps behind the registers" $pass [$macro getName] \
+            [[lindex $best 1] getName] [lindex $best 2]]
     }
-    $input connect [lindex $best 1]
-    puts [format "macro clock %s from %s, %.1f ps ahead of the registers at %s" [$macro getName] \
-        [[lindex $best 1] getName] [lindex $best 2] $macro_clock_scene]
-    incr index
 }
 global_connect
 detailed_placement

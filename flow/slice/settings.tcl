@@ -93,8 +93,7 @@ set cts_buffers        {BUFx12_ASAP7_75t_SL}
 set cts_root_buffer    BUFx16f_ASAP7_75t_SL
 set macro_clock_pin    clk
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
-set macro_clock_scene  slow
-set macro_clock_lead   -5
+set macro_clock_lag    {slow 5 fast 10}
 
 # ----------------------------------------------------------------------------
 # Timing repair
