@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--slice-lib", help="the slice's slow timing view, for the top alone")
     parser.add_argument("--slice-sdc")
     parser.add_argument("--top-sdc")
+    parser.add_argument("--grade", help="speed grade that the constraints read from ORE_GRADE")
     parser.add_argument("--script")
     parser.add_argument("--pnr", help="command template with {script}")
     parser.add_argument("--threads", default="4")
@@ -88,7 +89,7 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
         out = folder / f"{level}.tsv"
         out.unlink(missing_ok=True)
-        env = dict(os.environ, LEVEL=level, CHECK_THREADS=args.threads, OUT=str(out), **env)
+        env = dict(os.environ, ORE_GRADE=args.grade, LEVEL=level, CHECK_THREADS=args.threads, OUT=str(out), **env)
         code, log = run_tool(args.pnr, folder / f"{level}.log", args.timeout, env=env, script=args.script)
         if code != 0 or "CLOCK DONE" not in log:
             raise Unmet(f"{level}: the timing session ended with code {code}: {tail(log)}")
@@ -107,6 +108,8 @@ def main():
                 parts.append(judge(check, level, read_arrivals(check.need(path, f"{level} arrivals")), path))
             check.summary = "insertion/skew " + ", ".join(parts)
             return
+        if not args.grade:
+            raise Unmet("no grade was given for the constraints")
         libs = [str(check.need(lib, f"Liberty {Path(lib).name}")) for lib in args.libs]
 
         # Each level from its database after the tree, with the routed parasitics once they exist
@@ -140,7 +143,7 @@ def main():
         parts.append(measure(check, "flat", env, "routed netlists"))
         check.summary = "insertion/skew at SS " + ", ".join(parts) + \
                         f" (at most {INSERTION_LIMIT_PS:.0f}/{SKEW_LIMIT_PS:.0f} ps)"
-        check.note("arrivals are late, with the 5% derate and the port driver of the constraints")
+        check.note(f"arrivals are late, with the 5% derate and the port driver of the {args.grade} constraints")
 
     return Check("clock", args.json).run(body)
 

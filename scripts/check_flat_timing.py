@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--corner", nargs="+", action="append", required=True, metavar="NAME LIB",
                         help="corner name, then its Liberty files")
     parser.add_argument("--sdc", required=True, help="constraints with MODE in place of the mode's name")
+    parser.add_argument("--grade", required=True, help="speed grade that the constraints read from ORE_GRADE")
     parser.add_argument("--script", required=True)
     parser.add_argument("--pnr", required=True, help="command template with {script}")
     parser.add_argument("--threads", default="4")
@@ -62,7 +63,7 @@ def main():
                 sdc = check.need(args.sdc.replace("MODE", mode), f"{mode} constraints")
                 folder = Path(args.work) / f"{corner}_{mode}"
                 folder.mkdir(parents=True, exist_ok=True)
-                env = dict(os.environ, CHECK_THREADS=args.threads, CHECK_LIBS=" ".join(libs),
+                env = dict(os.environ, ORE_GRADE=args.grade, CHECK_THREADS=args.threads, CHECK_LIBS=" ".join(libs),
                            SLICE_NETLIST=str(slice_netlist), TOP_NETLIST=str(top_netlist),
                            SLICE_SPEF=str(spefs[corner][0]), TOP_SPEF=str(spefs[corner][1]), SDC=str(sdc),
                            REPORT=str(folder / "paths"))
@@ -73,6 +74,7 @@ def main():
                 try:
                     figures = {key: float(found[key]) for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")}
                     nets = int(found["nets"])
+                    period = float(found["clk_period"])
                 except (KeyError, ValueError) as error:
                     raise Unmet(f"{corner} {mode}: no figure {error} in {folder / 'timing.log'}")
                 if not all(math.isfinite(value) for value in figures.values()):
@@ -86,6 +88,7 @@ def main():
                                 f"the SPEF files do not fit the netlists")
                 for key, value in figures.items():
                     check.figures[f"{key}_{mode}_{corner}_ps"] = round(value, 1)
+                check.figures[f"clk_period_{mode}_ps"] = round(period, 1)
                 rows.append((corner, mode, figures))
                 print(f"  {corner:3} {mode:5}  setup WNS {figures['setup_wns']:9.1f} ps  "
                       f"TNS {figures['setup_tns']:11.1f} ps  hold WNS {figures['hold_wns']:8.1f} ps  "
@@ -99,10 +102,11 @@ def main():
         setup = min(rows, key=lambda row: row[2]["setup_wns"])
         hold = min(rows, key=lambda row: row[2]["hold_wns"])
         check.summary = (f"worst setup {setup[2]['setup_wns']:.1f} ps ({setup[0]} {setup[1]}), worst hold "
-                         f"{hold[2]['hold_wns']:.1f} ps ({hold[0]} {hold[1]}), flat over 8 slices")
+                         f"{hold[2]['hold_wns']:.1f} ps ({hold[0]} {hold[1]}), flat over 8 slices, "
+                         f"clk {check.figures['clk_period_func_ps']:g} ps in func")
         check.note(f"netlists {slice_netlist} and {top_netlist}")
 
-    return Check("flat-timing", args.json).run(body)
+    return Check(f"flat-timing-{args.grade}", args.json).run(body)
 
 
 if __name__ == "__main__":

@@ -49,8 +49,16 @@ $(CHECKS)/cells/SL_%.v: $(KIT_MODEL_DIR)/%.v
 # All checks, one after the other, with a line each at the end
 # ----------------------------------------------------------------------------
 
-CHECK_NAMES := scan reset-x flat-timing clock slvt utilization ir-sum virus-power
+# Timing, IR and power run once per speed grade, each a result of its own.
+# The constraints read the grade from ORE_GRADE.
+CHECK_GRADES := 800mhz 1ghz
+graded        = $(foreach grade,$(CHECK_GRADES),$(1)-$(grade))
+
+CHECK_NAMES := scan reset-x $(call graded,flat-timing) clock slvt utilization ir-sum virus-power
 CHECK_FILES := $(foreach name,$(CHECK_NAMES),$(CHECKS)/$(name).json)
+
+# Grade of a graded target, such as 1ghz of check-flat-timing-1ghz-bad
+target_grade = $(lastword $(subst -, ,$(patsubst %-bad,%,$@)))
 
 # A bad-input target passes only when its check failed on a figure that it
 # measured, not for want of an input.
@@ -117,25 +125,28 @@ check-reset-x-bad: $(CELL_MODELS)
 # Flat timing of top and slices
 # ============================================================================
 
-.PHONY: check-flat-timing check-flat-timing-bad
+FLAT_TIMING_CHECKS := $(call graded,check-flat-timing)
 
-run_flat_timing = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py \
+.PHONY: $(FLAT_TIMING_CHECKS) $(addsuffix -bad,$(FLAT_TIMING_CHECKS))
+
+run_flat_timing = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_flat_timing.py --grade $(target_grade) \
     --corner SS $(LIB_FILES) $(SRAM_LIB) --corner FF $(LIB_FILES_FF) $(SRAM_LIB) \
     --script $(CHECK_SCRIPTS)/flat_timing.tcl --pnr '$(CHECK_PNR)' --threads $(CHECK_THREADS)
 
-check-flat-timing:
+$(FLAT_TIMING_CHECKS):
 	@$(run_flat_timing) --slice-netlist $(ROUTED_SLICE_NETLIST) --top-netlist $(ROUTED_TOP_NETLIST) \
-	    --slice-spef $(SLICE_SPEF_DIRS) --top-spef $(TOP_SPEF_DIRS) \
-	    --sdc $(PROJECT_DIR)/constraints/ore_top.MODE.sdc --work $(CHECKS)/flat_timing --json $(CHECKS)/flat-timing.json
+	    --slice-spef $(SLICE_SPEF_DIRS) --top-spef $(TOP_SPEF_DIRS) --sdc $(PROJECT_DIR)/constraints/ore_top.MODE.sdc \
+	    --work $(CHECKS)/flat_timing_$(target_grade) --json $(CHECKS)/flat-timing-$(target_grade).json
 
-# Eight stand-in slices of two flops each, under a 40 ps clock
+# Eight stand-in slices of two flops each, under a clk of 50 ps (800mhz)
+# or 40 ps (1ghz)
 FLAT_CASE := $(CHECK_CASES)/flat_timing
 
-check-flat-timing-bad:
+$(addsuffix -bad,$(FLAT_TIMING_CHECKS)):
 	@$(run_flat_timing) --slice-netlist $(FLAT_CASE)/ore_slice.v --top-netlist $(FLAT_CASE)/ore_top.v \
-	    --slice-spef $(FLAT_CASE)/ore_slice.spef --top-spef $(FLAT_CASE)/ore_top.spef \
-	    --sdc $(FLAT_CASE)/fast_clock.sdc --work $(CHECKS)/bad/flat_timing --json $(CHECKS)/bad/flat-timing.json || true
-	@$(EXPECT_MISS) $(CHECKS)/bad/flat-timing.json
+	    --slice-spef $(FLAT_CASE)/ore_slice.spef --top-spef $(FLAT_CASE)/ore_top.spef --sdc $(FLAT_CASE)/fast_clock.sdc \
+	    --work $(CHECKS)/bad/flat_timing_$(target_grade) --json $(CHECKS)/bad/flat-timing-$(target_grade).json || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/flat-timing-$(target_grade).json
 
 # ============================================================================
 # Clock insertion delay and skew
@@ -147,8 +158,13 @@ check-flat-timing-bad:
 CLOCK_SLICE_DB ?= $(SLICE)/final.odb $(sort $(wildcard $(SLICE)/*cts*.odb))
 CLOCK_TOP_DB   ?= $(TOP)/final.odb $(sort $(wildcard $(TOP)/*cts*.odb))
 
+# Arrivals do not depend on the grade, but the constraints stop without one,
+# so they are read at the grade that the flow builds for.
+CLOCK_GRADE := 1ghz
+
 check-clock:
-	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_clock.py --slice-db $(CLOCK_SLICE_DB) --top-db $(CLOCK_TOP_DB) \
+	@$(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_clock.py --grade $(CLOCK_GRADE) \
+	    --slice-db $(CLOCK_SLICE_DB) --top-db $(CLOCK_TOP_DB) \
 	    --slice-netlist $(ROUTED_SLICE_NETLIST) --top-netlist $(ROUTED_TOP_NETLIST) \
 	    --slice-spef $(SLICE_SPEF_DIRS) --top-spef $(TOP_SPEF_DIRS) --libs $(LIB_FILES) $(SRAM_LIB) \
 	    --slice-lib $(SLICE)/views/ore_slice_slow.lib --slice-sdc $(PROJECT_DIR)/constraints/ore_slice.func.sdc \

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] flat_load.tcl]
 # Slack
 # ----------------------------------------------------------------------------
 
+puts "FLAT clk_period [get_property [get_clocks clk] period]"
 puts "FLAT setup_wns [worst_slack -max]"
 puts "FLAT setup_tns [total_negative_slack -max]"
 puts "FLAT hold_wns [worst_slack -min]"
