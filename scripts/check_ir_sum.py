@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--hot-spots", required=True)
     parser.add_argument("--supply", type=float, required=True, help="supply of the power corner in volts")
+    parser.add_argument("--grade", required=True, help="speed grade of both sign-off runs")
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
@@ -105,10 +106,10 @@ def main():
                 lines.append("")
         Path(args.hot_spots).parent.mkdir(parents=True, exist_ok=True)
         Path(args.hot_spots).write_text("\n".join(lines) + "\n")
-        check.summary = f"{', '.join(parts)} at {SCALE} times virus power, slice plus top (at most {LIMIT_PCT}%); " \
-                        f"hot spots in {args.hot_spots}"
+        check.summary = f"{', '.join(parts)} at {SCALE} times {args.grade} virus power, slice plus top " \
+                        f"(at most {LIMIT_PCT}%); hot spots in {args.hot_spots}"
 
-    return Check("ir-sum", args.json).run(body)
+    return Check(f"ir-sum-{args.grade}", args.json).run(body)
 
 
 if __name__ == "__main__":

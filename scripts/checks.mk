@@ -54,7 +54,7 @@ $(CHECKS)/cells/SL_%.v: $(KIT_MODEL_DIR)/%.v
 CHECK_GRADES := 800mhz 1ghz
 graded        = $(foreach grade,$(CHECK_GRADES),$(1)-$(grade))
 
-CHECK_NAMES := scan reset-x $(call graded,flat-timing) clock slvt utilization ir-sum virus-power
+CHECK_NAMES := scan reset-x $(call graded,flat-timing) clock slvt utilization $(call graded,ir-sum) virus-power
 CHECK_FILES := $(foreach name,$(CHECK_NAMES),$(CHECKS)/$(name).json)
 
 # Grade of a graded target, such as 1ghz of check-flat-timing-1ghz-bad
@@ -222,27 +222,37 @@ check-utilization-bad:
 # IR drop of slice and top together
 # ============================================================================
 
-.PHONY: check-ir-sum check-ir-sum-bad
+IR_SUM_CHECKS := $(call graded,check-ir-sum)
 
-IR_SLICE_REPORT ?= $(BUILD_DIR)/signoff/ore_slice/report.json
-IR_TOP_REPORT   ?= $(BUILD_DIR)/signoff/ore_top/report.json
+.PHONY: $(IR_SUM_CHECKS) $(addsuffix -bad,$(IR_SUM_CHECKS))
+
+# Sign-off runs of both levels at each grade
+IR_RUNS                ?= $(BUILD_DIR)/signoff
+IR_SLICE_REPORT_800mhz ?= $(IR_RUNS)/ore_slice/report.json
+IR_TOP_REPORT_800mhz   ?= $(IR_RUNS)/ore_top/report.json
+IR_SLICE_REPORT_1ghz   ?= $(IR_RUNS)/ore_slice_1ghz/report.json
+IR_TOP_REPORT_1ghz     ?= $(IR_RUNS)/ore_top_1ghz/report.json
 
 # Sign-off takes power and drop at the typical corner, 0.7 V on ASAP7
 IR_SUPPLY := 0.7
 
-run_ir_sum = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_ir_sum.py --slice-report $(1) --top-report $(2) \
-    --hot-spots $(3) --supply $(IR_SUPPLY) --json $(4)
+run_ir_sum = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_ir_sum.py --grade $(target_grade) --slice-report $(1) \
+    --top-report $(2) --hot-spots $(3) --supply $(IR_SUPPLY) --json $(4)
 
-check-ir-sum:
-	@$(call run_ir_sum,$(IR_SLICE_REPORT),$(IR_TOP_REPORT),$(CHECKS)/ir_hotspots.txt,$(CHECKS)/ir-sum.json)
+$(IR_SUM_CHECKS):
+	@$(call run_ir_sum,$(IR_SLICE_REPORT_$(target_grade)),$(IR_TOP_REPORT_$(target_grade)),\
+	    $(CHECKS)/ir_hotspots_$(target_grade).txt,$(CHECKS)/ir-sum-$(target_grade).json)
 
-# A top VDD drop of 1.95% at virus power, which takes the sum past 3%
-IR_CASE := $(CHECK_CASES)/ir_sum_over
+# 800mhz: a top VDD drop of 1.95% at virus power, which takes the sum past 3%.
+# 1ghz: a top VDD drop of 1.68% against its 1.6%, so 3.08% in the sum.
+IR_CASE_800mhz := $(CHECK_CASES)/ir_sum_over
+IR_CASE_1ghz   := $(CHECK_CASES)/ir_sum_over_1ghz
 
-check-ir-sum-bad:
-	@$(call run_ir_sum,$(IR_CASE)/ore_slice/report.json,$(IR_CASE)/ore_top/report.json,\
-	    $(CHECKS)/bad/ir_hotspots.txt,$(CHECKS)/bad/ir-sum.json) || true
-	@$(EXPECT_MISS) $(CHECKS)/bad/ir-sum.json
+$(addsuffix -bad,$(IR_SUM_CHECKS)):
+	@$(call run_ir_sum,$(IR_CASE_$(target_grade))/ore_slice/report.json,\
+	    $(IR_CASE_$(target_grade))/ore_top/report.json,$(CHECKS)/bad/ir_hotspots_$(target_grade).txt,\
+	    $(CHECKS)/bad/ir-sum-$(target_grade).json) || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/ir-sum-$(target_grade).json
 
 # ============================================================================
 # Virus against sustained power
