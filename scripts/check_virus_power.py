@@ -136,7 +136,9 @@ def standard_power(check, log, run, scope, pins):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", required=True, help="design.json, for the RTL and the bench files")
+    parser.add_argument("--design", required=True, help="design description, for the RTL, the bench and clk")
+    parser.add_argument("--root", help="folder that the description's files are named from (default: its own)")
+    parser.add_argument("--grade", required=True, help="speed grade that the constraints read from ORE_GRADE")
     parser.add_argument("--slice-netlist", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--slice-db", required=True)
@@ -154,7 +156,6 @@ def main():
     parser.add_argument("--script", required=True)
     parser.add_argument("--virus", required=True, help="plusargs of the virus run, or @FILE")
     parser.add_argument("--workload", required=True, help="plusargs of the sustained run")
-    parser.add_argument("--period-ps", type=float, default=1250.0)
     parser.add_argument("--sram-mw", nargs=2, type=float, default=[3.0, 0.2], metavar=("ACCESSED", "IDLE"))
     parser.add_argument("--threads", default="4")
     parser.add_argument("--work", required=True)
@@ -171,14 +172,24 @@ def main():
     def body(check):
         work = Path(args.work)
         design = json.loads(check.need(args.design, "design description").read_text())
-        root = Path(args.design).parent
+        root = Path(args.root or Path(args.design).parent)
         rtl = [str(root / name) for name in design["files"]]
         bench = [str(root / name) for name in design["bench"]["files"]]
         slice_netlist = check.need(args.slice_netlist, "slice netlist")
         top_netlist = check.need(args.top_netlist, "top netlist")
         slice_db = check.need(args.slice_db, "slice database")
         top_db = check.need(args.top_db, "top database")
+
+        # Both runs at the design's clk period, as sign-off runs the bench
+        clocks = [clock for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+        if not clocks or "period_ns" not in clocks[0]:
+            raise Unmet(f"{args.design} gives no clk period")
+        period_ns = float(clocks[0]["period_ns"])
+        period_ps = 1e3 * period_ns
+        check.figures["clk_period_ns"] = period_ns
         runs = {"virus": plusargs(check, args.virus), "workload": plusargs(check, args.workload)}
+        for words in runs.values():
+            words.append(f"+period_ns={period_ns:g}")
 
         # The virus is averaged from the end of reset and set-up, the sustained
         # run from the last grant of its fill, when its completions start. Both
@@ -198,7 +209,7 @@ def main():
             saif.unlink(missing_ok=True)
             code, log = run_tool(args.simulator_activity, work / f"{run}.log", args.timeout, files=files,
                                  top=design["bench"]["top"], arguments=words, activity=saif,
-                                 scope=f"{design['bench']['top']}.dut", start=int(start[run] * args.period_ps))
+                                 scope=f"{design['bench']['top']}.dut", start=int(start[run] * period_ps))
             if code != 0 or "BENCH PASS" not in log or "BENCH FAIL" in log:
                 raise Unmet(f"the {run} run failed on the netlists (code {code}): {tail(log)}")
             if run == "workload" and FILL.search(log) and FILL.search(log).groups() != fill.groups():
@@ -207,9 +218,9 @@ def main():
                 raise Unmet(f"the {run} run wrote no activity")
             activity[run] = read_saif(saif)
             cycles = re.search(r", cycles (\d+)\s*$", log, re.M)
-            check.figures[f"{run}_window_cycles"] = round(activity[run][1] / args.period_ps)
+            check.figures[f"{run}_window_cycles"] = round(activity[run][1] / period_ps)
             print(f"  {run:8} {' '.join(words)}: window from cycle {start[run]} for "
-                  f"{activity[run][1] / args.period_ps:.0f} cycles{' of ' + cycles.group(1) if cycles else ''}")
+                  f"{activity[run][1] / period_ps:.0f} cycles{' of ' + cycles.group(1) if cycles else ''}")
 
         # Pin activities of each level, in files of their own
         top_scope = f"{design['bench']['top']}/dut"
@@ -251,12 +262,18 @@ def main():
                 spef = find_spef(spef_dirs, "TT")
             for path in extra:
                 check.need(path, "slice typical view")
-            env = dict(os.environ, CHECK_THREADS=args.threads, CHECK_LIBS=" ".join(list(args.libs) + extra),
+            env = dict(os.environ, ORE_GRADE=args.grade, CHECK_THREADS=args.threads,
+                       CHECK_LIBS=" ".join(list(args.libs) + extra),
                        DB=str(database), SDC=str(check.need(sdc, f"{level} constraints")), SPEF=str(spef or ""),
                        ACTIVITY=" ".join(entries[level]))
             code, log = run_tool(args.pnr, work / f"power_{level}.log", args.timeout, env=env, script=args.script)
             if code != 0 or "POWER DONE" not in log:
                 raise Unmet(f"the {level} power session ended with code {code}: {tail(log)}")
+            constrained = re.search(r"^POWER clk_period (\S+)$", log, re.M)
+            constrained = float(constrained.group(1)) if constrained else None
+            if constrained is None or abs(constrained - period_ps) > 0.5:
+                raise Unmet(f"the {level} constraints at {args.grade} give clk a period of {constrained} ps, "
+                            f"the bench ran at {period_ps:g} ps")
             parasitics.add(f"{level} {database.name} with {'extracted' if spef else 'estimated'} parasitics")
             if not database.name.startswith("final"):
                 check.note(f"{level}: {database.name} has no clock tree, so its clock buffers are not counted")
@@ -273,7 +290,7 @@ def main():
         accessed, idle = args.sram_mw
         sram = {}
         for run, (nets, duration) in activity.items():
-            rates = sram_rates(nets, duration, args.period_ps)
+            rates = sram_rates(nets, duration, period_ps)
             if len(rates) != 5 * SLICES:
                 raise Unmet(f"the {run} activity holds {len(rates)} SRAM enables, not {5 * SLICES}")
             sram[run] = sum(accessed * rate + idle * (1.0 - rate) for rate in rates.values())
@@ -297,14 +314,14 @@ def main():
                        f"run's {power['workload']:.2f} mW")
         check.summary = (f"standard cells: virus {power['virus']:.1f} mW, sustained {power['workload']:.1f} mW "
                          f"({ratio:.2f} times); with SRAMs {power['virus'] + sram['virus']:.1f} against "
-                         f"{power['workload'] + sram['workload']:.1f} mW, estimate at TT")
+                         f"{power['workload'] + sram['workload']:.1f} mW, estimate at TT, clk {period_ns:g} ns")
         check.note("estimate at TT from gate-level activity of the whole top on " + ", ".join(sorted(parasitics)))
         check.note(f"windows: the virus from cycle {start['virus']} and the sustained run from cycle "
                    f"{start['workload']} (its window fill ends), both to the end of the run")
         check.note(f"SRAMs booked at {accessed} mW accessed every cycle and {idle} mW idle, by the cycles with "
                    f"ce_in high; glitches are not counted")
 
-    return Check("virus-power", args.json).run(body)
+    return Check(f"virus-power-{args.grade}", args.json).run(body)
 
 
 if __name__ == "__main__":

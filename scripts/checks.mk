@@ -54,7 +54,8 @@ $(CHECKS)/cells/SL_%.v: $(KIT_MODEL_DIR)/%.v
 CHECK_GRADES := 800mhz 1ghz
 graded        = $(foreach grade,$(CHECK_GRADES),$(1)-$(grade))
 
-CHECK_NAMES := scan reset-x $(call graded,flat-timing) clock slvt utilization $(call graded,ir-sum) virus-power
+CHECK_NAMES := scan reset-x $(call graded,flat-timing) clock slvt utilization $(call graded,ir-sum) \
+               $(call graded,virus-power)
 CHECK_FILES := $(foreach name,$(CHECK_NAMES),$(CHECKS)/$(name).json)
 
 # Grade of a graded target, such as 1ghz of check-flat-timing-1ghz-bad
@@ -258,7 +259,9 @@ $(addsuffix -bad,$(IR_SUM_CHECKS)):
 # Virus against sustained power
 # ============================================================================
 
-.PHONY: check-virus-power check-virus-power-bad
+VIRUS_POWER_CHECKS := $(call graded,check-virus-power)
+
+.PHONY: $(VIRUS_POWER_CHECKS) $(addsuffix -bad,$(VIRUS_POWER_CHECKS))
 
 # The routed database and its netlist, else the placed ones
 power_stage = $(if $(wildcard $(1)/final.odb),final,5_placed)
@@ -267,20 +270,31 @@ POWER_SLICE_NETLIST ?= $(SLICE)/$(call power_stage,$(SLICE)).v
 POWER_TOP_DB        ?= $(TOP)/$(call power_stage,$(TOP)).odb
 POWER_TOP_NETLIST   ?= $(TOP)/$(call power_stage,$(TOP)).v
 
-run_virus_power = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_virus_power.py --design $(PROJECT_DIR)/design.json \
+# The bench runs at the clk period of each grade's design description. An
+# SRAM accessed every cycle takes the specification's power at that grade.
+POWER_DESIGN_800mhz   := $(PROJECT_DIR)/design.json
+POWER_DESIGN_1ghz     := $(PROJECT_DIR)/designs/ore_top_1ghz.json
+SRAM_ACCESS_MW_800mhz := 3.0
+SRAM_ACCESS_MW_1ghz   := 3.75
+SRAM_IDLE_MW          := 0.2
+
+run_virus_power = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_virus_power.py --grade $(target_grade) \
+    --design $(POWER_DESIGN_$(target_grade)) --root $(PROJECT_DIR) \
     --slice-netlist $(POWER_SLICE_NETLIST) --top-netlist $(POWER_TOP_NETLIST) \
     --slice-db $(POWER_SLICE_DB) --top-db $(POWER_TOP_DB) --slice-spef $(SLICE_SPEF_DIRS) --top-spef $(TOP_SPEF_DIRS) \
     --libs $(LIB_FILES_TT) $(SRAM_LIB) --slice-lib $(SLICE)/views/ore_slice_typical.lib \
     --slice-sdc $(PROJECT_DIR)/constraints/ore_slice.func.sdc --top-sdc $(PROJECT_DIR)/constraints/ore_top.func.sdc \
     --models $(CELL_MODELS) $(SRAM_MODEL) --simulator '$(CHECK_SIM)' --simulator-activity '$(CHECK_SIM_ACTIVITY)' \
     --pnr '$(CHECK_PNR)' --script $(CHECK_SCRIPTS)/power.tcl --threads $(CHECK_THREADS) \
+    --sram-mw $(SRAM_ACCESS_MW_$(target_grade)) $(SRAM_IDLE_MW) \
     --virus $(1) --workload +test=workload --work $(2) --json $(3)
 
-check-virus-power: $(CELL_MODELS)
-	@$(call run_virus_power,+test=virus,$(CHECKS)/virus_power,$(CHECKS)/virus-power.json)
+$(VIRUS_POWER_CHECKS): $(CELL_MODELS)
+	@$(call run_virus_power,+test=virus,$(CHECKS)/virus_power_$(target_grade),\
+	    $(CHECKS)/virus-power-$(target_grade).json)
 
 # The latency test offered as the virus
-check-virus-power-bad: $(CELL_MODELS)
-	@$(call run_virus_power,@$(CHECK_CASES)/virus_power_light.args,$(CHECKS)/bad/virus_power,\
-	    $(CHECKS)/bad/virus-power.json) || true
-	@$(EXPECT_MISS) $(CHECKS)/bad/virus-power.json
+$(addsuffix -bad,$(VIRUS_POWER_CHECKS)): $(CELL_MODELS)
+	@$(call run_virus_power,@$(CHECK_CASES)/virus_power_light.args,$(CHECKS)/bad/virus_power_$(target_grade),\
+	    $(CHECKS)/bad/virus-power-$(target_grade).json) || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/virus-power-$(target_grade).json

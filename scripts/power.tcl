@@ -13,6 +13,7 @@ foreach lib $::env(CHECK_LIBS) {
 }
 read_db $::env(DB)
 read_sdc $::env(SDC)
+puts "POWER clk_period [get_property [get_clocks clk] period]"
 
 if {$::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
