@@ -46,13 +46,14 @@ test-function:
 test-flow: flow-ci
 
 EARLY_CONFIGS := ore_slice ore_slice_1ghz ore_top ore_top_1ghz
-early_input    = $(if $(filter ore_slice%,$(1)),$(SLICE)/4_global.def,$(TOP)/synth.v)
 
 test-early: $(addprefix early-,$(EARLY_CONFIGS))
 
-early-%: slice-global top-synth
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(call early_input,$*) \
-	    --out $(SIGNOFF_OUT)/ci_$*_early
+early-ore_slice early-ore_slice_1ghz: early-%: slice-global
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(SLICE)/4_global.def --out $(SIGNOFF_OUT)/ci_$*_early
+
+early-ore_top early-ore_top_1ghz: early-%: top-synth
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(TOP)/synth.v --out $(SIGNOFF_OUT)/ci_$*_early
 
 # ----------------------------------------------------------------------------
 # Sign-off, one level at a time
@@ -72,16 +73,20 @@ signoff: all handoff
 	$(MAKE) --no-print-directory checks-bad || status=1; \
 	exit $$status
 
-# Both grades of a level are judged side by side, the slice before the top,
-# since each top takes the slice's report of its grade.
+# Both grades of a level are judged side by side, the slices before the
+# tops, since each top takes the slice's report of its grade. A failing
+# grade leaves the other grade's runs going. Two runs with --record each
+# write their own rows of runs/signoff.csv when they end, and the release
+# run's record check finds a row that was lost.
 SLICE_CONFIGS := ore_slice ore_slice_1ghz
 TOP_CONFIGS   := ore_top ore_top_1ghz
 
 signoff-slice:
-	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-config-,$(SLICE_CONFIGS))
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-config-,$(SLICE_CONFIGS))
 
-signoff-top: signoff-slice
-	$(MAKE) --no-print-directory -j 2 $(addprefix signoff-config-,$(TOP_CONFIGS))
+signoff-top:
+	@$(MAKE) --no-print-directory signoff-slice || true
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-config-,$(TOP_CONFIGS))
 
 signoff-config-%:
 	@mkdir -p $(SIGNOFF_OUT)

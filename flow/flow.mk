@@ -25,9 +25,9 @@ FLOW_THREADS := 8
 ORE_GRADE    := 1ghz
 GRADE_TCL    := $(PROJECT_DIR)/constraints/ore_grade.tcl
 
-# Hand-off constraints of each grade, named as the sign-off configurations
+# Hand-off constraints of each grade, named with the grade
 GRADES       := 800mhz 1ghz
-grade_name    = $(if $(filter 800mhz,$(2)),$(1),$(1)_$(2))
+grade_name    = $(1)_$(2)
 STAMP        := $(PYTHON) $(FLOW_DIR)/common/stamp.py --var=grade=$(ORE_GRADE)
 PNR_HOOKS    := $(TOOLS_DIR)/pnr_hooks.tcl
 

@@ -13,10 +13,11 @@ SLICE_GDS       := $(SLICE)/final.gds
 CELL_GDS        ?= $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 KLAYOUT_TECH    ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# The slices draw the power of their own sign-off run in the flow's drop
-# analysis, where that run has been made.
+# The slices draw the power of their own sign-off run at the flow's grade in
+# the flow's drop analysis, where that run has been made.
+SLICE_CONFIG   = $(if $(filter 800mhz,$(ORE_GRADE)),ore_slice,ore_slice_$(ORE_GRADE))
 SLICE_POWER_MW = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-                     $(BUILD_DIR)/signoff/ore_slice/report.json 2>/dev/null)
+                     $(BUILD_DIR)/signoff/$(SLICE_CONFIG)/report.json 2>/dev/null)
 
 # The back end runs at the slow and fast corners in one session, so the
 # libraries go by corner and the shared opener reads none of its own.

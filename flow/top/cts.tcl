@@ -55,6 +55,22 @@ foreach port $reset_ports {
     puts "port buffer [$buffer getName] on $port kept"
 }
 
+# Hold repair turns most input port buffers into delay cells, which the
+# completion ports can afford. seq_gnt_ready also feeds the grant readies to
+# the slices through six gates, and a delay cell there left that path 1.6 ps
+# at 1 GHz (R17). Its buffer is therefore fixed as a plain buffer, so that
+# hold is mended on the branches to the late-clocked grant registers alone.
+foreach port $fast_input_ports {
+    set loads [[$block findNet $port] getITerms]
+    set buffer [[lindex $loads 0] getInst]
+    if {!([llength $loads] == 1 && [regexp {^BUF} [[$buffer getMaster] getName]])} {
+        error "input $port: expected one port buffer, found [llength $loads] loads"
+    }
+    replace_cell $buffer $fast_input_buffer
+    $buffer setDoNotTouch 1
+    puts "port buffer [$buffer getName] on $port fixed as $fast_input_buffer"
+}
+
 # ----------------------------------------------------------------------------
 # Scan ports over the south slices
 # ----------------------------------------------------------------------------

@@ -74,9 +74,14 @@ set scan_lockup_cell   DLLx1_ASAP7_75t_R
 set scan_block_chains  4
 set scan_out_buffer    BUFx2_ASAP7_75t_R
 set scan_end_avoid     {stage_q}
-set scan_port_buffer   BUFx4f_ASAP7_75t_R
+# The scan port buffers stand at the spine, 141 um from their pins on the
+# south edge. With BUFx4f in RVT, scan_in[13] missed setup at 1 GHz by
+# 1.4 ps (R17), so they are the larger LVT buffer.
+set scan_port_buffer   BUFx12f_ASAP7_75t_L
 set reset_ports        {rst_n presetn}
 set port_buffer_cell   BUFx2_ASAP7_75t_R
+set fast_input_ports   {seq_gnt_ready}
+set fast_input_buffer  BUFx4f_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Spare cells
