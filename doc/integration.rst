@@ -57,14 +57,28 @@ same set under the name ``ore_slice``. Each folder also holds a
 |          | ``ore_top_typical.spef`` | fast             | nets                               |
 |          | ``ore_top_fast.spef``    |                  |                                    |
 +----------+--------------------------+------------------+------------------------------------+
-| SDC      | ``ore_top.func.sdc``     | ``func``,        | constraints of the block against   |
-|          | ``ore_top.shift.sdc``    | ``shift``        | its own netlist                    |
+| SDC      | ``ore_top_800mhz.func``  | ``func``,        | constraints of the block against   |
+|          | ``.sdc``,                | ``shift``, each  | its own netlist, one file a grade  |
+|          | ``ore_top_800mhz.shift`` | at 800 MHz and   | and mode                           |
+|          | ``.sdc``, and the same   | 1 GHz            |                                    |
+|          | with ``1ghz``            |                  |                                    |
 +----------+--------------------------+------------------+------------------------------------+
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 carry the same parasitics. They are extracted in separate sessions and
 agree on the total capacitance of every net within 2 parts per million.
 They differ only in the numbering of internal nodes (R11).
+
+Release 2.0 is one layout of each level that serves two speed grades,
+``clk`` at 1,250 ps (800 MHz) and at 1,000 ps (1 GHz). Only the constraints
+differ between the grades, so the hand-off holds an SDC file for each grade
+and mode, and one GDS, LEF, netlist, set of Liberty views and set of SPEF
+files. The Liberty views were written from the 1 GHz constraints. Their
+arcs come from the layout and the corner, and the period and port budgets,
+which are all that differ between the grades, change no arc, so they serve
+both grades. A chip at 800 MHz reads the ``800mhz`` files. Release 1.x
+named its files ``ore_top.func.sdc`` and ``ore_top.shift.sdc``, which were
+800 MHz constraints.
 
 The Liberty views carry no power data and the LEF views no antenna data.
 The area stated in the top's Liberty view (90,495 um2) is that of its

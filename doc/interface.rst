@@ -26,11 +26,30 @@ alike, ready included, and counts from the mean clock arrival at the port
 registers. Minimum external delays are 0. In ``shift`` mode every port has
 4 ns of 10 ns.
 
+The block comes in two speed grades, with ``clk`` at 1,250 ps (800 MHz)
+and at 1,000 ps (1 GHz). The table of ports gives the external delays of
+the 800 MHz grade. The 1 GHz grade keeps each interface's share of the
+period, as listed in the following table. APB keeps 4 ns of 10 ns at both
+grades.
+
++-------------------------------+--------+----------+--------+
+| Interface                     | Share  | 800 MHz  | 1 GHz  |
++===============================+========+==========+========+
+| Completion (``cmpN_*``)       | 44.8%  | 560 ps   | 448 ps |
++-------------------------------+--------+----------+--------+
+| Release (``relN_*``)          | 40%    | 500 ps   | 400 ps |
++-------------------------------+--------+----------+--------+
+| Sequence request, scan ports  | 50%    | 625 ps   | 500 ps |
+| and ``scan_en`` on ``clk``    |        |          |        |
++-------------------------------+--------+----------+--------+
+| Sequence grant                | 54.4%  | 680 ps   | 544 ps |
++-------------------------------+--------+----------+--------+
+
 +----------------------------+-----+-------+------------+----------------+------------+--------------------------------+
 | Port                       | Dir | Width | Clock      | Edge           | External   | Meaning                        |
 |                            |     |       |            |                | delay      |                                |
 +============================+=====+=======+============+================+============+================================+
-| ``clk``                    | in  | 1     |            | southwest      |            | core clock, 1,250 ps           |
+| ``clk``                    | in  | 1     |            | southwest      |            | core clock, 1,250 or 1,000 ps  |
 |                            |     |       |            | corner         |            |                                |
 +----------------------------+-----+-------+------------+----------------+------------+--------------------------------+
 | ``rst_n``                  | in  | 1     | async      | southwest      |            | core reset, active low         |
