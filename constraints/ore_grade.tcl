@@ -9,26 +9,26 @@
 #
 # The port budgets keep their share of the core period at every grade, since
 # the logic on the chip's side of each port runs on the same clock (interface
-# specification, section 8; plan, section 14). The crossings' and the
+# specification, section 2; plan, section 16). The crossings' and the
 # asynchronous resets' bound is one core period. APB keeps 4 ns of its 10 ns.
 
-if {[info exists ORE_GRADE]} {
-    set ore_grade $ORE_GRADE
+if {[info exists ::ORE_GRADE]} {
+    set ::ore_grade $::ORE_GRADE
 } elseif {[info exists ::env(ORE_GRADE)]} {
-    set ore_grade $::env(ORE_GRADE)
+    set ::ore_grade $::env(ORE_GRADE)
 } else {
     error "ore_grade.tcl: ORE_GRADE is not set (800mhz or 1ghz)"
 }
 
 # clk period in ps of each grade
-set ore_periods {800mhz 1250 1ghz 1000}
-if {![dict exists $ore_periods $ore_grade]} {
-    error "ore_grade.tcl: unknown grade '$ore_grade' (800mhz or 1ghz)"
+set ::ore_periods {800mhz 1250 1ghz 1000}
+if {![dict exists $::ore_periods $::ore_grade]} {
+    error "ore_grade.tcl: unknown grade '$::ore_grade' (800mhz or 1ghz)"
 }
-set ore_period [dict get $ore_periods $ore_grade]
+set ::ore_period [dict get $::ore_periods $::ore_grade]
 
 # Share of the core period outside the block, on each port group
-set ore_shares {
+set ::ore_shares {
     slice    0.500
     cmp      0.448
     rel      0.400
@@ -43,4 +43,4 @@ proc ore_budget {group} {
 }
 
 # The APB budget in ps, the same at every grade
-set ore_apb_budget 4000
+set ::ore_apb_budget 4000

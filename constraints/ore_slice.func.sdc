@@ -9,7 +9,7 @@ source [file join [file dirname [file normalize [info script]]] ore_grade.tcl]
 # Clock and mode
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period $ore_period [get_ports clk]
+create_clock -name clk -period $::ore_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 

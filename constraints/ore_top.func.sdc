@@ -9,7 +9,7 @@ source [file join [file dirname [file normalize [info script]]] ore_grade.tcl]
 # Clocks and mode
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period $ore_period [get_ports clk]
+create_clock -name clk  -period $::ore_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold  10 [get_clocks {clk pclk}]
@@ -62,12 +62,12 @@ set_output_delay {*}$core -max [ore_budget scan] $core_scan_out
 set apb [at_mean_arrival pclk]
 
 # APB slave, south
-set_input_delay  {*}$apb -max $ore_apb_budget [get_ports -filter "direction == input"  apb_*]
-set_output_delay {*}$apb -max $ore_apb_budget [get_ports -filter "direction == output" apb_*]
+set_input_delay  {*}$apb -max $::ore_apb_budget [get_ports -filter "direction == input"  apb_*]
+set_output_delay {*}$apb -max $::ore_apb_budget [get_ports -filter "direction == output" apb_*]
 
 # Chain 35 ends on the pclk registers, so its output takes the APB clock
 # and budget.
-set_output_delay {*}$apb -max $ore_apb_budget [get_ports scan_out[35]]
+set_output_delay {*}$apb -max $::ore_apb_budget [get_ports scan_out[35]]
 
 # ----------------------------------------------------------------------------
 # Early side of every clocked port
@@ -85,7 +85,7 @@ set_output_delay {*}$apb  -min 0 $pclk_outputs
 
 # scan_en also reaches the pclk registers, so it takes the APB clock beside
 # clk. These come last, since a delay set without -add_delay would drop them.
-set_input_delay  {*}$apb -max $ore_apb_budget -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb -max $::ore_apb_budget -add_delay [get_ports scan_en]
 set_input_delay  {*}$apb -min 0    -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -94,7 +94,7 @@ set_input_delay  {*}$apb -min 0    -add_delay [get_ports scan_en]
 
 # rst_n and presetn are asserted at any time and released through the
 # two-flop reset synchronizers, so only their wire delay is bounded.
-set_max_delay $ore_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $::ore_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # The synchronizers take the release, so the ports have no hold check.
 set_false_path -hold -from [get_ports {rst_n presetn}]
@@ -105,11 +105,11 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Register requests, their held data and the core reset enter pclk through
 # two-flop synchronizers. One core period keeps the bits of a word together.
-set_max_delay $ore_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $::ore_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # Acknowledges and read data return to clk through two-flop synchronizers,
 # under the same bound.
-set_max_delay $ore_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::ore_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # The clocks have no phase relation, so a hold check across them means
 # nothing. The synchronizers take the metastable case.

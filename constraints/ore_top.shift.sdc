@@ -66,7 +66,7 @@ set_output_delay {*}$apb -min 0    $pclk_outputs
 
 # rst_n and presetn are asserted at any time and released through the
 # two-flop reset synchronizers, so only their wire delay is bounded.
-set_max_delay $ore_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $::ore_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # The synchronizers take the release, so the ports have no hold check.
 set_false_path -hold -from [get_ports {rst_n presetn}]
@@ -85,5 +85,5 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # checks stand whatever scan_en is, but the clk registers are clocked 300 ps
 # after the pclk registers at the slow corner and 210 ps at the fast corner
 # (run R11), so these have none here.
-set_max_delay $ore_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $::ore_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

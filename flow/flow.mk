@@ -63,7 +63,7 @@ DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # only on paths that still miss.
 SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 
-export FLOW_DIR FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_FILES DONT_USE SDC_PROCS PNR_HOOKS ORE_GRADE
+export FLOW_DIR FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_FILES DONT_USE SDC_PROCS PNR_HOOKS
 
 design_files = $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c \
     'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
@@ -78,12 +78,12 @@ SLICE_SDC      := $(PROJECT_DIR)/constraints/ore_slice.func.sdc
 SLICE_SETTINGS := $(FLOW_DIR)/slice/settings.tcl
 STAGE_DEPTH    ?=
 SLICE_PARAMS    = $(if $(STAGE_DEPTH),STAGE_DEPTH=$(STAGE_DEPTH))
-COMMON_TCL     := $(FLOW_DIR)/common/open.tcl $(PNR_HOOKS) $(GRADE_TCL)
+COMMON_TCL     := $(FLOW_DIR)/common/open.tcl $(PNR_HOOKS) $(GRADE_TCL) $(SDC_PROCS)
 SPARE_MIX      := $(FLOW_DIR)/common/spare_mix.tcl
 SPARE_TCL      := $(FLOW_DIR)/common/spares.tcl $(SPARE_MIX)
 REPORT_TCL     := $(FLOW_DIR)/common/report.tcl $(FLOW_DIR)/common/area.tcl
 
-SLICE_ENV = DESIGN=ore_slice RESULTS=$(SLICE) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
+SLICE_ENV = ORE_GRADE=$(ORE_GRADE) DESIGN=ore_slice RESULTS=$(SLICE) SETTINGS=$(SLICE_SETTINGS) SDC_FILE=$(SLICE_SDC) \
             MACRO_LEFS="$(SRAM_LEF)" MACRO_LIB_FILES="$(SRAM_LIB)" \
             NETLIST=$(SLICE)/synth.v PLAN=$(SLICE)/plan.tcl
 
@@ -223,7 +223,7 @@ TOP_RTL       = $(call design_files,$(PROJECT_DIR)/design.json)
 TOP_SDC      := $(PROJECT_DIR)/constraints/ore_top.func.sdc
 TOP_SETTINGS := $(FLOW_DIR)/top/settings.tcl
 
-TOP_ENV = DESIGN=ore_top RESULTS=$(TOP) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_SDC) \
+TOP_ENV = ORE_GRADE=$(ORE_GRADE) DESIGN=ore_top RESULTS=$(TOP) SETTINGS=$(TOP_SETTINGS) SDC_FILE=$(TOP_SDC) \
           MACRO_LEFS="$(SLICE)/views/ore_slice.lef" MACRO_LIB_FILES="$(SLICE)/views/ore_slice_slow.lib" \
           NETLIST=$(TOP)/synth.v PLAN=$(TOP)/plan.tcl
 

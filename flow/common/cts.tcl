@@ -96,8 +96,9 @@ proc pin_middle {pin scene} {
 # at the slow corner alone, all five went onto one leaf net and came 19.5 ps
 # late at the fast corner after routing (R16), because the long wires slow
 # down less than the buffers, and hold repair into the SRAMs grew by 500
-# cells. Routed wires bring the SRAM pins about 10 ps earlier than the
-# placement estimate here at both corners, so the lag asked for is that much.
+# cells. Routed wires brought the SRAM pins about 10 ps earlier than the
+# placement estimate here at both corners (R17), so the lag asked for is
+# 10 ps at the fast corner, where hold is judged, and 5 ps at the slow one.
 estimate_parasitics -placement
 set register_pins [lindex [clock_sinks] 0]
 set register_mean {}
@@ -239,10 +240,23 @@ foreach pass {1 2} {
                 $input disconnect
             }
         }
+        if {$best eq ""} {
+            error "macro clock [$macro getName]: no net of the tree to feed it from"
+        }
         $input connect [lindex $best 1]
         puts [format "pass %d: macro clock %s from %s, lag %s ps behind the registers" $pass [$macro getName] \
             [[lindex $best 1] getName] [lindex $best 2]]
     }
+}
+
+# Lags with all five in place, against the registers' mean as it now stands
+estimate_parasitics -placement
+dict for {scene lag} $macro_clock_lag {
+    dict set register_mean $scene [dict get [latency_figures $register_pins $scene] mean]
+}
+foreach iterm $macro_clocks {
+    puts [format "macro clock %s: lag %s ps behind the registers" [[$iterm getInst] getName] \
+        [lindex [macro_clock_miss [$iterm getInst]] 1]]
 }
 global_connect
 detailed_placement

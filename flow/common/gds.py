@@ -83,7 +83,10 @@ def main():
     if top.child_instances() == 0:
         sys.exit("gds: the top cell has no instances")
 
-    layout.write(args.out)
+    # Record dates left out, so that a rebuilt stream equals the old one
+    saving = kdb.SaveLayoutOptions()
+    saving.gds2_write_timestamps = False
+    layout.write(args.out, saving)
     print(f"gds: {args.out}, {merged} cell layouts merged, kept as abstracts: {' '.join(sorted(kept)) or 'none'}")
 
 

@@ -7,7 +7,7 @@ TOP_SLICE_VIEWS ?= slice-views
 TOP_SLICE_GDS   ?= slice-gds
 
 TOP_SHIFT_SDC   := $(PROJECT_DIR)/constraints/ore_top.shift.sdc
-TOP_OPEN        := $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/top/open.tcl $(PNR_HOOKS) $(GRADE_TCL)
+TOP_OPEN        := $(FLOW_DIR)/common/open.tcl $(FLOW_DIR)/top/open.tcl $(PNR_HOOKS) $(GRADE_TCL) $(SDC_PROCS)
 TOP_HANDOFF     := $(BUILD_DIR)/handoff/ore_top
 SLICE_GDS       := $(SLICE)/final.gds
 CELL_GDS        ?= $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)

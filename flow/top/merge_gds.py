@@ -65,6 +65,7 @@ def main():
 
     saving = db.SaveLayoutOptions()
     saving.select_cell(top.cell_index())
+    saving.gds2_write_timestamps = False
     layout.write(args.out, saving)
     print(f"merge_gds: {args.out}, top {top.name}, {len(used)} cells below it")
 
