@@ -588,3 +588,140 @@ table, with the fix made after it.
 |         | off figures drop release 1.2's ECO rows, |          |                                          |                                  |                                |
 |         | which stay at 65a5aea.                   |          |                                          |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+
+8 Findings for the 1 GHz Grade
+==============================
+
+The findings in this section were raised against the plan of the 1 GHz
+grade (plan, section 16) and against release 1.3 (R16) before the grade's
+work started. Each is listed in the following table with the run or test
+that covers it.
+
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| Finding | Failing case                             | Severity | Fix or reason                            | Cover                            | Status                         |
++=========+==========================================+==========+==========================================+==================================+================================+
+| DR-69   | Taking seq_gnt_ready straight to a       | serious  | No register on the ready, which drives   | Bench runs protocol and stall    | Fixed in 282796c.              |
+|         | register would lose or repeat grants: a  |          | the grant's output register, its skid    | with the ready toggled at        |                                |
+|         | grant shown again when the ready rises,  |          | entry and the grant readies to the       | random; the port's path in the   |                                |
+|         | or never taken when it falls.            |          | slices, as in release 1.3. In R17 its    | R17 1 GHz timing                 |                                |
+|         |                                          |          | path to the grant readies was the top's  |                                  |                                |
+|         |                                          |          | worst at 1 GHz (+1.6 ps at sign-off),    |                                  |                                |
+|         |                                          |          | since hold repair had turned its port    |                                  |                                |
+|         |                                          |          | buffer into a delay cell. The buffer is  |                                  |                                |
+|         |                                          |          | now a fixed LVT buffer, and hold is      |                                  |                                |
+|         |                                          |          | mended on the branches to the late-      |                                  |                                |
+|         |                                          |          | clocked registers.                       |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-70   | The slice's utilization window leaves    | serious  | No cells were added to the RTL. The SRAM | Own utilization check in R17     | Fixed in 1293b2b.              |
+|         | little room in the same outline for the  |          | clocks, chosen at both corners, returned |                                  |                                |
+|         | grade's cells.                           |          | 744 hold cells, and synthesis in LVT and |                                  |                                |
+|         |                                          |          | RVT costs no area.                       |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-71   | The bench runs at 1.25 ns unless told    | serious  | The 1 GHz design descriptions give clk   | Bench item of ore_slice_1ghz and | Fixed in a9332a8 and e831272.  |
+|         | otherwise, so the grade's virus and      |          | 1.0 ns, and sign-off adds +period_ns     | ore_top_1ghz in R17; own virus-  |                                |
+|         | sustained power would come from 800 MHz  |          | from it to every run. The own virus      | power-1ghz                       |                                |
+|         | activity.                                |          | check runs the bench at the              |                                  |                                |
+|         |                                          |          | description's period.                    |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-72   | The bench could not be locked for the    | serious  | Release 1.3 made every window follow the | Bench at 1.0 ns in R17, both 1   | Fixed in release 1.3           |
+|         | grade, since its meeting windows were    |          | clock ratio, and the bench was then      | GHz configurations               | (cfa108d).                     |
+|         | set for the 800 MHz ratio of clk to      |          | locked unchanged.                        |                                  |                                |
+|         | pclk.                                    |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-73   | R16 left 0.24 points of slice            | serious  | The SRAM clock buffers are chosen        | R17 slice: SRAM lag after        | Fixed in 1293b2b.              |
+|         | utilization, and its SRAM clock pins     |          | against the registers' arrival at both   | routing, hold cells and          |                                |
+|         | arrived 19.5 ps after the registers at   |          | corners with all five in place (plan,    | utilization                      |                                |
+|         | FF, which grew hold repair by 0.9        |          | section 16.2).                           |                                  |                                |
+|         | points.                                  |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-74   | The top's worst paths had moved to the   | serious  | Judged on the first 1 GHz layouts (plan, | Five worst paths of each level   | Closed without an RTL change.  |
+|         | release arbiter's target and drain, so a |          | section 16.1). Repair to the 1 GHz       | and flat at each grade in R17    |                                |
+|         | register stage placed from R13's mask    |          | period closed the arbiter's paths, so no |                                  |                                |
+|         | path would miss them.                    |          | register stage was added. The top's      |                                  |                                |
+|         |                                          |          | worst 1 GHz paths in R17 are its ports.  |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-75   | The ports with least slack at 1 GHz are  | minor    | scan_in[13] missed by 1.4 ps with BUFx4f | Port paths in the R17 1 GHz      | Fixed in 282796c.              |
+|         | the top's scan_in in func and            |          | RVT port buffers 141 um from the pins.   | timing                           |                                |
+|         | seq_gnt_ready.                           |          | They are now BUFx12f LVT.                |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-76   | The head copy could be merged with the   | note     | The head copy was not made, since the    | R17 slice timing                 | Not applicable.                |
+|         | head register by synthesis, which would  |          | ready table's paths kept slack at 1 GHz. |                                  |                                |
+|         | bring back the buffer trees.             |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-77   | Scan ports in func given as 50% of their | note     | The constraints give the clk scan ports  | Sign-off port items of           | Fixed in a9332a8.              |
+|         | delay's clock would give chain 35's      |          | 50% of the clk period, and chain 35's    | ore_top_1ghz in R17              |                                |
+|         | ports 5 ns of pclk.                      |          | output keeps the APB budget on pclk.     |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-78   | The release record of R16 came from      | note     | The R17 whole runs wrote the record with | R17 record                       | Fixed with R17.                |
+|         | later runs of the checks that give the   |          | --record (a release run cannot write     |                                  |                                |
+|         | figures.                                 |          | it), and runs/signoff.csv is committed   |                                  |                                |
+|         |                                          |          | from them.                               |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-79   | Three mutants survive (two at the top,   | note     | No test can be added to the locked       | Mutant items in R17              | Open, listed.                  |
+|         | one in the slice), not visible at a      |          | bench. They stay listed, and a test      |                                  |                                |
+|         | port.                                    |          | follows after release 2.0 where one can  |                                  |                                |
+|         |                                          |          | catch them.                              |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+
+9 Review of the 1 GHz Change
+============================
+
+The flow and constraint change of the grade, from release 1.3 to commit
+d70fe18, was reviewed against the requirements and the plan alone. The
+review read the change and the scripts it touches, ran the grade file in a
+Tcl shell for both grades, validated the four configurations and ran
+``make -n`` on the CI and hand-off targets. It ran no flow or sign-off, and
+did not read the RTL, the testbench or the run records. It found the
+budgets right for both grades. Its findings are listed in the following
+table, with the fix made after it.
+
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| Finding | Failing case                             | Severity | Fix or reason                            | Cover                            | Status                         |
++=========+==========================================+==========+==========================================+==================================+================================+
+| DR-80   | The CI's early runs of the slice waited  | serious  | The slice's two early runs wait only for | CI time on the release commit    | Fixed in 282796c.              |
+|         | for the slice's whole back end, since    |          | global placement. The top's still need   | (R17)                            |                                |
+|         | they shared a target with the top's,     |          | the slice's views.                       |                                  |                                |
+|         | whose synthesis reads the routed slice's |          |                                          |                                  |                                |
+|         | views.                                   |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-81   | The flow exported ORE_GRADE to every     | serious  | The grade is passed in each stage's      | make checks in R17; make -n of   | Fixed in e557f21 and f0c7fc4   |
+|         | command, so a reader of the constraints  |          | environment, so a reader without it      | the stages                       | to e831272.                    |
+|         | that forgot the grade silently took 1    |          | stops. The own checks name their grade   |                                  |                                |
+|         | GHz, and no own check covered the 1 GHz  |          | (flat timing, IR sum and virus power at  |                                  |                                |
+|         | grade.                                   |          | each grade, the clock check at 1 GHz).   |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-82   | The flow's drop estimate took the        | minor    | It takes the run of the flow's grade.    | Top final stage in R17           | Fixed in 282796c.              |
+|         | slice's power from the 800 MHz run.      |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-83   | The SRAM clock stage would fail without  | minor    | It stops with the SRAM's name, and       | Slice clock-tree log in R17      | Fixed in e557f21.              |
+|         | naming the SRAM when no tree net is      |          | prints the five lags again with all in   |                                  |                                |
+|         | found, and its printed lags could be     |          | place.                                   |                                  |                                |
+|         | stale after the second pass.             |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-84   | The comment on the wanted SRAM lag       | note     | Comment corrected.                       | Read                             | Fixed in e557f21.              |
+|         | disagreed with the settings (10 ps at    |          |                                          |                                  |                                |
+|         | both corners against 5 and 10).          |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-85   | A failing slice grade skipped both tops, | minor    | A grade's failure leaves the other       | R17 record and release runs      | Fixed in 282796c; the race is  |
+|         | and two --record runs side by side could |          | grade's runs going. A lost row fails the |                                  | caught, not prevented.         |
+|         | lose a row of runs/signoff.csv.          |          | release run's record check, which        |                                  |                                |
+|         |                                          |          | compares every row.                      |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-86   | Hand-off constraints without a grade in  | minor    | Every hand-off SDC carries its grade in  | Hand-off folder of R17           | Fixed in 282796c and d70fe18.  |
+|         | their names held the 800 MHz figures,    |          | its name, and the integration notes say  |                                  |                                |
+|         | which an integrator of release 1.x would |          | which Liberty and SPEF serve both.       |                                  |                                |
+|         | read without noticing the change.        |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-87   | The grade file cited the wrong sections, | minor    | Citation corrected, plan section 16      | Read                             | Fixed in e557f21 and with R17. |
+|         | and the plan had no 1 GHz figures.       |          | added.                                   |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-88   | The grade file's figures were local to   | note     | Set as globals.                          | Tcl shell: a reading at each     | Fixed in e557f21.              |
+|         | the scope that read it, so a reader      |          |                                          | grade in one session, the second |                                |
+|         | evaluating constraints inside a          |          |                                          | inside a procedure (1,250 then   |                                |
+|         | procedure could mix two grades.          |          |                                          | 1,000 ps), and one without the   |                                |
+|         |                                          |          |                                          | grade, which stops               |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-89   | The sign-off procedures that every       | note     | They are an input of every stage that    | make -n                          | Fixed in e557f21.              |
+|         | constraint file sources were an input of |          | reads the constraints.                   |                                  |                                |
+|         | synthesis alone.                         |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+

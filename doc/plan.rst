@@ -21,7 +21,8 @@ Commit", section 3, except that free pool entries are kept in a bit map of
 flops instead of a second list.
 
 The engine is built from eight identical slices and shared top logic in
-ASAP7 and runs at 800 MHz. What is seen at the ports and registers is
+ASAP7 and runs at 800 MHz, or at 1 GHz in its faster grade, from one layout
+(section 16). What is seen at the ports and registers is
 specified in the Samsun-ORE Interface Specification.
 
 The main figures are listed in the following table.
@@ -29,7 +30,7 @@ The main figures are listed in the following table.
 +--------------------+--------------------------------------------------------------+
 | Item               | Value                                                        |
 +====================+==============================================================+
-| Core clock ``clk`` | 1,250 ps (800 MHz)                                           |
+| Core clock ``clk`` | 1,250 ps (800 MHz) or 1,000 ps (1 GHz grade)                 |
 +--------------------+--------------------------------------------------------------+
 | APB clock ``pclk`` | 10 ns, asynchronous to ``clk``                               |
 +--------------------+--------------------------------------------------------------+
@@ -409,8 +410,8 @@ The two clocks are listed in the following table.
 +----------+----------+------------+------------------------------------------------+
 | Clock    | Period   | Shift mode | Use                                            |
 +==========+==========+============+================================================+
-| ``clk``  | 1,250 ps | 10 ns      | core, slices and top, enters at the southwest  |
-|          |          |            | corner                                         |
+| ``clk``  | 1,250 or | 10 ns      | core, slices and top, enters at the southwest  |
+|          | 1,000 ps |            | corner                                         |
 +----------+----------+------------+------------------------------------------------+
 | ``pclk`` | 10 ns    | 10 ns      | APB slave only, asynchronous to ``clk``        |
 +----------+----------+------------+------------------------------------------------+
@@ -942,25 +943,28 @@ The external delays of the ports count from the mean clock arrival at the
 port registers, not from the ``clk`` pin (DR-7). The chip balances its clock
 tree to the block's insertion delay, and the pin to register insertion is
 not charged to the ports. The time left inside the block after the external
-delay and the 35 ps setup uncertainty is given in the following table.
+delay and the 35 ps setup uncertainty is given in the following table for
+both grades (section 16).
 
-+----------------------------+----------------+------------------+
-| Interface                  | External delay | Inside the block |
-+============================+================+==================+
-| Completion                 | 560 ps         | 655 ps           |
-+----------------------------+----------------+------------------+
-| Release                    | 500 ps         | 715 ps           |
-+----------------------------+----------------+------------------+
-| Sequence request           | 625 ps         | 590 ps           |
-+----------------------------+----------------+------------------+
-| Sequence grant             | 680 ps         | 535 ps           |
-+----------------------------+----------------+------------------+
-| APB                        | 4 ns of 10 ns  | 5,965 ps         |
-+----------------------------+----------------+------------------+
-| Scan, ``func`` mode        | 625 ps         | 590 ps           |
-+----------------------------+----------------+------------------+
-| Every port, ``shift`` mode | 4 ns of 10 ns  | 5,965 ps         |
-+----------------------------+----------------+------------------+
++------------------------+---------------+-----------+---------------+-----------+
+| Interface              | External      | Inside,   | External      | Inside, 1 |
+|                        | delay, 800    | 800 MHz   | delay, 1 GHz  | GHz       |
+|                        | MHz           |           |               |           |
++========================+===============+===========+===============+===========+
+| Completion             | 560 ps        | 655 ps    | 448 ps        | 517 ps    |
++------------------------+---------------+-----------+---------------+-----------+
+| Release                | 500 ps        | 715 ps    | 400 ps        | 565 ps    |
++------------------------+---------------+-----------+---------------+-----------+
+| Sequence request       | 625 ps        | 590 ps    | 500 ps        | 465 ps    |
++------------------------+---------------+-----------+---------------+-----------+
+| Sequence grant         | 680 ps        | 535 ps    | 544 ps        | 421 ps    |
++------------------------+---------------+-----------+---------------+-----------+
+| APB                    | 4 ns of 10 ns | 5,965 ps  | 4 ns of 10 ns | 5,965 ps  |
++------------------------+---------------+-----------+---------------+-----------+
+| Scan, func mode        | 625 ps        | 590 ps    | 500 ps        | 465 ps    |
++------------------------+---------------+-----------+---------------+-----------+
+| Every port, shift mode | 4 ns of 10 ns | 5,965 ps  | 4 ns of 10 ns | 5,965 ps  |
++------------------------+---------------+-----------+---------------+-----------+
 
 Every port is registered inside the block, and no ready output depends on a
 valid input in the same cycle, since the budgets leave no room for that
@@ -1365,3 +1369,176 @@ stands in the base layers, and both levels were rebuilt from it in R16.
 
 The sign-off verdicts and the open items are kept in the README and in
 ``tb/pending``, the one list of open items of every configuration.
+
+16 Speed Grades
+===============
+
+Release 2.0 adds a 1 GHz grade of the block for a later chip. One layout of
+each level is built for 1 GHz and signed off at both grades, in the same
+outline, pins, bumps and supply grid as release 1.x, so a part of either
+grade drops into the floorplan of release 1.x. The RTL is that of release
+1.3. The grades differ in the figures of the following table. Everything
+else, including uncertainty, OCV, corners, insertion and skew limits, the
+SLVT bound, the slice utilization window, latency and throughput, is the
+same.
+
++-------------------------------------+---------------+---------------+
+| Figure                              | 800 MHz       | 1 GHz         |
++=====================================+===============+===============+
+| ``clk`` period                      | 1,250 ps      | 1,000 ps      |
++-------------------------------------+---------------+---------------+
+| Completion ports (44.8%)            | 560 ps        | 448 ps        |
++-------------------------------------+---------------+---------------+
+| Release ports (40%)                 | 500 ps        | 400 ps        |
++-------------------------------------+---------------+---------------+
+| Sequence request, scan in ``func``  | 625 ps        | 500 ps        |
+| (50%)                               |               |               |
++-------------------------------------+---------------+---------------+
+| Sequence grant (54.4%)              | 680 ps        | 544 ps        |
++-------------------------------------+---------------+---------------+
+| Slice ports (50%)                   | 625 ps        | 500 ps        |
++-------------------------------------+---------------+---------------+
+| APB                                 | 4 ns of 10 ns | 4 ns of 10 ns |
++-------------------------------------+---------------+---------------+
+| Crossing and reset bound            | 1,250 ps      | 1,000 ps      |
++-------------------------------------+---------------+---------------+
+| SRAM accessed every cycle, idle     | 3.0, 0.2 mW   | 3.75, 0.2 mW  |
++-------------------------------------+---------------+---------------+
+| IR share at virus power, slice, top | 0.6%, 1.8%    | 0.8%, 1.6%    |
++-------------------------------------+---------------+---------------+
+
+The port budgets keep their share of the period, because the logic on the
+chip's side of a port runs on the same clock. The time left inside the block
+is then shorter at 1 GHz for every port, so a layout that meets 1 GHz meets
+the 800 MHz budgets too. The constraints of both levels and both modes take
+the period and the budgets from one file (constraints/ore_grade.tcl), which
+reads the grade from the variable ``ORE_GRADE``. The layout is built with
+the 1 GHz constraints, and each sign-off configuration sets the grade of
+its constraints. The hand-off views carry the constraints of both grades;
+the netlist, Liberty, LEF, GDS and SPEF are those of the one layout.
+
+The testbench and the reference model are those of release 1.3 and are not
+changed for the grade. The sign-off runs each grade's bench at the grade's
+period, so the 1 GHz virus and sustained power come from 1 GHz activity. An
+SRAM access costs the same energy at either clock, so an SRAM accessed every
+cycle is booked at 3.75 mW at 1 GHz.
+
+16.1 Closure
+------------
+
+Release 1.3's layouts, timed at 1,000 ps, missed setup by about 71 ps in the
+slice, 152 ps at the top and 169 ps flat. These figures take the slacks of
+R16 at 1,250 ps less 250 ps, with the cells of an 800 MHz repair. The plan
+was to change the RTL first where a 1 GHz report named the path (a copy of
+the release walk's head for the ready table, a register stage in the release
+arbiter), then threshold swaps, then layout. The first 1 GHz layouts (R17)
+closed without any RTL change, because timing repair at every stage works
+to the 1 GHz period. The named paths kept the slacks of the following table
+(timed at SS with the routed parasitics and the 1 GHz constraints in a
+timing session of the project's own, R17; the sign-off's figures for the
+same layouts run about 20 ps lower on the top's ports).
+
++--------------------------------------+--------+-----------------------------+------------------------------+
+| Path                                 | Level  | R16 at 1,000 ps (estimate)  | R17 at 1,000 ps              |
++======================================+========+=============================+==============================+
+| Release walk head to ready table     | slice  | -71 ps                      | +86.7 ps                     |
++--------------------------------------+--------+-----------------------------+------------------------------+
+| Completion beat to bank write        | slice  |                             | +59.0 ps, the slice's worst  |
++--------------------------------------+--------+-----------------------------+------------------------------+
+| Arbiter lane state to target_q       | top    | -152 ps                     | +130.1 ps                    |
++--------------------------------------+--------+-----------------------------+------------------------------+
+| Arbiter select to drain_q            | top    | -130 ps                     | +66.3 ps                     |
++--------------------------------------+--------+-----------------------------+------------------------------+
+| rel0_ready to mask_q                 | top    |                             | +55.8 ps                     |
++--------------------------------------+--------+-----------------------------+------------------------------+
+| seq_gnt_ready to the grant readies   | top    | +12 ps                      | +49.2 ps                     |
++--------------------------------------+--------+-----------------------------+------------------------------+
+| seq_req_valid to the input skid      | top    |                             | +50.1 ps                     |
++--------------------------------------+--------+-----------------------------+------------------------------+
+| scan_in[13] to slice 3, func         | top    | +1 ps                       | +65.7 ps                     |
++--------------------------------------+--------+-----------------------------+------------------------------+
+| Slice 3 to scan_out[12], func        | top    |                             | +70.9 ps                     |
++--------------------------------------+--------+-----------------------------+------------------------------+
+
+Two changes were made in the top's layout, each from a sign-off path at
+1 GHz. Hold repair had turned the port buffer of ``seq_gnt_ready`` into a
+delay cell of 108 ps, which left its path to the grant readies 1.6 ps. The
+buffer is now a fixed LVT buffer, and hold is mended on the branches to the
+late-clocked registers. The scan port buffers stand at the spine, 141 um
+from their pins, and ``scan_in[13]`` then missed by 1.4 ps, so they are
+``BUFx12f`` in LVT. The RTL changes were not made. The head copy would cost 96 scan
+flops (about 0.5 points of slice utilization) and lengthen the slice chains
+from 1,371 to 1,395 flops. It stays the first change if a later grade or
+corner misses on the ready table.
+
+Synthesis maps to LVT and RVT only. Timing repair may take SLVT, which it
+does only on paths that still miss after sizing, so the SLVT share is that
+of the repair: 2.5% in the slice and 5.7% at the top (R17, against 3.2% and
+1.6% in R16, whose synthesis took SLVT too). The threshold flavours share one footprint, so the
+share costs no area. At TT the slice's SLVT cells leak 22.0 uW more than
+their LVT twins would, and the top's 41.9 uW more, against 31 mW and 263 mW
+of power at 800 MHz.
+
+16.2 SRAM Clocks
+----------------
+
+Each SRAM clock pin has a buffer beside it (section 9), fed from the net of
+the tree that brings the pin closest to the registers' mean arrival. R16
+chose the net at the slow corner alone, and all five buffers went onto one
+leaf net. Their long wires slow down less than buffers from SS to FF, so
+the SRAMs arrived 19.5 ps after the registers at FF after routing, and hold
+repair into the SRAM inputs grew from 3,172 cells (R13) to 3,713 (R16),
+0.9 points of utilization. The buffers are now chosen against both corners,
+with all five in place, in two passes. The wanted lag before routing is
+5 ps at SS and 10 ps at FF, because routed wires bring the SRAM pins about
+10 ps earlier than the placement estimate. The outcome is given in the
+following table.
+
++------------------------------------------------+----------+----------+-----------+
+| Figure                                         | R13      | R16      | R17       |
++================================================+==========+==========+===========+
+| SRAM clock after the registers at FF, routed   | 1.3 ps   | 19.5 ps  | 3.5 ps    |
++------------------------------------------------+----------+----------+-----------+
+| SRAM clock after the registers at SS, routed   |          | 3 ps     | -10.4 ps  |
++------------------------------------------------+----------+----------+-----------+
+| Hold cells in the slice                        | 3,172    | 3,713    | 2,969     |
++------------------------------------------------+----------+----------+-----------+
+| Slice utilization after routing                | 53.7%    | 54.8%    | 53.7%     |
++------------------------------------------------+----------+----------+-----------+
+
+The utilization window of 54% plus or minus 1 in the same outline is held
+with 1.3 points to spare. The head copy would take 0.5 of them.
+
+16.3 Results
+------------
+
+Both layouts were signed off at both grades in R17. The figures that differ
+between the grades are given in the following table. Insertion, skew,
+utilization, cells and throughput are the same at both grades and are given
+in section 15.
+
++------------------------------+----------------------------+----------------------------+---------------+
+| Figure                       | 800 MHz                    | 1 GHz                      | Source        |
++==============================+============================+============================+===============+
+| Slice setup at SS, hold at   | +192.7 ps, +8.5 ps         | +65.4 ps, +8.5 ps          | sign-off      |
+| FF                           |                            |                            |               |
++------------------------------+----------------------------+----------------------------+---------------+
+| Top setup at SS, hold at FF  | +142.1 ps, +16.9 ps        | +28.1 ps, +16.9 ps         | sign-off      |
++------------------------------+----------------------------+----------------------------+---------------+
+| Flat setup at SS, hold at FF | +157.8 ps, +8.8 ps         | +43.8 ps, +8.8 ps          | own check     |
++------------------------------+----------------------------+----------------------------+---------------+
+| Slice virus power            | 31.15 mW                   | 38.70 mW                   | sign-off, TT  |
++------------------------------+----------------------------+----------------------------+---------------+
+| Top virus power, slices      | 263.2 mW                   | 326.4 mW                   | sign-off, TT  |
+| included                     |                            |                            |               |
++------------------------------+----------------------------+----------------------------+---------------+
+| Slice IR at the virus power, | 0.45%, 0.24% (limit 0.6%)  | 0.56%, 0.31% (limit 0.8%)  | sign-off      |
+| VDD and VSS                  |                            |                            |               |
++------------------------------+----------------------------+----------------------------+---------------+
+| Top IR at the virus power,   | 0.68%, 0.73% (limit 1.8%)  | 0.83%, 0.91% (limit 1.6%)  | sign-off      |
+| VDD and VSS                  |                            |                            |               |
++------------------------------+----------------------------+----------------------------+---------------+
+| IR of both levels at 1.25    | 1.41%, 1.22%               | 1.74%, 1.51%               | own check     |
+| times the virus power, VDD   |                            |                            |               |
+| and VSS                      |                            |                            |               |
++------------------------------+----------------------------+----------------------------+---------------+
