@@ -657,10 +657,14 @@ that covers it.
 |         | figures.                                 |          | it), and runs/signoff.csv is committed   |                                  |                                |
 |         |                                          |          | from them.                               |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
-| DR-79   | Three mutants survive (two at the top,   | note     | No test can be added to the locked       | Mutant items in R17              | Open, listed.                  |
-|         | one in the slice), not visible at a      |          | bench. They stay listed, and a test      |                                  |                                |
+| DR-79   | Three mutants survive (two at the top,   | note     | No test can be added to the locked       | Mutant items in R17 at both      | Open, listed.                  |
+|         | one in the slice), not visible at a      |          | bench. They stay listed, and a test      | grades                           |                                |
 |         | port.                                    |          | follows after release 2.0 where one can  |                                  |                                |
-|         |                                          |          | catch them.                              |                                  |                                |
+|         |                                          |          | catch them. At 1 GHz a fourth, in the    |                                  |                                |
+|         |                                          |          | slice, survives: the completion port's   |                                  |                                |
+|         |                                          |          | head bit 44 held at 0 in the front       |                                  |                                |
+|         |                                          |          | head's multiplexer, which the bench      |                                  |                                |
+|         |                                          |          | catches at 1.25 ns.                      |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
 
 9 Review of the 1 GHz Change

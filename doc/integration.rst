@@ -8,10 +8,11 @@ Samsun-ORE Integration Notes
 Samsun-ORE is delivered as one hard block, ``ore_top``, of 453.6 x 330.48 um
 (149,906 um2, R11) in ASAP7. It holds eight placed copies of the hardened
 slice ``ore_slice``, and each slice holds five ``fakeram_256x128`` SRAMs. The
-core clock ``clk`` runs at 1,250 ps (800 MHz) and the APB clock ``pclk`` at
-10 ns. The ports, registers and behaviour are specified in the Samsun-ORE
-Interface Specification, and the floorplan, clocking and power grid in the
-Samsun-ORE Ordered-Release Engine specification.
+core clock ``clk`` runs at 1,250 ps (800 MHz) or, in the 1 GHz grade, at
+1,000 ps, and the APB clock ``pclk`` at 10 ns. The ports, registers and
+behaviour are specified in the Samsun-ORE Interface Specification, and the
+floorplan, clocking and power grid in the Samsun-ORE Ordered-Release Engine
+specification.
 
 The views were read on the layouts of run R11, and figures marked R11 were
 measured on them. The release run R12 rebuilt both levels from a clean
@@ -26,6 +27,12 @@ bumps and grid. Its views were made by the same targets and signed off,
 but not read again as a whole in the integrator's tools. Figures marked
 R16 were measured on them, and the run records give the rest of R16's
 figures.
+
+Release 2.0 (R17) rebuilt both levels with the 1 GHz constraints in the
+same outline, pins, bumps and grid, and signed each layout off at both
+grades. Its views were made by the same targets, with the constraints of
+both grades, but not read again as a whole in the integrator's tools.
+Figures marked R17 were measured on them.
 
 2 Views
 =======
@@ -203,7 +210,8 @@ SS it leaves 40.6 ps of the 1,250 ps period.
 low, can be asserted at any time and for any length, and are released inside
 the block through a two-flop synchronizer in their own clock. Both clocks
 must run while their reset is asserted. Only the wire delay of the two
-ports is bounded, at 1,250 ps, and they have no hold check.
+ports is bounded, at one core period (1,250 ps, or 1,000 ps at 1 GHz), and
+they have no hold check.
 
 What a reset of one domain alone does is given in the following table,
 after the Samsun-ORE Interface Specification, section 9.
@@ -285,8 +293,8 @@ every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
 
 In ``func`` mode ``scan_en`` is held at 0. It also reaches the ``pclk``
 registers, so it carries 4 ns against ``pclk`` beside its ``clk`` delay.
-Paths between ``clk`` and ``pclk`` are bounded at 1,250 ps without clock
-latency and have no hold check, because two-flop synchronizers take them.
+Paths between ``clk`` and ``pclk`` are bounded at one core period (1,250
+ps, or 1,000 ps at 1 GHz) without clock latency and have no hold check, because two-flop synchronizers take them.
 In ``shift`` mode ``scan_en`` is held at 1, both clocks run at 10 ns in
 phase, and paths from ``pclk`` to ``clk`` are not timed.
 
@@ -654,6 +662,12 @@ following table, each with its figure and run.
 | with its reset input held at |                                        |          |
 | 0                            |                                        |          |
 +------------------------------+----------------------------------------+----------+
+| Slice mutant that the bench  | the completion port's head pointer bit | R17      |
+| catches at 1.25 ns and not   | 44 held at 0 in the front head's       |          |
+| at 1.0 ns                    | multiplexer (28 of 30 at 1 GHz, 29 of  |          |
+|                              | 30 at 800 MHz); the bench is locked    |          |
+|                              | for the grade, so no test was added    |          |
++------------------------------+----------------------------------------+----------+
 | ASAP7 has no LVS deck        | sign-off traced the metal and vias of  | R12      |
 |                              | the GDS to the cells' pins, with the   |          |
 |                              | SRAMs as black boxes with their LEF    |          |
@@ -666,7 +680,8 @@ following table, each with its figure and run.
 |                              | corner                                 |          |
 +------------------------------+----------------------------------------+----------+
 | SRAM power booked high       | Liberty power plus 3.0 mW, 5.3 mW a    | R09, R11 |
-|                              | macro against 3.0 mW                   |          |
+|                              | macro against 3.0 mW, and plus 3.75 mW |          |
+|                              | at 1 GHz                               |          |
 +------------------------------+----------------------------------------+----------+
 | Virus below every bank every | bank duty 0.182, 7.3 of 40 macros a    | bench    |
 | cycle                        | cycle, while the drop books all 40     |          |
@@ -679,14 +694,6 @@ following table, each with its figure and run.
 +------------------------------+----------------------------------------+----------+
 | No spare flops in the SRAM   | a channel register takes flops from a  | R16      |
 | channels                     | band group up to about 98 um away      |          |
-+------------------------------+----------------------------------------+----------+
-| Slice utilization headroom   | 54.8%, 0.24 points (about 18 um2 of    | R16      |
-|                              | cells) below the window's top          |          |
-+------------------------------+----------------------------------------+----------+
-| SRAM clocks late at FF       | all five SRAM clock buffers on one     | R16      |
-|                              | leaf net, 19.5 ps after the registers' |          |
-|                              | mean at FF, which adds hold cells on   |          |
-|                              | the SRAM inputs                        |          |
 +------------------------------+----------------------------------------+----------+
 | Decap leakage not counted    | the kit has no Liberty view of the     | R13      |
 |                              | decap cells                            |          |

@@ -1312,60 +1312,55 @@ test suite from the freeze on. The one change since is the register
 
 Figures from the flow are named by their run (R01, R02 and so on) in the
 run list, and figures not so named are plan values or estimates. The main
-measured figures are given in the following table.
+measured figures are given in the following table. Those of each grade are
+given in section 16.3.
 
-+------------------------------------+------------------+------------------------+
-| Figure                             | Value            | Source                 |
-+====================================+==================+========================+
-| Slice cells after synthesis        | 19,521, and 264  | R16                    |
-|                                    | spares in layout |                        |
-+------------------------------------+------------------+------------------------+
-| Top cells after synthesis          | 17,135, and 805  | R16                    |
-|                                    | spares in layout |                        |
-+------------------------------------+------------------+------------------------+
-| Slice outline                      | 107.568 x 140.40 | R16                    |
-|                                    | um               |                        |
-+------------------------------------+------------------+------------------------+
-| Die                                | 453.6 x 330.48   | R16                    |
-|                                    | um, 1.373:1      |                        |
-+------------------------------------+------------------+------------------------+
-| Slice utilization after routing    | 54.8%            | R16, own check         |
-+------------------------------------+------------------+------------------------+
-| Slice setup and hold slack         | +178.5 ps SS,    | R16, sign-off          |
-|                                    | +10.1 ps FF      |                        |
-+------------------------------------+------------------+------------------------+
-| Top setup and hold slack           | +98.3 ps SS,     | R16, sign-off          |
-|                                    | +16.5 ps FF      |                        |
-+------------------------------------+------------------+------------------------+
-| Flat setup and hold slack          | +81.1 ps SS,     | R16, own check         |
-|                                    | +10.6 ps FF      |                        |
-+------------------------------------+------------------+------------------------+
-| Slice IR at the virus power        | 0.50% VDD,       | R16, sign-off          |
-|                                    | 0.33% VSS        |                        |
-+------------------------------------+------------------+------------------------+
-| Top IR at the virus power          | 0.70% VDD,       | R16, sign-off          |
-|                                    | 0.73% VSS        |                        |
-+------------------------------------+------------------+------------------------+
-| IR of both levels at 1.25 times    | 1.50% VDD,       | R16, own check         |
-| the virus power                    | 1.33% VSS        |                        |
-+------------------------------------+------------------+------------------------+
-| Scan chains                        | slice 1,371, top | R16, own check         |
-|                                    | 1,290 to 1,291   |                        |
-|                                    | flops            |                        |
-+------------------------------------+------------------+------------------------+
-| ``completions_per_cycle``          | 4.000            | testbench              |
-+------------------------------------+------------------+------------------------+
-| ``releases_per_cycle``             | 4.000            | testbench              |
-+------------------------------------+------------------+------------------------+
-| ``empty_latency_cycles``           | 11               | testbench              |
-+------------------------------------+------------------+------------------------+
-| Lines and branches covered         | 100% and 100%    | R16, sign-off          |
-+------------------------------------+------------------+------------------------+
++------------------------------------+------------------------------------+------------------+
+| Figure                             | Value                              | Source           |
++====================================+====================================+==================+
+| Slice cells after synthesis        | 19,891, and 264 spares in layout   | R17              |
++------------------------------------+------------------------------------+------------------+
+| Top cells after synthesis          | 17,080, and 805 spares in layout   | R17              |
++------------------------------------+------------------------------------+------------------+
+| Slice outline                      | 107.568 x 140.40 um                | R17              |
++------------------------------------+------------------------------------+------------------+
+| Die                                | 453.6 x 330.48 um, 1.373:1         | R17              |
++------------------------------------+------------------------------------+------------------+
+| Slice utilization after routing    | 53.7%                              | R17, own check   |
++------------------------------------+------------------------------------+------------------+
+| Slice setup and hold slack, 800    | +192.7 and +65.4 ps SS, +8.5 ps FF | R17, sign-off    |
+| MHz and 1 GHz                      |                                    |                  |
++------------------------------------+------------------------------------+------------------+
+| Top setup and hold slack, 800 MHz  | +142.1 and +28.1 ps SS, +16.9 ps   | R17, sign-off    |
+| and 1 GHz                          | FF                                 |                  |
++------------------------------------+------------------------------------+------------------+
+| Flat setup and hold slack, 800 MHz | +157.8 and +43.8 ps SS, +8.8 ps FF | R17, own check   |
+| and 1 GHz                          |                                    |                  |
++------------------------------------+------------------------------------+------------------+
+| Clock insertion and skew, flat     | 474 ps, 72 ps at SS                | R17, own check   |
++------------------------------------+------------------------------------+------------------+
+| IR of both levels at 1.25 times    | 1.41% and 1.74% VDD, 1.22% and     | R17, own check   |
+| the virus power, 800 MHz and 1 GHz | 1.51% VSS                          |                  |
++------------------------------------+------------------------------------+------------------+
+| Scan chains                        | slice 1,371, top 1,290 to 1,291    | R17, own check   |
+|                                    | flops                              |                  |
++------------------------------------+------------------------------------+------------------+
+| completions_per_cycle              | 4.000                              | testbench        |
++------------------------------------+------------------------------------+------------------+
+| releases_per_cycle                 | 4.000                              | testbench        |
++------------------------------------+------------------------------------+------------------+
+| empty_latency_cycles               | 11                                 | testbench        |
++------------------------------------+------------------------------------+------------------+
+| Lines and branches covered         | 100% and 100%                      | R17, sign-off    |
++------------------------------------+------------------------------------+------------------+
 
 Release 1.2 added the register ``PARITY_SLICES`` as a metal-only ECO on
 the routed top of release 1.1 (R14), built from commit 65a5aea. Release 1.3
 takes the register into the RTL, the model and the testbench, so that it
 stands in the base layers, and both levels were rebuilt from it in R16.
+Release 2.0 adds the 1 GHz grade (section 16) with no RTL change, and both
+levels were rebuilt with the 1 GHz constraints and signed off at both
+grades in R17.
 
 The sign-off verdicts and the open items are kept in the README and in
 ``tb/pending``, the one list of open items of every configuration.
@@ -1473,10 +1468,10 @@ corner misses on the ready table.
 
 Synthesis maps to LVT and RVT only. Timing repair may take SLVT, which it
 does only on paths that still miss after sizing, so the SLVT share is that
-of the repair: 2.5% in the slice and 5.7% at the top (R17, against 3.2% and
+of the repair: 2.5% in the slice and 4.1% at the top (R17, against 3.2% and
 1.6% in R16, whose synthesis took SLVT too). The threshold flavours share one footprint, so the
 share costs no area. At TT the slice's SLVT cells leak 22.0 uW more than
-their LVT twins would, and the top's 41.9 uW more, against 31 mW and 263 mW
+their LVT twins would, and the top's 36.2 uW more, against 31 mW and 263 mW
 of power at 800 MHz.
 
 16.2 SRAM Clocks
