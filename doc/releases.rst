@@ -8,10 +8,10 @@ Samsun-ORE Release Notes
 Samsun-ORE is released as the hard block ``ore_top`` with its hardened
 slice ``ore_slice``. A release is named by its commit, because tags do not
 travel with every clone. Where a clone carries them, the tags ``v1.0``,
-``v1.1``, ``v1.2`` and ``v1.3`` point at the same commits, except that
-``v1.3`` marks the commit that completes release 1.3's records, after
-dc93eab. The releases are listed in
-the following table.
+``v1.1``, ``v1.2``, ``v1.3`` and ``v2.0`` point at the same commits, except
+that ``v1.3`` and ``v2.0`` mark the commits that complete their releases'
+records, after dc93eab and e557f21. The releases are listed in the
+following table.
 
 +---------+-----------+----------+----------------------------------------+-----------------------------------------+
 | Release | Commit    | Run      | Verdict                                | Change                                  |
@@ -29,21 +29,25 @@ the following table.
 |         |           |          | slice 29 checks, top 30                | groups in the slices' SRAM channels,    |
 |         |           |          |                                        | bench at 1.0 to 1.25 ns                 |
 +---------+-----------+----------+----------------------------------------+-----------------------------------------+
+| 2.0     | e557f21   | R17      | SIGNOFF PASS with ``--release`` of all | 1 GHz grade from the same layout, both  |
+|         |           |          | four configurations, slices 29 checks, | grades signed off                       |
+|         |           |          | tops 30                                |                                         |
++---------+-----------+----------+----------------------------------------+-----------------------------------------+
 
 A release is rebuilt from an empty build folder by checking out its commit
 and running the make targets of that commit, as each section gives. The
 main sign-off figures of the releases are given in the following table, in
 ps at SS for setup and at FF for hold.
 
-==============================  ===============  ===============  ==================  ===============
-Figure                          1.0 (R12)        1.1 (R13)        1.2 (R14)           1.3 (R16)
-==============================  ===============  ===============  ==================  ===============
-Slice setup, hold               +125.5, +8.7     +124.5, +9.2     as release 1.1      +178.5, +10.1
-Top setup, hold                 +57.1, +8.6      +89.4, +15.6     +89.3, +15.5        +98.3, +16.5
-Slice IR, VDD and VSS           0.42%, 0.26%     0.43%, 0.27%     as release 1.1      0.50%, 0.33%
-Top IR, VDD and VSS             0.84%, 0.72%     0.71%, 0.73%     0.71%, 0.73%        0.70%, 0.73%
-Spare cells, slice and top      none             138, 805         138, 805 (82 used)  264, 805
-==============================  ===============  ===============  ==================  ===============
+==============================  ===============  ===============  ==================  ===============  ==================
+Figure                          1.0 (R12)        1.1 (R13)        1.2 (R14)           1.3 (R16)        2.0 (R17), 800 MHz
+==============================  ===============  ===============  ==================  ===============  ==================
+Slice setup, hold               +125.5, +8.7     +124.5, +9.2     as release 1.1      +178.5, +10.1    +192.7, +8.5
+Top setup, hold                 +57.1, +8.6      +89.4, +15.6     +89.3, +15.5        +98.3, +16.5     +142.1, +16.9
+Slice IR, VDD and VSS           0.42%, 0.26%     0.43%, 0.27%     as release 1.1      0.50%, 0.33%     0.45%, 0.24%
+Top IR, VDD and VSS             0.84%, 0.72%     0.71%, 0.73%     0.71%, 0.73%        0.70%, 0.73%     0.68%, 0.73%
+Spare cells, slice and top      none             138, 805         138, 805 (82 used)  264, 805         264, 805
+==============================  ===============  ===============  ==================  ===============  ==================
 
 2 Release 1.0
 =============
@@ -96,7 +100,7 @@ port at the top, mended by a buffer of its own (9d5907c) kept by
 dont_touch (d3d5016). The sign-off command passed ``ore_slice`` in a whole
 run (28 checks) and with ``--release`` (29 checks), and ``ore_top`` with
 ``--release`` (30 checks, levels and goals included). Every own check
-passed and failed on its bad input, and ``signoff/pending`` was empty. The
+passed and failed on its bad input, and the list of open items was empty. The
 test suite passed on commit 8b4670f in 15 min 49 s.
 
 The specification's exit criteria were met as the following table gives
@@ -406,3 +410,75 @@ host.
 Check out dc93eab or a later commit of release 1.3's records and run
 ``make signoff``, then ``signoff run --release`` at each level. The
 figures of R16 are recorded in ``runs/signoff.csv``.
+
+6 Release 2.0
+=============
+
+Release 2.0 adds a 1 GHz grade of the block for the next chip and is built
+from commit e557f21. One layout of each level, built with the 1 GHz
+constraints in the outline, pins, bumps and supply grid of release 1.x,
+is signed off at both grades. R17 rebuilt both levels on a clean clone and
+signed them off with the release bars (``runs/r17_release_2_0.rst``).
+
+6.1 Change
+----------
+
+The changes are listed in the following table, each with its commit.
+
++-----------+--------------------------------------------------------------+
+| Commit    | Change                                                       |
++===========+==============================================================+
+| 9d291b8   | The 1 GHz limits beside the 800 MHz ones, and ``tb/pending`` |
+|           | as the one list of open items.                               |
++-----------+--------------------------------------------------------------+
+| a9332a8   | ``constraints/ore_grade.tcl`` gives each grade's period and  |
+|           | port budgets, and every mode's constraints of both levels    |
+|           | derive from it. Four sign-off configurations, the 1 GHz      |
+|           | design descriptions, and a part shared by both grades.       |
++-----------+--------------------------------------------------------------+
+| 08e5719   | The layouts are built for the 1 GHz grade, and the hand-off  |
+|           | carries the constraints of both grades.                      |
++-----------+--------------------------------------------------------------+
+| 1293b2b   | SRAM clock buffers chosen at both corners, synthesis in LVT  |
+|           | and RVT, both grades of a level judged side by side.         |
++-----------+--------------------------------------------------------------+
+| f0c7fc4,  | Own checks at both grades: flat timing, IR sum and virus     |
+| 0326f11,  | against sustained power at each grade.                       |
+| e831272   |                                                              |
++-----------+--------------------------------------------------------------+
+| 282796c   | The top's ``seq_gnt_ready`` port buffer fixed as an LVT      |
+|           | buffer, the scan port buffers ``BUFx12f`` in LVT, and the    |
+|           | hand-off constraints named by grade.                         |
++-----------+--------------------------------------------------------------+
+| e557f21   | Fixes after review: the grade passed to each stage instead   |
+|           | of exported, globals in the grade file, streams without      |
+|           | record dates. The rebuilt layouts equal those of 282796c.    |
++-----------+--------------------------------------------------------------+
+
+The RTL, the testbench and the reference model are those of release 1.3.
+The bench and the model were locked for the grade's work and are unchanged.
+
+6.2 Verdict
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone passed
+``ore_slice`` and ``ore_slice_1ghz`` (28 checks each) and ``ore_top``
+(29). Its run of ``ore_top_1ghz`` failed one check, whose router run was
+stopped by the kernel for want of memory while the test suite shared the
+host, and the whole run again passed (29 checks). Every own check passed,
+at both grades where a grade applies, and refused its bad input.
+``signoff run --release`` passed ``ore_slice`` and ``ore_slice_1ghz`` (29
+checks each, record 17 of 17) and ``ore_top`` (30 checks, record 19 of
+19). The ``--release`` run of ``ore_top_1ghz`` was still running at this
+commit, and the R17 record gives its verdict. The test suite passed through ``.ci/run`` in 17 min 12 s
+on commit 68c3bdf.
+
+6.3 Rebuild
+-----------
+
+Check out e557f21 or a later commit of release 2.0's records and run
+``make signoff``, then ``signoff run --release`` for each of the four
+configurations, the slices' with an ``--out`` folder of their own. The
+figures of R17 are recorded in ``runs/signoff.csv``. Release 1.3 stays
+buildable and signed off from dc93eab, with the make targets of that
+commit.

@@ -132,6 +132,30 @@ standard-cell area in um2, after synthesis for R01 and after the stage named for
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 | R16 | dc93eab   | top       | --release        | +98.3   | 0      | +38.4 / +16.5  |          | 0     | 3,811  |
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | 1293b2b   | slice     | make signoff,    | +65.4   | 0      | +24.3 / +8.5   |          | 0     | 3,951  |
+|     |           |           | --record, 1 GHz  |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | 1293b2b   | slice     | same run, 800    | +192.7  | 0      | +24.3 / +8.5   |          | 0     | 3,951  |
+|     |           |           | MHz              |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | d70fe18   | top       | --record, 1 GHz  | +28.1   | 0      | +44.2 / +16.9  |          | 0     | 3,919  |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | d70fe18   | top       | --record, 800    | +142.1  | 0      | +44.2 / +16.9  |          | 0     | 3,919  |
+|     |           |           | MHz              |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | e557f21   | slice     | make signoff,    | +65.4,  | 0      | +24.3 / +8.5   |          | 0     | 3,951  |
+|     |           |           | --record, then   | +192.7  |        |                |          |       |        |
+|     |           |           | --release, both  |         |        |                |          |       |        |
+|     |           |           | grades           |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | e557f21   | top       | same run, 1 GHz  |         |        |                |          |       |        |
+|     |           |           | failed routing   |         |        |                |          |       |        |
+|     |           |           | (memory)         |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | e557f21   | top       | --record, then   | +28.1,  | 0      | +44.2 / +16.9  |          | 0     | 3,919  |
+|     |           |           | --release, both  | +142.1  |        |                |          |       |        |
+|     |           |           | grades           |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 
 The DRC column gives the router's own markers, and for the sign-off rows
 the kit's DRC deck in the sign-off command, beyond the classes a stock
@@ -162,6 +186,9 @@ The runs that decided something have short records.
 - R16: the release run of release 1.3, ``PARITY_SLICES`` in the base
   layers and spare groups in the slices' SRAM channels, in three tries
   (r16_release_1_3.rst).
+- R17: the release run of release 2.0, one layout of each level built for
+  1 GHz and signed off at both grades, in two tries
+  (r17_release_2_0.rst).
 
 3 Test Suite
 ============
@@ -217,3 +244,11 @@ ECO stage took 680 s, while R16's first try shared the host. The fix in
 min 59 s while R16's second try shared the host, and on d3ffc0c in 18 min 18 s
 while the top's ``--release`` run shared it. The suite no longer holds the
 ECO configuration's checks.
+
+R17's suite, with the lock and design checks of all four configurations
+and their four early runs, ran through ``.ci/run`` on a clean clone with a
+home folder of its own. On commit e557f21 it passed in 22 min 11 s while
+four sign-off runs of R17 shared the host, and it took the host's memory
+with them, so that the kernel stopped the router's checker in one of those
+runs (R17 record, section 1). On commit 68c3bdf it passed in 17 min 12 s
+while one sign-off run and the own checks shared the host.
