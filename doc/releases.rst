@@ -468,10 +468,9 @@ stopped by the kernel for want of memory while the test suite shared the
 host, and the whole run again passed (29 checks). Every own check passed,
 at both grades where a grade applies, and refused its bad input.
 ``signoff run --release`` passed ``ore_slice`` and ``ore_slice_1ghz`` (29
-checks each, record 17 of 17) and ``ore_top`` (30 checks, record 19 of
-19). The ``--release`` run of ``ore_top_1ghz`` was still running at this
-commit, and the R17 record gives its verdict. The test suite passed through ``.ci/run`` in 17 min 12 s
-on commit 68c3bdf.
+checks each, record 17 of 17), and ``ore_top`` and ``ore_top_1ghz`` (30
+checks each, record 19 of 19). The test suite passed through ``.ci/run``
+in 17 min 12 s on commit 68c3bdf.
 
 6.3 Rebuild
 -----------

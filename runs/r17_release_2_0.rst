@@ -32,9 +32,9 @@ tries, given in the following table.
 |      |            | clone and empty build, 157 min, exit 2:        | the top's first half hour, beside four     |
 |      |            | ore_slice, ore_slice_1ghz and ore_top SIGNOFF  | sign-off runs, and the kernel killed the   |
 |      |            | PASS; ore_top_1ghz SIGNOFF FAIL, its routing   | router's checker for want of memory.       |
-|      |            | check's rule run killed by the host's memory   | Nothing was changed; the rerun had the     |
-|      |            | guard; every own check passed but the 1 GHz IR | host with two sign-off runs.               |
-|      |            | sum, which found no top report, and every bad  |                                            |
+|      |            | check's rule run killed by the host's memory   | Nothing was changed. The rerun shared the  |
+|      |            | guard; every own check passed but the 1 GHz IR | host with one other sign-off run and the   |
+|      |            | sum, which found no top report, and every bad  | own checks, without the test suite.        |
 |      |            | input was refused. ore_top_1ghz was run again  |                                            |
 |      |            | whole with --record, the own checks again, and |                                            |
 |      |            | --release of all four followed.                |                                            |
@@ -80,10 +80,8 @@ table.
 | ore_top          | --release                            | 30         | frozen, antenna, rebuilt,      |
 |                  |                                      |            | faults                         |
 +------------------+--------------------------------------+------------+--------------------------------+
-| ore_top_1ghz     | --release                            | running    |                                |
-|                  |                                      | when this  |                                |
-|                  |                                      | record was |                                |
-|                  |                                      | written    |                                |
+| ore_top_1ghz     | --release                            | 30         | frozen, antenna, rebuilt,      |
+|                  |                                      |            | faults                         |
 +------------------+--------------------------------------+------------+--------------------------------+
 
 The lock check compared the limits, the testbench and the model with the
@@ -106,6 +104,11 @@ tops' runs still read the recorded ones. The last lines of the
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS ore_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  drc          3 of 3 items passed, 4990 s                   (ore_top_1ghz, --release)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ore_top_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 3 Closure at 1 GHz
 ==================
@@ -131,31 +134,31 @@ took that path to +28.1 ps. The scan port buffers are ``BUFx12f`` in LVT.
 Each level's stages are given in the following table, in ps at SS for
 setup and at FF for hold, from the flow's own timing.
 
-+--------+---------------+---------+----------------+-----------+-----------+
-| Level  | Stage         | Setup   | Hold SS / FF   | Overflow  | Area um2  |
-+========+===============+=========+================+===========+===========+
-| slice  | placed        | +43.3   | +20.9 (ideal)  |           | 3,665     |
-+--------+---------------+---------+----------------+-----------+-----------+
-| slice  | clock tree    | -0.9    | +26.3 / +8.3   |           | 3,833     |
-+--------+---------------+---------+----------------+-----------+-----------+
-| slice  | global route  | +29.1   | +29.5 / +10.4  | 406       | 3,951     |
-+--------+---------------+---------+----------------+-----------+-----------+
-| slice  | routed, ECO   | +51.3   | +25.6 / +8.5   |           | 3,951     |
-+--------+---------------+---------+----------------+-----------+-----------+
-| top    | placed        | -128.6  | -7.2 (ideal)   |           | 3,418     |
-+--------+---------------+---------+----------------+-----------+-----------+
-| top    | clock tree    | -58.2   | +29.0 / +10.0  |           |           |
-+--------+---------------+---------+----------------+-----------+-----------+
-| top    | global route  | met     | +28.2 / +10.1  | 4         |           |
-+--------+---------------+---------+----------------+-----------+-----------+
-| top    | routed, ECO   | met     | +45.1 / +17.2  |           | 3,919     |
-+--------+---------------+---------+----------------+-----------+-----------+
++--------+---------------+---------+----------------+------------+-----------+
+| Level  | Stage         | Setup   | Hold SS / FF   | Overflow   | Area um2  |
++========+===============+=========+================+============+===========+
+| slice  | placed        | +43.3   | +20.9 (ideal)  |            | 3,665     |
++--------+---------------+---------+----------------+------------+-----------+
+| slice  | clock tree    | -0.9    | +26.3 / +8.3   |            | 3,833     |
++--------+---------------+---------+----------------+------------+-----------+
+| slice  | global route  | +29.1   | +29.5 / +10.4  | 406 tracks | 3,951     |
++--------+---------------+---------+----------------+------------+-----------+
+| slice  | routed, ECO   | +51.3   | +25.6 / +8.5   |            | 3,951     |
++--------+---------------+---------+----------------+------------+-----------+
+| top    | placed        | -128.6  | -7.2 (ideal)   |            | 3,418     |
++--------+---------------+---------+----------------+------------+-----------+
+| top    | clock tree    | -58.2   | +29.0 / +10.0  |            |           |
++--------+---------------+---------+----------------+------------+-----------+
+| top    | global route  | met     | +28.2 / +10.1  | 4 edges    |           |
++--------+---------------+---------+----------------+------------+-----------+
+| top    | routed, ECO   | met     | +45.1 / +17.2  |            | 3,919     |
++--------+---------------+---------+----------------+------------+-----------+
 
 The top's placed figure misses by more than 5% of the period, on its scan
 ports. Their budgets count from the mean clock arrival at the registers,
 which only the tree sets, so the placed figure times them against ideal
-clocks. The clock-tree stage, with the tree built, is the first that reads
-them right.
+clocks. The clock-tree stage is the first that times them against the
+built tree, and the repair at global routing closed them.
 
 4 Cells, Threshold Flavours and Area
 ====================================

@@ -29,9 +29,8 @@ on a clean clone gave SIGNOFF PASS for all four configurations, `ore_slice`
 and `ore_top` at 800 MHz and `ore_slice_1ghz` and `ore_top_1ghz` at 1 GHz,
 with one rerun of `ore_top_1ghz` after the host ran out of memory, and
 every own check passed and failed on its bad input. `signoff run
---release` then passed `ore_slice`, `ore_slice_1ghz` and `ore_top` with
-every recorded figure compared. That of `ore_top_1ghz` was still running
-at this commit. `tb/pending`, the one list of open items, has no rows. Every target in the
+--release` then passed all four with every recorded figure compared.
+`tb/pending`, the one list of open items, has no rows. Every target in the
 table is met at both grades. Earlier releases name their commits in the
 release notes, and release 1.3 stays buildable from dc93eab.
 
@@ -100,7 +99,7 @@ stand, the first is that of 800 MHz and the second that of 1 GHz.
 | Scan chains | every chain shifted | 36 chains, slice 1,371 flops, top 1,290 to 1,291 (own) |
 | Virus against sustained standard-cell power | virus higher | 51.7 against 47.1 mW at 800 MHz, 63.6 against 57.4 mW at 1 GHz (own, TT estimate) |
 | Cells after synthesis (estimate) | slice about 20,800, top about 16,000 | slice 19,891 and 264 spares, top 17,080 and 805 spares |
-| Sign-off verdict | SIGNOFF PASS at every level | all four configurations PASS in whole runs, three with `--release`, `ore_top_1ghz`'s `--release` running |
+| Sign-off verdict | SIGNOFF PASS at every level | all four configurations PASS with `--release` |
 
 ## Use
 
