@@ -294,7 +294,8 @@ every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
 In ``func`` mode ``scan_en`` is held at 0. It also reaches the ``pclk``
 registers, so it carries 4 ns against ``pclk`` beside its ``clk`` delay.
 Paths between ``clk`` and ``pclk`` are bounded at one core period (1,250
-ps, or 1,000 ps at 1 GHz) without clock latency and have no hold check, because two-flop synchronizers take them.
+ps, or 1,000 ps at 1 GHz) without clock latency and have no hold check,
+because two-flop synchronizers take them.
 In ``shift`` mode ``scan_en`` is held at 1, both clocks run at 10 ns in
 phase, and paths from ``pclk`` to ``clk`` are not timed.
 

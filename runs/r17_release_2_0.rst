@@ -11,8 +11,9 @@ configurations: ``ore_slice`` and ``ore_top`` against the 800 MHz limits,
 ``ore_slice_1ghz`` and ``ore_top_1ghz`` against the 1 GHz limits. Both
 levels were rebuilt from the RTL on clean clones under ``/work``, beside
 the locked copies, so that the lock check compares them, with empty build
-folders, on one host of 15 cores: eight threads for the layout and ``-j 7``
-for each of the two sign-off runs of a level, side by side. It took two
+folders, on one host of 15 cores: eight threads for the layout, ``-j 7``
+for each of the two sign-off runs of a level in ``make signoff``, side by
+side, and ``-j 5`` (slices) and ``-j 6`` (tops) for the ``--release`` runs. It took two
 tries, given in the following table.
 
 +------+------------+------------------------------------------------+--------------------------------------------+

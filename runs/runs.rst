@@ -132,6 +132,26 @@ standard-cell area in um2, after synthesis for R01 and after the stage named for
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 | R16 | dc93eab   | top       | --release        | +98.3   | 0      | +38.4 / +16.5  |          | 0     | 3,811  |
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | 08e5719   | slice     | main build,      | +42.9   | 0      | +18.6 / +5.6   |          | 0     | 3,953  |
+|     |           |           | 1 GHz, SRAM      |         |        |                |          |       |        |
+|     |           |           | clocks judged at |         |        |                |          |       |        |
+|     |           |           | SS only          |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | 08e5719 + | slice     | main build, both | +51.3   | 0      | +44.1 / +13.4  |          | 0     | 4,017  |
+|     | trial     |           | corners, ECO     |         |        |                |          |       |        |
+|     |           |           | hold margin 10:  |         |        |                |          |       |        |
+|     |           |           | 4,084 hold       |         |        |                |          |       |        |
+|     |           |           | cells, dropped   |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | 1293b2b   | top       | main build,      | +1.6    | 0      | / +16.5        |          |       |        |
+|     |           |           | sign-off slack   |         |        |                |          |       |        |
+|     |           |           | at 1 GHz         |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R17 | 1293b2b + | top       | main build,      | -1.4    | -1.4   | / +16.6        |          |       |        |
+|     | trial     |           | fixed grant port |         |        |                |          |       |        |
+|     |           |           | buffer, sign-off |         |        |                |          |       |        |
+|     |           |           | slack, failed    |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 | R17 | 1293b2b   | slice     | make signoff,    | +65.4   | 0      | +24.3 / +8.5   |          | 0     | 3,951  |
 |     |           |           | --record, 1 GHz  |         |        |                |          |       |        |
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+

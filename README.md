@@ -41,6 +41,7 @@ the integration notes, section 13:
 - ASAP7 has no LVS deck, so the sign-off traced the metal to the pins.
 - SRAM timing is typical only, and SRAM power is booked at the Liberty
   power plus the specification's access power.
+- The virus reaches 7.3 of the 40 SRAMs a cycle.
 - No mode times a capture cycle, which must pulse `clk` or `pclk` alone.
 - Two mutants of the top's draw and one of the slice's survive at both
   grades, none visible at a port. A second slice mutant is caught by the
