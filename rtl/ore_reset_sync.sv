@@ -2,7 +2,12 @@
 // ore_reset_sync.sv    Two-flop reset synchronizer
 // ============================================================================
 
-module ore_reset_sync (
+module ore_reset_sync #(
+  // 0: the output rises as soon as reset_n falls. 1: the output rises at the
+  // first rising edge of clk after the fall, so that every register that the
+  // output resets takes the assertion at one edge.
+  parameter bit CLOCKED_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic reset_n,
   output logic reset
@@ -11,14 +16,27 @@ module ore_reset_sync (
   logic stage_n_q;
   logic sync_n_q;
 
-  // Asserted at once, released on the second edge
+  // Asserted at once, released on the first edge
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stage_n_q <= 1'b0;
-      sync_n_q  <= 1'b0;
     end else begin
       stage_n_q <= 1'b1;
-      sync_n_q  <= stage_n_q;
+    end
+  end
+
+  // Released on the second edge
+  if (CLOCKED_ASSERT) begin : g_clocked_assert
+    always_ff @(posedge clk) begin
+      sync_n_q <= stage_n_q;
+    end
+  end else begin : g_async_assert
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        sync_n_q <= 1'b0;
+      end else begin
+        sync_n_q <= stage_n_q;
+      end
     end
   end
 

@@ -121,12 +121,17 @@ module ore_top
     core_reset_top_q   <= core_reset_root_q;
   end
 
-  // APB reset, and the core reset as seen from pclk
+  // APB reset, and the core reset as seen from pclk. The APB slave uses its
+  // reset as a synchronous reset, so the synchronizer's second flop takes
+  // the assertion at a pclk edge, and every register of the slave takes it
+  // at the edge after. The release stays on the second edge.
   logic apb_reset;
   logic core_reset_pclk_early;
   logic core_reset_pclk;
 
-  ore_reset_sync u_apb_reset_sync (
+  ore_reset_sync #(
+    .CLOCKED_ASSERT (1'b1)
+  ) u_apb_reset_sync (
     .clk     (pclk),
     .reset_n (presetn),
     .reset   (apb_reset)
