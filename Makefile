@@ -26,7 +26,7 @@ handoff: slice-handoff top-handoff
 # The function checks and the layout part run side by side. One bench
 # serves both grades, so design, bench, coverage and mutants run once, at
 # the top of the 800 MHz grade; every configuration's lock and constraints
-# are read.
+# are read. The APB reset check runs on the RTL, so it runs here too.
 test:
 	$(MAKE) --no-print-directory -j 2 test-function test-layout
 
@@ -42,6 +42,7 @@ test-function:
 	    --out $(SIGNOFF_OUT)/ci_top_1ghz_function
 	$(SIGNOFF) run signoff/ore_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 	    --out $(SIGNOFF_OUT)/ci_top_function
+	$(MAKE) --no-print-directory check-apb-reset check-apb-reset-bad
 
 test-flow: flow-ci
 

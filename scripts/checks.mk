@@ -54,7 +54,7 @@ $(CHECKS)/cells/SL_%.v: $(KIT_MODEL_DIR)/%.v
 CHECK_GRADES := 800mhz 1ghz
 graded        = $(foreach grade,$(CHECK_GRADES),$(1)-$(grade))
 
-CHECK_NAMES := scan reset-x $(call graded,flat-timing) clock slvt utilization $(call graded,ir-sum) \
+CHECK_NAMES := scan reset-x apb-reset $(call graded,flat-timing) clock slvt utilization $(call graded,ir-sum) \
                $(call graded,virus-power)
 CHECK_FILES := $(foreach name,$(CHECK_NAMES),$(CHECKS)/$(name).json)
 
@@ -121,6 +121,29 @@ check-reset-x-bad: $(CELL_MODELS)
 	@$(call run_reset_x,$(CHECKS)/bad/reset_x,$(CHECKS)/bad/reset-x.json) \
 	    --rtl $(CHECK_CASES)/reset_x_unreset_top.sv || true
 	@$(EXPECT_MISS) $(CHECKS)/bad/reset-x.json
+
+# ============================================================================
+# APB reset at the APB slave
+# ============================================================================
+
+.PHONY: check-apb-reset check-apb-reset-bad
+
+run_apb_reset = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_apb_reset.py --design $(PROJECT_DIR)/design.json \
+    --models $(CELL_MODELS) $(SRAM_MODEL) --bench $(PROJECT_DIR)/tb/ore_apb_reset_tb.sv \
+    --simulator '$(CHECK_SIM)' --work $(1) --json $(2)
+
+check-apb-reset: $(CELL_MODELS)
+	@$(call run_apb_reset,$(CHECKS)/apb_reset,$(CHECKS)/apb-reset.json)
+
+# A synchronizer that asserts at once, and one whose output is ANDed with a
+# registered copy, which passes a fall in the cycle after a release
+check-apb-reset-bad: $(CELL_MODELS)
+	@$(call run_apb_reset,$(CHECKS)/bad/apb_reset,$(CHECKS)/bad/apb-reset.json) \
+	    --replace rtl/ore_reset_sync.sv $(CHECK_CASES)/apb_reset_sync_async.sv || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/apb-reset.json
+	@$(call run_apb_reset,$(CHECKS)/bad/apb_reset_and,$(CHECKS)/bad/apb-reset-and.json) \
+	    --replace rtl/ore_reset_sync.sv $(CHECK_CASES)/apb_reset_sync_and.sv || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/apb-reset-and.json
 
 # ============================================================================
 # Flat timing of top and slices
