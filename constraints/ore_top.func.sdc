@@ -103,12 +103,13 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # Crossings between clk and pclk
 # ----------------------------------------------------------------------------
 
-# Register requests, their held data and the core reset enter pclk through
-# two-flop synchronizers. One core period keeps the bits of a word together.
+# Acknowledges and read data go from clk to pclk, the acknowledge through a
+# two-flop synchronizer. One core period keeps the bits of a word together.
 set_max_delay $::ore_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
-# Acknowledges and read data return to clk through two-flop synchronizers,
-# under the same bound.
+# Register requests and their held data go from pclk to clk, the request
+# through a two-flop synchronizer, under the same bound. The core reset
+# enters pclk from its port, through the reset bound above.
 set_max_delay $::ore_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # The clocks have no phase relation, so a hold check across them means
