@@ -208,8 +208,10 @@ SS it leaves 40.6 ps of the 1,250 ps period.
 
 ``rst_n`` resets the core and ``presetn`` the APB slave. Both are active
 low, can be asserted at any time and for any length, and are released inside
-the block through a two-flop synchronizer in their own clock. Both clocks
-must run while their reset is asserted. Only the wire delay of the two
+the block through a two-flop synchronizer in their own clock. The APB
+slave takes the assertion at the second ``pclk`` edge after ``presetn``
+falls, all of its registers at that edge. Both clocks must run while their
+reset is asserted. Only the wire delay of the two
 ports is bounded, at one core period (1,250 ps, or 1,000 ps at 1 GHz), and
 they have no hold check.
 
@@ -242,7 +244,7 @@ after the Samsun-ORE Interface Specification, section 9.
 |              | unless something holds them      |                                |
 +--------------+----------------------------------+--------------------------------+
 | APB side     | runs on, and an access to a core | idle, an access not completed  |
-|              | register that overlaps the reset | by the first ``pclk`` edge     |
+|              | register that overlaps the reset | by the second ``pclk`` edge    |
 |              | ends with ``apb_pslverr`` and    | after the fall is abandoned    |
 |              | read data 0                      | without response,              |
 |              |                                  | ``apb_pready`` and             |
@@ -629,8 +631,8 @@ chains are full, so a register in a channel takes its flops from a band
 group up to about 98 um away. A spare
 flop must keep its clock: a ``clk`` spare clocked from ``pclk`` would sit in
 a ``clk`` part of a chain with no lockup latch and fail the shift. No spare
-has an asynchronous reset, so the reset synchronizers cannot be changed
-with spares.
+has an asynchronous reset, so the synchronizer flops that have one cannot
+be changed with spares.
 
 The ECO of release 1.2 (``PARITY_SLICES``) took 82 of the top's spare
 cells, in groups 22 to 29, 31 and 34 beside the register blocks, among them

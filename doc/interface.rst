@@ -422,10 +422,14 @@ edge, each count can be one edge later.
 9.3 APB Reset at the Ports
 --------------------------
 
-``presetn`` can fall at any time. An access that has not completed by the
-first rising edge of ``pclk`` after ``presetn`` falls is abandoned and gets
-no response. A write in flight may or may not take effect. From that edge
-until the reset ends, ``apb_pready`` and ``apb_pslverr`` are low.
+``presetn`` can fall at any time. The APB slave takes the reset at the
+second rising edge of ``pclk`` after ``presetn`` falls, all of its registers
+at that one edge. An access that has not completed by that edge is
+abandoned and gets no response. A write in flight may or may not take
+effect, and one that takes effect is the write that was issued, to its
+register and with its data. From that edge until the reset ends,
+``apb_pready`` and ``apb_pslverr`` are low. Where ``presetn`` falls close to
+a ``pclk`` edge, that edge can be one edge later.
 
 The requester must not start an access while ``presetn`` is low or at the
 first rising edge of ``pclk`` at which it is sampled high. An access whose

@@ -431,9 +431,15 @@ the gates while their domain is in reset. Their test enable is ``scan_en``.
 
 Each clock has its own reset. ``rst_n`` and ``presetn`` are asserted
 asynchronously and released through a two-flop synchronizer
-(``ore_reset_sync``) in their own clock. These are the only flops with an
-asynchronous reset, since no ASAP7 scan flop has one. Every other register
-has a synchronous reset, and the clocks must run while a reset is asserted.
+(``ore_reset_sync``) in their own clock. No logic takes a reset that rises
+between clock edges: the synchronized core reset passes a register before
+any logic, and the APB synchronizer's second flop takes the assertion at a
+``pclk`` edge (``CLOCKED_ASSERT``), so every register of the APB slave and
+its clock gate take the reset at the edge after, and an access sampled at
+the edge before is whole. The synchronizers' flops that clear at once are
+the only flops with an asynchronous reset, since no ASAP7 scan flop has
+one. Every other register has a synchronous reset, and the clocks must run
+while a reset is asserted.
 
 The synchronized core reset passes through two registers in the top (one
 shared stage near the clock root, then one register per slice and one for
@@ -807,9 +813,9 @@ stitched into the chains with the function's flops, so a register built
 from them is scanned without new chain wiring. A spare flop keeps its clock
 in any later change: a ``clk`` spare reclocked to ``pclk`` would sit in a
 ``clk`` part of a chain without a lockup latch and miss shift hold, and no
-metal change can add the latch. The synchronizers' flops have an
-asynchronous reset, which no spare has, so a change to them is not
-covered.
+metal change can add the latch. The synchronizers' flops that clear at
+once have an asynchronous reset, which no spare has, so a change to them is
+not covered.
 
 Spares add 0.35 points to the slice's utilization (264 cells, 26.6 um2 in
 R16), which the outline of section 8.1 takes within its window.
@@ -1004,9 +1010,9 @@ The known critical structures are listed in the following table.
 13 Test
 =======
 
-Every flop but those of the reset synchronizers is a scan flop, the spare
-flops of section 8.4 included. The chains are listed in the following table
-(R16).
+Every flop but the reset synchronizers' flops that clear at once is a scan
+flop, the spare flops of section 8.4 included. The chains are listed in
+the following table (R16).
 
 +----------+------------------------+-------------+------------------------------------------+
 | Chains   | Domain                 | Flops       | Ports                                    |
