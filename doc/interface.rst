@@ -59,13 +59,16 @@ grades.
 +----------------------------+-----+-------+------------+----------------+------------+--------------------------------+
 | ``presetn``                | in  | 1     | async      | south          |            | APB reset, active low          |
 +----------------------------+-----+-------+------------+----------------+------------+--------------------------------+
-| ``scan_en``                | in  | 1     | clk        | south          | 625 ps     | 1 in ``shift`` mode only       |
+| ``scan_en``                | in  | 1     | clk and    | south          | 625 ps,    | 1 in ``shift`` mode only       |
+|                            |     |       | pclk       |                | 4 ns on    |                                |
+|                            |     |       |            |                | pclk       |                                |
 +----------------------------+-----+-------+------------+----------------+------------+--------------------------------+
-| ``scan_in[35:0]``          | in  | 36    | clk, pclk  | south          | 625 ps     | chain c on bit c, slice s on   |
-|                            |     |       | for bit 35 |                |            | [4s+3:4s]                      |
+| ``scan_in[35:0]``          | in  | 36    | clk        | south          | 625 ps     | chain c on bit c, slice s on   |
+|                            |     |       |            |                |            | [4s+3:4s]                      |
 +----------------------------+-----+-------+------------+----------------+------------+--------------------------------+
-| ``scan_out[35:0]``         | out | 36    | clk, pclk  | south          | 625 ps     | tied to 0 in the RTL           |
-|                            |     |       | for bit 35 |                |            |                                |
+| ``scan_out[35:0]``         | out | 36    | clk, pclk  | south          | 625 ps,    | tied to 0 in the RTL           |
+|                            |     |       | for bit 35 |                | 4 ns for   |                                |
+|                            |     |       |            |                | bit 35     |                                |
 +----------------------------+-----+-------+------------+----------------+------------+--------------------------------+
 | ``cmpN_valid``             | in  | 1     | clk        | west           | 560 ps     | beat offered                   |
 +----------------------------+-----+-------+------------+----------------+------------+--------------------------------+
@@ -141,7 +144,9 @@ number to release). Both are 7 bits wide, a 6-bit number and a wrap bit, and
 both are 0 after a core reset. The window is full when tail - head = 64. A
 number n is outstanding in its queue when (n - head[5:0]) mod 64 <
 (tail - head) mod 128. A number is received once a first beat for it has
-been accepted and kept, and it stays received until it is released.
+been accepted and kept, and it stays received until it is released. The
+head advances when the slice reads the number's slot, which can be before
+its parts leave the release port.
 
 4.2 Grant Rules
 ---------------
@@ -160,7 +165,8 @@ A request is held at its slice while any of the following holds:
 - A change of ``FRAG_RESERVE`` is pending at its slice (section 10.3).
 
 Every later request waits behind a held one, whatever its queue, and
-``seq_req_ready`` can fall meanwhile. A held request is granted once the
+``seq_req_ready`` can fall meanwhile. Its slice can already have granted it,
+with its R credits taken, while its grant waits its turn. A held request is granted once the
 condition clears. It is dropped only by a core reset. Each grant takes R
 credits from its slice.
 
@@ -201,7 +207,9 @@ has 256 free entries and 256 free credits.
 --------
 
 Each slice takes one beat a cycle and serves the ports round-robin. No
-port is starved. ``cmpN_ready`` falls when the port's front beat cannot move
+port is starved. A beat is accepted when its slice takes it: a fixed number
+of cycles after its transfer at the port while nothing waits for that
+slice, and later when beats wait in front of a busy slice (section 7). ``cmpN_ready`` falls when the port's front beat cannot move
 on to its slice. No beat that has transferred is lost.
 
 6 Releases
@@ -245,10 +253,12 @@ timing.
 |                                    | while that completion is still open, it is refused as kind (d) |
 |                                    | instead.                                                       |
 +------------------------------------+----------------------------------------------------------------+
-| First beat on a port with an open  | The first beat and its own further beats up to the one         |
-| completion                         | carrying ``last`` are discarded as kind (d). The open          |
-|                                    | completion then takes the beats that follow, and its data and  |
-|                                    | order do not change (section 8.1).                             |
+| First beat on a port with an open  | The first beat and its own further beats up to and including   |
+| completion                         | the next beat with ``first`` = 0 that carries ``last`` are     |
+|                                    | discarded as kind (d). A first beat that arrives while the     |
+|                                    | port is discarding, with or without ``last``, is refused as    |
+|                                    | kind (d) again. The open completion then takes the beats that  |
+|                                    | follow, and its data and order do not change (section 8.1).    |
 +------------------------------------+----------------------------------------------------------------+
 | Beats of several ports for one     | The slice takes one a cycle, round-robin over the ports. The   |
 | slice                              | order between ports is free, and the beats of one port keep    |
@@ -334,9 +344,9 @@ state.
 
 A first beat of kind (d) that does not carry ``last`` starts discarding on
 its port in that slice. Every following beat there is discarded and counted
-once, up to and including the next beat that carries ``last``. A first beat
-that arrives while the port is discarding is refused as kind (d) again, and
-discarding goes on. After the discarded completion's last beat, the open
+once, up to and including the next beat with ``first`` = 0 that carries
+``last``. A first beat that arrives while the port is discarding, with or
+without ``last``, is refused as kind (d) again, and discarding goes on. After the discarded completion's last beat, the open
 completion takes the beats with ``first`` = 0 that follow. A core reset clears
 the discarding state with the open completion.
 
@@ -344,7 +354,8 @@ The beats that follow a first beat discarded as kind (a) or (b) on a port
 with no open completion are of kind (c) and are counted one by one. Under
 kind (e) the last kept beat is written as the end of the chain, with no
 further entry allocated. With R = 0 only the first beat is kept. A discarded
-beat is counted within 16 ``clk`` cycles of its transfer at the port.
+beat is counted within 16 ``clk`` cycles of its acceptance (section 5.4),
+and never left uncounted.
 
 8.2 Parity Errors
 -----------------
@@ -416,8 +427,11 @@ No transfer takes place at the first six rising edges of ``clk`` at which
 ``rst_n`` is sampled high. These cover the synchronizer, the three
 registers and the first cycle after the reset ends. Transfers can take place
 from the seventh edge on, and the ready outputs are high by the sixteenth
-edge unless something holds them. Where ``rst_n`` changes close to a ``clk``
-edge, each count can be one edge later.
+edge unless something holds them. For a reset shorter than four cycles,
+transfers can still take place at the first four edges after the fall, and
+none takes place from the fifth edge after the fall to the sixth edge that
+samples ``rst_n`` high. Where ``rst_n`` changes close to a ``clk`` edge,
+each count can be one edge later.
 
 9.3 APB Reset at the Ports
 --------------------------
@@ -507,8 +521,9 @@ it.
 the value it has adopted. Bit s of ``STATUS`` is 1 while the register
 differs from the value adopted by slice s, and grants at that slice are then
 held. Once every number that slice has granted has had its last beat
-accepted, the slice adopts the register value within 16 ``clk`` cycles, and
-its bit returns to 0. A write back to the adopted value clears the bit
+accepted (section 5.4), the slice adopts the register value within 16
+``clk`` cycles of the later of that acceptance and the write, and its bit
+returns to 0. A write back to the adopted value clears the bit
 without a change.
 
 10.4 Pool Status
@@ -595,7 +610,8 @@ prints each measured figure on a ``FIGURE`` line under the name shown.
 +---------------------------+----------------------------------------------+----------------------------------+
 | ``releases_per_cycle``    | as above, release ports ready                | 4 at peak, 3.96 or more measured |
 +---------------------------+----------------------------------------------+----------------------------------+
-| Per slice                 | any                                          | 1 beat in and 1 part out a cycle |
+| Per slice                 | single-beat completions from filled windows  | 1 beat in and 1 part out a       |
+|                           |                                              | cycle, and never more            |
 +---------------------------+----------------------------------------------+----------------------------------+
 | Grants                    | nothing holds the requests                   | 1 a cycle                        |
 +---------------------------+----------------------------------------------+----------------------------------+
@@ -633,4 +649,4 @@ what section 8 discards.
 - The APB requester starts no access during an APB reset or at the first
   edge after it (section 9.3).
 - Both clocks run while their resets are asserted, and ``scan_en`` is 0 in
-  functional operation.
+  functional operation. In ``func`` mode ``pclk`` runs without stopping.

@@ -76,6 +76,14 @@ pending ready bits, the staging of bank seq[1:0], the four open port contexts
 and the beat just ahead of it. The comparison cost 1,164 cells at
 ``STAGE_DEPTH`` 3, where an array of received bits would take about 4,000.
 
+The slice's ports carry one slice's share of the top's traffic under the
+valid and ready rules of the Samsun-ORE Interface Specification, section 3,
+and ``gnt_ready`` is a plain ready. ``core_reset`` is active high and
+registered once in the slice, and ``frag_reserve`` is the ``FRAG_RESERVE``
+value, also registered once. ``rel_more`` is 1 on every part of a chain but
+its last. ``stat_protocol_error`` is high for one cycle per discarded beat,
+and ``stat_reserve_pending`` is the slice's ``STATUS`` bit.
+
 The units of a slice are listed in the following table, one module a file.
 
 +----------------------+------------------------------------------------------------------+
