@@ -522,8 +522,7 @@ the value it has adopted. Bit s of ``STATUS`` is 1 while the register
 differs from the value adopted by slice s, and grants at that slice are then
 held. Once every number that slice has granted has had its last beat
 accepted (section 5.4), the slice adopts the register value within 16
-``clk`` cycles of the later of that acceptance and the write, and its bit
-returns to 0. A write back to the adopted value clears the bit
+``clk`` cycles, and its bit returns to 0. A write back to the adopted value clears the bit
 without a change.
 
 10.4 Pool Status
