@@ -2,20 +2,10 @@
 // ore_apb_reset_tb.sv    APB reset reaches the APB slave at pclk edges only
 // ============================================================================
 
-// The APB slave uses its reset as a synchronous reset on its state, its
-// held request and its clock gate's enable. A reset that reaches these
-// registers between pclk edges reaches some of them before an edge and
-// others after it, along a reset net of any spread, so a write in flight
-// can reach the core side with part of its index or data cleared. A
-// zero-delay run at the ports can't show that spread, so this bench watches
-// the reset at the slave's port instead: every change must fall on a rising
-// edge of pclk.
-//
-// An APB requester runs accesses back to back while presetn falls at any
-// point of a pclk cycle: just before the edge that samples a setup phase,
-// in mid-cycle, just after an edge, and in the cycle after a release. The
-// pulses last from a fraction of a cycle to several cycles. The core runs,
-// with its reset released before the first APB reset.
+// The slave's registers take the reset synchronously, each through its own
+// branch of the reset net. A change between pclk edges reaches some of them
+// before an edge and others after it, which a zero-delay run at the ports
+// can't show, so the reset is watched at the slave's port.
 
 `timescale 1ns/1ps
 
