@@ -7,6 +7,7 @@ module ore_apb_regs
 (
   input  logic                    pclk,
   input  logic                    reset,
+  input  logic                    response_mask,
   input  logic                    core_reset,
   input  logic                    scan_en,
 
@@ -162,7 +163,7 @@ module ore_apb_regs
   assign request_write = write_q;
   assign request_data  = wdata_q;
   assign apb_prdata    = prdata_q;
-  assign apb_pready    = pready_q;
-  assign apb_pslverr   = pslverr_q;
+  assign apb_pready    = pready_q & ~response_mask;
+  assign apb_pslverr   = pslverr_q & ~response_mask;
 
 endmodule

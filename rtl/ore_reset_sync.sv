@@ -3,9 +3,6 @@
 // ============================================================================
 
 module ore_reset_sync #(
-  // 0: the output rises as soon as reset_n falls. 1: the output rises at the
-  // first rising edge of clk after the fall, so that every register that the
-  // output resets takes the assertion at one edge.
   parameter bit CLOCKED_ASSERT = 1'b0
 ) (
   input  logic clk,
@@ -25,7 +22,11 @@ module ore_reset_sync #(
     end
   end
 
-  // Released on the second edge
+  // Released on the second edge. With CLOCKED_ASSERT the second flop also
+  // takes the assertion at an edge, so that all logic on reset takes it at
+  // the edge after. That one flop resolves the assertion with close to a
+  // whole clock period to settle, since a second flop would delay the
+  // release.
   if (CLOCKED_ASSERT) begin : g_clocked_assert
     always_ff @(posedge clk) begin
       sync_n_q <= stage_n_q;

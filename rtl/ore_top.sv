@@ -121,11 +121,12 @@ module ore_top
     core_reset_top_q   <= core_reset_root_q;
   end
 
-  // APB reset, and the core reset as seen from pclk. The APB slave uses its
-  // reset as a synchronous reset, so the synchronizer's second flop takes
-  // the assertion at a pclk edge, and every register of the slave takes it
-  // at the edge after. The release stays on the second edge.
+  // APB reset, and the core reset as seen from pclk. The APB slave takes
+  // apb_reset at a pclk edge, all its registers at the same edge. A second
+  // synchronizer that asserts at once masks the response from the fall of
+  // presetn, and no register takes it.
   logic apb_reset;
+  logic apb_response_reset;
   logic core_reset_pclk_early;
   logic core_reset_pclk;
 
@@ -135,6 +136,12 @@ module ore_top
     .clk     (pclk),
     .reset_n (presetn),
     .reset   (apb_reset)
+  );
+
+  ore_reset_sync u_apb_response_reset_sync (
+    .clk     (pclk),
+    .reset_n (presetn),
+    .reset   (apb_response_reset)
   );
 
   ore_reset_sync u_core_reset_pclk_sync (
@@ -388,6 +395,7 @@ module ore_top
   ore_apb_regs u_apb_regs (
     .pclk          (pclk),
     .reset         (apb_reset),
+    .response_mask (apb_response_reset),
     .core_reset    (core_reset_pclk),
     .scan_en       (scan_en),
     .apb_psel      (apb_psel),
