@@ -93,7 +93,8 @@ set_input_delay  {*}$apb -min 0    -add_delay [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 # rst_n and presetn are asserted at any time and released through the
-# two-flop reset synchronizers, so only their wire delay is bounded.
+# two-flop reset synchronizers, so only their wire delay is bounded. The
+# core reset enters pclk this way, from its port.
 set_max_delay $::ore_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 
 # The synchronizers take the release, so the ports have no hold check.
@@ -108,8 +109,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set_max_delay $::ore_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # Register requests and their held data go from pclk to clk, the request
-# through a two-flop synchronizer, under the same bound. The core reset
-# enters pclk from its port, through the reset bound above.
+# through a two-flop synchronizer, under the same bound.
 set_max_delay $::ore_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 
 # The clocks have no phase relation, so a hold check across them means
