@@ -11,10 +11,20 @@ from pathlib import Path
 
 from check_common import Check, Unmet, run_tool, tail, write_file_list
 
-# Least counts that make a run worth judging
-LEAST_FALLS = 16
-LEAST_EDGE_CHANGES = 64
+LEAST_FALLS    = 16
 LEAST_ACCESSES = 32
+
+COUNTS = {
+    "falls": r"(\d+) falls of presetn: (\d+) before a setup edge, (\d+) in mid-cycle, (\d+) after a release",
+    "changes": r"(\d+) rises and (\d+) falls of the slave's reset, (\d+) changes at pclk edges, (\d+) between edges",
+    "accesses": r"(\d+) accesses completed, (\d+) abandoned",
+}
+MISSES = [
+    r"between edges: (rise|fall) at [\d.]+ ns, [\d.]+ ns after the edge at [\d.]+ ns",
+    r"(rise|fall) \d+ edges after the (fall|rise) of presetn, at [\d.]+ ns",
+    r"unknown reset at [\d.]+ ns",
+    r"stuck: .* at [\d.]+ ns",
+]
 
 
 def main():
@@ -27,14 +37,13 @@ def main():
     parser.add_argument("--simulator", required=True, help="command template with {files}, {top}, {arguments}")
     parser.add_argument("--work", required=True)
     parser.add_argument("--json", required=True)
-    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--timeout", type=int, default=120)
     args = parser.parse_args()
 
     def body(check):
         design_path = check.need(args.design, "design description")
         root = design_path.parent
-        names = json.loads(design_path.read_text())["files"]
-        sources = {name: str(root / name) for name in names}
+        sources = {name: str(root / name) for name in json.loads(design_path.read_text())["files"]}
         for name, by in args.replace:
             if name not in sources:
                 raise Unmet(f"{name} is not among the design's files")
@@ -48,47 +57,60 @@ def main():
         if code != 0 or "APBRESET DONE" not in log:
             raise Unmet(f"the bench did not finish (code {code}): {tail(log)}")
 
-        known = re.compile(r"^APBRESET (between edges: (rise|fall) at [\d.]+ ns, [\d.]+ ns after the edge at [\d.]+ ns"
-                           r"|\d+ falls of presetn: .*|\d+ rises of .*|\d+ accesses .*|DONE)$")
-        for line in log.splitlines():
-            if line.startswith("APBRESET ") and not known.match(line.strip()):
-                raise Unmet(f"unparsed line of the bench: {line.strip()}")
+        # Every line of the bench is a count, a miss or the end
+        lines = [line.strip()[len("APBRESET "):] for line in log.splitlines() if line.startswith("APBRESET ")]
+        counts = {name: [] for name in COUNTS}
+        misses = []
+        for line in lines:
+            if line == "DONE":
+                continue
+            if any(re.fullmatch(pattern, line) for pattern in MISSES):
+                misses.append(line)
+                continue
+            for name, pattern in COUNTS.items():
+                found = re.fullmatch(pattern, line)
+                if found:
+                    counts[name].append(tuple(map(int, found.groups())))
+                    break
+            else:
+                raise Unmet(f"unparsed line of the bench: APBRESET {line}")
+        for name, found in counts.items():
+            if len(found) != 1:
+                raise Unmet(f"the bench printed {len(found)} lines of its {name} count, not one")
 
-        falls = re.search(r"^APBRESET (\d+) falls of presetn: (\d+) before a setup edge, (\d+) in mid-cycle, "
-                          r"(\d+) after a release", log, re.M)
-        changes = re.search(r"^APBRESET (\d+) rises of the slave's reset, (\d+) changes at pclk edges, "
-                            r"(\d+) between edges", log, re.M)
-        accesses = re.search(r"^APBRESET (\d+) accesses completed, (\d+) abandoned", log, re.M)
-        if not (falls and changes and accesses):
-            raise Unmet("the bench's counts are missing from its log")
-        total, before_setup, mid_cycle, after_release = map(int, falls.groups())
-        rises, at_edges, between = map(int, changes.groups())
-        completed, abandoned = map(int, accesses.groups())
-        listed = re.findall(r"^APBRESET between edges: (\w+) at ([\d.]+) ns", log, re.M)
-        if len(listed) != between:
-            raise Unmet(f"the bench counted {between} changes between edges but listed {len(listed)}")
-
-        # A run that did not reach every kind of fall, or saw no reset, judges nothing.
-        if min(before_setup, mid_cycle, after_release) < LEAST_FALLS:
-            raise Unmet(f"too few falls of presetn of some kind ({before_setup}, {mid_cycle}, {after_release})")
-        if rises < total or at_edges + between < LEAST_EDGE_CHANGES:
-            raise Unmet(f"the slave's reset rose {rises} times for {total} falls of presetn")
-        if completed < LEAST_ACCESSES:
-            raise Unmet(f"only {completed} accesses completed")
-
-        for edge, time in listed:
-            check.miss(f"the reset at the APB slave's registers had a {edge} at {time} ns, between pclk edges")
-
+        total, before_setup, mid_cycle, after_release = counts["falls"][0]
+        rises, releases, at_edges, between = counts["changes"][0]
+        completed, abandoned = counts["accesses"][0]
         check.figures.update({"presetn_falls": total, "falls_before_setup_edge": before_setup,
                               "falls_mid_cycle": mid_cycle, "falls_after_release": after_release,
-                              "reset_rises": rises, "changes_at_edges": at_edges, "changes_between_edges": between,
-                              "accesses_completed": completed, "accesses_abandoned": abandoned})
+                              "reset_rises": rises, "reset_falls": releases, "changes_at_edges": at_edges,
+                              "changes_between_edges": between, "accesses_completed": completed,
+                              "accesses_abandoned": abandoned, "misses": len(misses)})
+
+        for line in misses:
+            check.miss(f"APB slave's reset: {line}")
+
+        # A run that stopped early is judged by its misses. A whole run must
+        # reach every kind of fall, with one rise and one release for each.
+        if not any(line.startswith("stuck:") for line in misses):
+            if before_setup + mid_cycle + after_release != total:
+                raise Unmet(f"the kinds of fall add up to {before_setup + mid_cycle + after_release}, not {total}")
+            if min(before_setup, mid_cycle, after_release) < LEAST_FALLS:
+                raise Unmet(f"too few falls of presetn of some kind ({before_setup}, {mid_cycle}, {after_release})")
+            if completed < LEAST_ACCESSES:
+                raise Unmet(f"only {completed} accesses completed")
+            if at_edges + between != rises + releases:
+                raise Unmet(f"{at_edges + between} changes counted for {rises} rises and {releases} falls")
+            if rises != total or releases != total:
+                check.miss(f"the slave's reset rose {rises} and fell {releases} times for {total} falls of presetn")
+
         if check.failures:
-            check.summary = f"{between} of {at_edges + between} changes of the APB slave's reset between pclk edges"
+            check.summary = f"{len(check.failures)} misses of the APB slave's reset over {total} falls of presetn"
         else:
-            check.summary = (f"{at_edges} changes of the APB slave's reset, all at pclk edges, over {total} falls "
-                             f"of presetn ({before_setup} before a setup edge, {after_release} after a release) "
-                             f"and {completed + abandoned} accesses")
+            check.summary = (f"{at_edges} changes of the APB slave's reset, all at pclk edges, each rise at the first "
+                             f"edge after presetn falls and each fall at the second after it rises, over {total} "
+                             f"falls ({before_setup} before a setup edge, {after_release} after a release) and "
+                             f"{completed + abandoned} accesses")
 
     return Check("apb-reset", args.json).run(body)
 

@@ -135,8 +135,9 @@ run_apb_reset = $(CHECK_PYTHON) $(CHECK_SCRIPTS)/check_apb_reset.py --design $(P
 check-apb-reset: $(CELL_MODELS)
 	@$(call run_apb_reset,$(CHECKS)/apb_reset,$(CHECKS)/apb-reset.json)
 
-# A synchronizer that asserts at once, and one whose output is ANDed with a
-# registered copy, which passes a fall in the cycle after a release
+# A synchronizer that asserts at once, one whose output is ANDed with a
+# registered copy, which passes a fall in the cycle after a release, and one
+# flop that releases at the first edge
 check-apb-reset-bad: $(CELL_MODELS)
 	@$(call run_apb_reset,$(CHECKS)/bad/apb_reset,$(CHECKS)/bad/apb-reset.json) \
 	    --replace rtl/ore_reset_sync.sv $(CHECK_CASES)/apb_reset_sync_async.sv || true
@@ -144,6 +145,9 @@ check-apb-reset-bad: $(CELL_MODELS)
 	@$(call run_apb_reset,$(CHECKS)/bad/apb_reset_and,$(CHECKS)/bad/apb-reset-and.json) \
 	    --replace rtl/ore_reset_sync.sv $(CHECK_CASES)/apb_reset_sync_and.sv || true
 	@$(EXPECT_MISS) $(CHECKS)/bad/apb-reset-and.json
+	@$(call run_apb_reset,$(CHECKS)/bad/apb_reset_one_flop,$(CHECKS)/bad/apb-reset-one-flop.json) \
+	    --replace rtl/ore_reset_sync.sv $(CHECK_CASES)/apb_reset_sync_one_flop.sv || true
+	@$(EXPECT_MISS) $(CHECKS)/bad/apb-reset-one-flop.json
 
 # ============================================================================
 # Flat timing of top and slices

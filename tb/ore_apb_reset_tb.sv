@@ -11,10 +11,12 @@
 
 module ore_apb_reset_tb;
 
-  localparam real CLK_PERIOD  = 1.25;
-  localparam real PCLK_PERIOD = 10.0;
-  localparam real PCLK_START  = 3.3;
-  localparam int  RESETS      = 96;
+  localparam real CLK_PERIOD   = 1.25;
+  localparam real PCLK_PERIOD  = 10.0;
+  localparam real PCLK_START   = 3.3;
+  localparam int  RESETS       = 96;
+  localparam int  ACCESS_LIMIT = 24;
+  localparam int  WAIT_LIMIT   = 40;
 
   logic clk;
   logic pclk;
@@ -122,27 +124,52 @@ module ore_apb_reset_tb;
   );
 
   // --------------------------------------------------------------------------
-  // Watch: the reset at the APB slave changes only at rising edges of pclk
+  // Watch: the reset at the APB slave changes only at rising edges of pclk,
+  // rises at the first edge after presetn falls and falls at the second edge
+  // after presetn rises
   // --------------------------------------------------------------------------
 
   realtime last_edge;
   bit      watching;
   int      edge_changes;
-  int      rises;
   int      between_changes;
+  int      rises;
+  int      releases;
+  int      edges_since_fall;
+  int      edges_since_rise;
 
-  always @(posedge pclk) last_edge = $realtime;
+  always @(negedge presetn) edges_since_fall = 0;
+  always @(posedge presetn) edges_since_rise = 0;
+
+  always @(posedge pclk) begin
+    last_edge = $realtime;
+    edges_since_fall++;
+    edges_since_rise++;
+  end
 
   always @(dut.u_apb_regs.reset) begin
     if (watching) begin
-      if ($realtime == last_edge) begin
-        edge_changes++;
+      if ($isunknown(dut.u_apb_regs.reset)) begin
+        $display("APBRESET unknown reset at %0.3f ns", $realtime);
       end else begin
-        between_changes++;
-        $display("APBRESET between edges: %s at %0.3f ns, %0.3f ns after the edge at %0.3f ns",
-                 dut.u_apb_regs.reset === 1'b1 ? "rise" : "fall", $realtime, $realtime - last_edge, last_edge);
+        if ($realtime == last_edge) begin
+          edge_changes++;
+        end else begin
+          between_changes++;
+          $display("APBRESET between edges: %s at %0.3f ns, %0.3f ns after the edge at %0.3f ns",
+                   dut.u_apb_regs.reset ? "rise" : "fall", $realtime, $realtime - last_edge, last_edge);
+        end
+        if (dut.u_apb_regs.reset) begin
+          rises++;
+          if (edges_since_fall != 1)
+            $display("APBRESET rise %0d edges after the fall of presetn, at %0.3f ns", edges_since_fall, $realtime);
+        end else begin
+          releases++;
+          if (!presetn || edges_since_rise != 2)
+            $display("APBRESET fall %0d edges after the rise of presetn, at %0.3f ns", presetn ? edges_since_rise : 0,
+                     $realtime);
+        end
       end
-      if (dut.u_apb_regs.reset === 1'b1) rises++;
     end
   end
 
@@ -154,6 +181,7 @@ module ore_apb_reset_tb;
   int  completed;
   int  abandoned;
   int  holdoff;
+  int  waited;
 
   // Valid registers lie at 0x000 to 0x010 and 0x020 to 0x03C. Writes go to
   // PROTOCOL_ERRORS, STATUS and the counters only, so the core keeps its
@@ -171,10 +199,17 @@ module ore_apb_reset_tb;
       apb_psel    <= 1'b0;
       apb_penable <= 1'b0;
       holdoff     <= 1;
+      waited      <= 0;
     end else if (holdoff > 0) begin
       holdoff <= holdoff - 1;
+    end else if (apb_psel && waited >= ACCESS_LIMIT) begin
+      // Interface Specification, section 10.2
+      $display("APBRESET stuck: access not answered within %0d cycles, at %0.3f ns", ACCESS_LIMIT, $realtime);
+      apb_psel <= 1'b0;
+      waited   <= 0;
     end else if (!apb_psel || (apb_penable && apb_pready)) begin
       if (apb_psel) completed++;
+      waited      <= 0;
       // Mostly a new setup phase at once, so setup edges meet the falls
       apb_psel    <= $urandom_range(0, 7) != 0;
       apb_penable <= 1'b0;
@@ -183,6 +218,7 @@ module ore_apb_reset_tb;
       apb_pwdata  <= $urandom;
     end else begin
       apb_penable <= 1'b1;
+      waited      <= waited + 1;
     end
   end
 
@@ -195,6 +231,7 @@ module ore_apb_reset_tb;
   // presetn falls at every point of a pclk cycle
   // --------------------------------------------------------------------------
 
+  int falls;
   int before_setup;
   int after_release;
   int mid_cycle;
@@ -206,14 +243,41 @@ module ore_apb_reset_tb;
     presetn = 1'b1;
   endtask
 
+  // Waits up to WAIT_LIMIT edges for the slave's reset to reach a value,
+  // and reads it just after each edge
+  task automatic wait_reset(logic value, output bit reached);
+    reached = 1'b0;
+    for (int n = 0; n < WAIT_LIMIT && !reached; n++) begin
+      @(posedge pclk);
+      #0.1;
+      reached = dut.u_apb_regs.reset === value;
+    end
+    if (!reached) $display("APBRESET stuck: reset not %b within %0d edges, at %0.3f ns", value, WAIT_LIMIT, $realtime);
+  endtask
+
+  task automatic report();
+    watching = 1'b0;
+    $display("APBRESET %0d falls of presetn: %0d before a setup edge, %0d in mid-cycle, %0d after a release",
+             falls, before_setup, mid_cycle, after_release);
+    $display("APBRESET %0d rises and %0d falls of the slave's reset, %0d changes at pclk edges, %0d between edges",
+             rises, releases, edge_changes, between_changes);
+    $display("APBRESET %0d accesses completed, %0d abandoned", completed, abandoned);
+    $display("APBRESET DONE");
+    $finish;
+  endtask
+
   initial begin
     realtime width;
+    bit      reached;
     watching        = 1'b0;
     edge_changes    = 0;
     between_changes = 0;
     rises           = 0;
+    releases        = 0;
     completed       = 0;
     abandoned       = 0;
+    waited          = 0;
+    falls           = 0;
     before_setup    = 0;
     after_release   = 0;
     mid_cycle       = 0;
@@ -233,16 +297,22 @@ module ore_apb_reset_tb;
     watching = 1'b1;
 
     for (int i = 0; i < RESETS; i++) begin
-      // Pulses from 0.3 ns to three cycles
-      width = (i % 4 == 0) ? 0.3 + 0.1 * $urandom_range(0, 60) : 0.1 * $urandom_range(10, 300);
+      // Pulses from 0.3 ns to three cycles, which never end on an edge
+      width = 0.03 + ((i % 4 == 0) ? 0.3 + 0.1 * $urandom_range(0, 60) : 0.1 * $urandom_range(10, 300));
       case (i % 3)
         0: begin
-          // 0.05 to 0.3 ns before the edge that samples a setup phase
-          // (read just after an edge, once the requester has driven it)
-          do begin
+          // 0.05 to 0.3 ns before the edge that samples a setup phase, read
+          // just after an edge, once the requester has driven it
+          reached = 1'b0;
+          for (int n = 0; n < WAIT_LIMIT && !reached; n++) begin
             @(posedge pclk);
             #0.1;
-          end while (!(apb_psel && !apb_penable));
+            reached = apb_psel && !apb_penable;
+          end
+          if (!reached) begin
+            $display("APBRESET stuck: no setup phase within %0d edges, at %0.3f ns", WAIT_LIMIT, $realtime);
+            report();
+          end
           before_setup++;
           fall_at(PCLK_PERIOD - 0.1 - 0.05 * $urandom_range(1, 6), width);
         end
@@ -254,26 +324,22 @@ module ore_apb_reset_tb;
         end
         default: begin
           // In the cycle after the release of the last reset
-          wait (dut.u_apb_regs.reset === 1'b1);
-          wait (dut.u_apb_regs.reset === 1'b0);
+          wait_reset(1'b1, reached);
+          if (reached) wait_reset(1'b0, reached);
+          if (!reached) report();
           after_release++;
-          fall_at(0.1 * $urandom_range(1, 99), width);
+          fall_at(0.1 * $urandom_range(0, 97), width);
         end
       endcase
+      falls++;
+
       // Accesses run for a while before the next fall, except before a fall
       // in the cycle after a release
       if (i % 3 != 1) repeat ($urandom_range(3, 12)) @(posedge pclk);
     end
 
     repeat (8) @(posedge pclk);
-    watching = 1'b0;
-    $display("APBRESET %0d falls of presetn: %0d before a setup edge, %0d in mid-cycle, %0d after a release",
-             RESETS, before_setup, mid_cycle, after_release);
-    $display("APBRESET %0d rises of the slave's reset, %0d changes at pclk edges, %0d between edges",
-             rises, edge_changes, between_changes);
-    $display("APBRESET %0d accesses completed, %0d abandoned", completed, abandoned);
-    $display("APBRESET DONE");
-    $finish;
+    report();
   end
 
 endmodule
