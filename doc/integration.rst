@@ -209,11 +209,11 @@ SS it leaves 40.6 ps of the 1,250 ps period.
 ``rst_n`` resets the core and ``presetn`` the APB slave. Both are active
 low, can be asserted at any time and for any length, and are released inside
 the block through a two-flop synchronizer in their own clock. The APB
-slave takes the assertion at the second ``pclk`` edge after ``presetn``
-falls, all of its registers at that edge. Both clocks must run while their
-reset is asserted. Only the wire delay of the two
-ports is bounded, at one core period (1,250 ps, or 1,000 ps at 1 GHz), and
-they have no hold check.
+slave's response is low from the fall of ``presetn``, and its registers take
+the reset at the second ``pclk`` edge after the fall, all at that edge. Both
+clocks must run while their reset is asserted. Only the wire delay of the
+two ports is bounded, at one core period (1,250 ps, or 1,000 ps at 1 GHz),
+and they have no hold check.
 
 What a reset of one domain alone does is given in the following table,
 after the Samsun-ORE Interface Specification, section 9.
@@ -244,8 +244,8 @@ after the Samsun-ORE Interface Specification, section 9.
 |              | unless something holds them      |                                |
 +--------------+----------------------------------+--------------------------------+
 | APB side     | runs on, and an access to a core | idle, an access not completed  |
-|              | register that overlaps the reset | by the second ``pclk`` edge    |
-|              | ends with ``apb_pslverr`` and    | after the fall is abandoned    |
+|              | register that overlaps the reset | when ``presetn`` falls is      |
+|              | ends with ``apb_pslverr`` and    | abandoned                      |
 |              | read data 0                      | without response,              |
 |              |                                  | ``apb_pready`` and             |
 |              |                                  | ``apb_pslverr`` low            |
@@ -465,8 +465,9 @@ on the scan chains.
 9 Test
 ======
 
-Every flop but the six of the reset synchronizers is a scan flop, the spare
-flops included (R16). The 36 chains are listed in the following table.
+Every flop but the seven of the reset synchronizers that clear at once is
+a scan flop, the spare flops included (R18). The 36 chains are listed in
+the following table.
 
 +-----------+----------------------------+--------+----------------------------------+
 | Chains    | Domain                     | Flops  | Ports                            |

@@ -166,9 +166,9 @@ A request is held at its slice while any of the following holds:
 
 Every later request waits behind a held one, whatever its queue, and
 ``seq_req_ready`` can fall meanwhile. Its slice can already have granted it,
-with its R credits taken, while its grant waits its turn. A held request is granted once the
-condition clears. It is dropped only by a core reset. Each grant takes R
-credits from its slice.
+with its R credits taken, while its grant waits its turn. A held request is
+granted once the condition clears. It is dropped only by a core reset. Each
+grant takes R credits from its slice.
 
 5 Completions
 =============
@@ -206,11 +206,13 @@ has 256 free entries and 256 free credits.
 5.4 Flow
 --------
 
-Each slice takes one beat a cycle and serves the ports round-robin. No
-port is starved. A beat is accepted when its slice takes it: a fixed number
-of cycles after its transfer at the port while nothing waits for that
-slice, and later when beats wait in front of a busy slice (section 7). ``cmpN_ready`` falls when the port's front beat cannot move
-on to its slice. No beat that has transferred is lost.
+Each slice takes one beat a cycle and serves the ports round-robin. No port
+is starved. A beat is accepted when the slice's check stage passes it on.
+That is a fixed number of cycles after its transfer at the port while
+nothing waits for that slice, and later when beats wait in front of a busy
+slice (section 7). A beat that closes a completion can also wait in that
+stage for room in its slot bank. ``cmpN_ready`` falls when the port's front
+beat cannot move on to its slice. No beat that has transferred is lost.
 
 6 Releases
 ==========
@@ -346,9 +348,10 @@ A first beat of kind (d) that does not carry ``last`` starts discarding on
 its port in that slice. Every following beat there is discarded and counted
 once, up to and including the next beat with ``first`` = 0 that carries
 ``last``. A first beat that arrives while the port is discarding, with or
-without ``last``, is refused as kind (d) again, and discarding goes on. After the discarded completion's last beat, the open
-completion takes the beats with ``first`` = 0 that follow. A core reset clears
-the discarding state with the open completion.
+without ``last``, is refused as kind (d) again, and discarding goes on.
+After the discarded completion's last beat, the open completion takes the
+beats with ``first`` = 0 that follow. A core reset clears the discarding
+state with the open completion.
 
 The beats that follow a first beat discarded as kind (a) or (b) on a port
 with no open completion are of kind (c) and are counted one by one. Under
@@ -436,14 +439,14 @@ each count can be one edge later.
 9.3 APB Reset at the Ports
 --------------------------
 
-``presetn`` can fall at any time. The APB slave takes the reset at the
-second rising edge of ``pclk`` after ``presetn`` falls, all of its registers
-at that one edge. An access that has not completed by that edge is
-abandoned and gets no response. A write in flight may or may not take
-effect, and one that takes effect is the write that was issued, to its
-register and with its data. From that edge until the reset ends,
-``apb_pready`` and ``apb_pslverr`` are low. Where ``presetn`` falls close to
-a ``pclk`` edge, that edge can be one edge later.
+``presetn`` can fall at any time. From the fall until the reset ends,
+``apb_pready`` and ``apb_pslverr`` are low, and an access that has not
+completed when ``presetn`` falls is abandoned and gets no response. The
+APB slave's registers take the reset at the second rising edge of ``pclk``
+after the fall, all at that one edge, or one edge later where ``presetn``
+falls close to an edge. A write in flight may or may not take effect, and
+one that takes effect is the write that was issued, to its register and
+with its data.
 
 The requester must not start an access while ``presetn`` is low or at the
 first rising edge of ``pclk`` at which it is sampled high. An access whose
@@ -522,8 +525,8 @@ the value it has adopted. Bit s of ``STATUS`` is 1 while the register
 differs from the value adopted by slice s, and grants at that slice are then
 held. Once every number that slice has granted has had its last beat
 accepted (section 5.4), the slice adopts the register value within 16
-``clk`` cycles, and its bit returns to 0. A write back to the adopted value clears the bit
-without a change.
+``clk`` cycles, and its bit returns to 0. A write back to the adopted value
+clears the bit without a change.
 
 10.4 Pool Status
 ----------------

@@ -439,12 +439,17 @@ the gates while their domain is in reset. Their test enable is ``scan_en``.
 
 Each clock has its own reset. ``rst_n`` and ``presetn`` are asserted
 asynchronously and released through a two-flop synchronizer
-(``ore_reset_sync``) in their own clock. No logic takes a reset that rises
-between clock edges: the synchronized core reset passes a register before
-any logic, and the APB synchronizer's second flop takes the assertion at a
-``pclk`` edge (``CLOCKED_ASSERT``), so every register of the APB slave and
-its clock gate take the reset at the edge after, and an access sampled at
-the edge before is whole. The synchronizers' flops that clear at once are
+(``ore_reset_sync``) in their own clock. No register takes a reset that
+rises between clock edges, since a reset net's spread would let some
+registers take it at an edge and others the access. The synchronized core
+reset passes a register before any logic. The APB synchronizer's second
+flop takes the assertion at a ``pclk`` edge (``CLOCKED_ASSERT``), so every
+register of the APB slave and its clock gate take the reset at the edge
+after, and an access sampled at the edge before is whole. One flop resolves
+that assertion, with close to a ``pclk`` period to settle, because a
+second flop would delay the release. A second synchronizer of ``presetn``,
+asserted at once, masks ``apb_pready`` and ``apb_pslverr`` from the fall,
+and no register takes it. The synchronizers' flops that clear at once are
 the only flops with an asynchronous reset, since no ASAP7 scan flop has
 one. Every other register has a synchronous reset, and the clocks must run
 while a reset is asserted.
