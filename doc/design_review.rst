@@ -729,3 +729,77 @@ table, with the fix made after it.
 |         | constraint file sources were an input of |          | reads the constraints.                   |                                  |                                |
 |         | synthesis alone.                         |          |                                          |                                  |                                |
 +---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+
+
+10 Review of the APB Reset Change
+=================================
+
+The change that moves the APB slave's reset to a pclk edge, from release
+2.0 to commit 7680b3d, was reviewed against the requirements and the
+documents alone. The review read the change, the APB slave, the core
+registers and the parts of the slice that the counting and adoption bounds
+depend on. It ran the APB reset check with its bad inputs, four wrong
+synchronizers of its own and the four-state reset check, and ran no
+synthesis, layout or sign-off. It found the RTL fix complete for the
+slave's registers and the documents true to the RTL apart from the
+findings below, which are listed in the following table with the fix made
+after it.
+
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| Finding | Failing case                             | Severity | Fix or reason                            | Cover                            | Status                         |
++=========+==========================================+==========+==========================================+==================================+================================+
+| DR-90   | A synchronizer whose second flop         | serious  | The bench counts pclk edges from each    | check-apb-reset-bad, and the     | Fixed in 4f21a71.              |
+|         | released at the first pclk edge after a  |          | fall and rise of presetn. The reset at   | reviewer's stand-ins run by hand |                                |
+|         | long pulse passed the APB reset check,   |          | the slave must rise at the first edge    | (R18)                            |                                |
+|         | since the check counted no edges.        |          | after the fall and fall at the second    |                                  |                                |
+|         |                                          |          | after the rise. A one-flop synchronizer  |                                  |                                |
+|         |                                          |          | is a third bad input.                    |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-91   | Three other wrong synchronizers hung the | minor    | Every wait of the bench is bounded (40   | The reviewer's stand-ins, each   | Fixed in 4f21a71.              |
+|         | bench, which then failed only at the 600 |          | edges, and 24 cycles for an access). A   | refused as a miss within 2 s     |                                |
+|         | s time-out and as an input fault.        |          | stuck run prints a miss. The time-out is | (R18)                            |                                |
+|         |                                          |          | 120 s.                                   |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-92   | The check's counts were loose: extra     | minor    | One rise and one fall for each fall of   | check-apb-reset and its bad      | Fixed in 4f21a71.              |
+|         | resets, an unknown reset or a repeated   |          | presetn, the kinds of fall add up, each  | inputs (R18)                     |                                |
+|         | count line passed.                       |          | count line once, and an unknown reset is |                                  |                                |
+|         |                                          |          | a miss.                                  |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-93   | One flop resolves the clocked assertion  | minor    | A comment in the synchronizer and a      | Read                             | Fixed in a48f635 and e21f51a.  |
+|         | of the APB reset, and no document said   |          | sentence in the plan, section 5 (close   |                                  |                                |
+|         | so or why.                               |          | to a pclk period to settle, and a second |                                  |                                |
+|         |                                          |          | flop would delay the release).           |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-94   | The scan flop counts of the integration  | minor    | Seven synchronizer flops clear at once.  | check-scan (R18)                 | Fixed in e21f51a and the R18   |
+|         | notes and the plan no longer held, since |          | The chain tables give R18's counts.      |                                  | records.                       |
+|         | the clocked synchronizer's second flop   |          |                                          |                                  |                                |
+|         | is a scan flop.                          |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-95   | The locked bench's APB monitor wants     | serious  | The same case failed the gate-level runs | gatesim of ore_top and           | Fixed in a48f635.              |
+|         | apb_pready and apb_pslverr low from the  |          | from random start states. A second       | ore_top_1ghz (R18)               |                                |
+|         | first pclk edge after presetn falls,     |          | synchronizer of presetn, asserted at     |                                  |                                |
+|         | while the change let them stand until    |          | once, masks both outputs, and no         |                                  |                                |
+|         | the second edge.                         |          | register takes it (interface             |                                  |                                |
+|         |                                          |          | specification, section 9.3).             |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-96   | The counting and adoption bounds hold    | minor    | Acceptance is that cycle, and the wait   | Read against the RTL             | Fixed in e21f51a.              |
+|         | from the cycle the slice's check stage   |          | for slot room is named (interface        |                                  |                                |
+|         | passes a beat on, and a closing beat can |          | specification, section 5.4).             |                                  |                                |
+|         | wait there behind pool writes, which the |          |                                          |                                  |                                |
+|         | definition of acceptance did not say.    |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-97   | The first access after a core reset is   | note     | The margin is the review's count from    | None                             | Open, listed.                  |
+|         | applied by about the 39th clk edge after |          | the RTL, and no run has measured it.     |                                  |                                |
+|         | the release, which leaves about 1.25 ns  |          |                                          |                                  |                                |
+|         | at 800 MHz before the earliest APB reset |          |                                          |                                  |                                |
+|         | could clear its held data. No document   |          |                                          |                                  |                                |
+|         | derives that margin.                     |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-98   | The SDC note that the core reset enters  | minor    | The note stands at the reset bound.      | Read                             | Fixed in 2fcc122.              |
+|         | pclk from its port stood under the pclk  |          |                                          |                                  |                                |
+|         | to clk bound.                            |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
+| DR-99   | Comments read as change history or       | minor    | Comments and paragraphs rewritten.       | Read                             | Fixed in a48f635 and e21f51a.  |
+|         | strung facts with colons, and edited     |          |                                          |                                  |                                |
+|         | paragraphs were not rewrapped.           |          |                                          |                                  |                                |
++---------+------------------------------------------+----------+------------------------------------------+----------------------------------+--------------------------------+
