@@ -479,8 +479,8 @@ the following table.
 |           |                            | at     | ``scan_out[34:32]``              |
 |           |                            | most   |                                  |
 +-----------+----------------------------+--------+----------------------------------+
-| 35        | top, 1,222 ``clk`` flops,  | 1,291  | ``scan_in[35]``,                 |
-|           | then 69 ``pclk`` flops     |        | ``scan_out[35]``                 |
+| 35        | top, 1,221 ``clk`` flops,  | 1,291  | ``scan_in[35]``,                 |
+|           | then 70 ``pclk`` flops     |        | ``scan_out[35]``                 |
 +-----------+----------------------------+--------+----------------------------------+
 
 A shift holds ``scan_en`` at 1 and pulses ``clk`` and ``pclk`` in phase from

@@ -1025,7 +1025,7 @@ The known critical structures are listed in the following table.
 
 Every flop but the reset synchronizers' flops that clear at once is a scan
 flop, the spare flops of section 8.4 included. The chains are listed in
-the following table (R16).
+the following table (R18).
 
 +----------+------------------------+-------------+------------------------------------------+
 | Chains   | Domain                 | Flops       | Ports                                    |
@@ -1033,18 +1033,17 @@ the following table (R16).
 | 0 to 31  | slice s, chains 4s to  | 1,371       | ``scan_in[4s+3:4s]``,                    |
 |          | 4s+3, ``clk``          |             | ``scan_out[4s+3:4s]``                    |
 +----------+------------------------+-------------+------------------------------------------+
-| 32 to 34 | top, ``clk``           | 1,290 to    | ``scan_in[34:32]``, ``scan_out[34:32]``  |
-|          |                        | 1,291       |                                          |
+| 32 to 34 | top, ``clk``           | 1,291       | ``scan_in[34:32]``, ``scan_out[34:32]``  |
 +----------+------------------------+-------------+------------------------------------------+
-| 35       | top, 1,222 on ``clk``, | 1,291       | ``scan_in[35]``, ``scan_out[35]``        |
-|          | then 69 on ``pclk``    |             |                                          |
+| 35       | top, 1,221 on ``clk``, | 1,291       | ``scan_in[35]``, ``scan_out[35]``        |
+|          | then 70 on ``pclk``    |             |                                          |
 +----------+------------------------+-------------+------------------------------------------+
 
 The 36 scan ports fix four chains a slice and four at the top, and the
 longest chain sets the shift time. The slice's 5,484 scan flops (5,472 of
 the function and 12 spares) on four chains give 1,371 flops a chain, which
-is the bound for every chain of the block. The top's 5,163 scan flops
-(5,094 on ``clk`` and 69 on ``pclk``, 70 of them spares) are shared out
+is the bound for every chain of the block. The top's 5,164 scan flops
+(5,094 on ``clk`` and 70 on ``pclk``, 70 of them spares) are shared out
 evenly over its four chains, at most 1,291 each, so the top adds no shift
 time. The first figure of about 1,200 flops a chain came from the estimate
 of 4,500 flops a slice. The own scan check takes the bound from the slice
