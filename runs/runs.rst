@@ -176,6 +176,25 @@ standard-cell area in um2, after synthesis for R01 and after the stage named for
 |     |           |           | --release, both  | +142.1  |        |                |          |       |        |
 |     |           |           | grades           |         |        |                |          |       |        |
 +-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R18 | 2a2620a   | top       | make signoff,    | +42.6,  | 0      | / +13.2        |          |       | 3,798  |
+|     |           |           | --record,        | +170.2  |        |                |          |       |        |
+|     |           |           | gatesim failed   |         |        |                |          |       |        |
+|     |           |           | (APB response)   |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R18 | main      | top       | sign-off         |         |        |                |          |       |        |
+|     | build,    |           | crossings,       |         |        |                |          |       |        |
+|     | early     |           | failed (stage 1  |         |        |                |          |       |        |
+|     | reset     |           | load)            |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R18 | 4f21a71   | slice     | make signoff,    | +65.4,  | 0      | +24.3 / +8.5   |          | 0     | 3,951  |
+|     |           |           | --record, then   | +192.7  |        |                |          |       |        |
+|     |           |           | --release, both  |         |        |                |          |       |        |
+|     |           |           | grades           |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
+| R18 | 4f21a71   | top       | --record, then   | +16.8,  | 0      | +45.2 / +16.5  |          | 0     | 3,851  |
+|     |           |           | --release, both  | +141.8  |        |                |          |       |        |
+|     |           |           | grades           |         |        |                |          |       |        |
++-----+-----------+-----------+------------------+---------+--------+----------------+----------+-------+--------+
 
 The DRC column gives the router's own markers, and for the sign-off rows
 the kit's DRC deck in the sign-off command, beyond the classes a stock
@@ -272,3 +291,7 @@ four sign-off runs of R17 shared the host, and it took the host's memory
 with them, so that the kernel stopped the router's checker in one of those
 runs (R17 record, section 1). On commit 68c3bdf it passed in 17 min 12 s
 while one sign-off run and the own checks shared the host.
+
+R18's suite, with the APB reset check and its bad inputs, ran through
+``.ci/run`` on a clean clone of commit c67f7a8 with a home folder of its
+own and passed in 11 min 8 s, while R18's record run shared the host.
