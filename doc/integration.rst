@@ -34,6 +34,12 @@ grades. Its views were made by the same targets, with the constraints of
 both grades, but not read again as a whole in the integrator's tools.
 Figures marked R17 were measured on them.
 
+Release 2.1 (R18) rebuilt both levels with the APB reset change in the same
+outline, pins, bumps and grid. The slice's layout is that of release 2.0
+byte for byte, and the top's RTL changed only in its APB reset. Its views
+were made by the same targets, but not read again as a whole in the
+integrator's tools. Figures marked R18 were measured on them.
+
 2 Views
 =======
 
@@ -698,6 +704,12 @@ following table, each with its figure and run.
 +------------------------------+----------------------------------------+----------+
 | No spare flops in the SRAM   | a channel register takes flops from a  | R16      |
 | channels                     | band group up to about 98 um away      |          |
++------------------------------+----------------------------------------+----------+
+| First access after a core    | applied by about the 39th ``clk`` edge | DR-97    |
+| reset against an APB reset   | after the release, about 1.25 ns       |          |
+| that clears its held data    | before the earliest ``pclk`` edge that |          |
+|                              | can clear it at 800 MHz, counted from  |          |
+|                              | the RTL and not measured               |          |
 +------------------------------+----------------------------------------+----------+
 | Decap leakage not counted    | the kit has no Liberty view of the     | R13      |
 |                              | decap cells                            |          |

@@ -1324,9 +1324,10 @@ run), and assertions that wait for the first reset (found by the top's
 gate-level run on the final netlist). A later RTL change needs a reason from
 a report, a review or a failing test, and the sign-off runs of both levels
 are repeated after it. Coverage of the RTL by the testbench is part of the
-test suite from the freeze on. The one change since is the register
+test suite from the freeze on. The changes since are the register
 ``PARITY_SLICES`` of release 1.3 (section 13), taken into the RTL at commit
-9819ad1 from release 1.2's patches without change.
+9819ad1 from release 1.2's patches without change, and the APB slave's
+reset at a ``pclk`` edge of release 2.1 (section 5).
 
 Figures from the flow are named by their run (R01, R02 and so on) in the
 run list, and figures not so named are plan values or estimates. The main
@@ -1336,32 +1337,31 @@ given in section 16.3.
 +------------------------------------+------------------------------------+------------------+
 | Figure                             | Value                              | Source           |
 +====================================+====================================+==================+
-| Slice cells after synthesis        | 19,891, and 264 spares in layout   | R17              |
+| Slice cells after synthesis        | 19,891, and 264 spares in layout   | R18              |
 +------------------------------------+------------------------------------+------------------+
-| Top cells after synthesis          | 17,080, and 805 spares in layout   | R17              |
+| Top cells after synthesis          | 17,186, and 805 spares in layout   | R18              |
 +------------------------------------+------------------------------------+------------------+
-| Slice outline                      | 107.568 x 140.40 um                | R17              |
+| Slice outline                      | 107.568 x 140.40 um                | R18              |
 +------------------------------------+------------------------------------+------------------+
-| Die                                | 453.6 x 330.48 um, 1.373:1         | R17              |
+| Die                                | 453.6 x 330.48 um, 1.373:1         | R18              |
 +------------------------------------+------------------------------------+------------------+
-| Slice utilization after routing    | 53.7%                              | R17, own check   |
+| Slice utilization after routing    | 53.7%                              | R18, own check   |
 +------------------------------------+------------------------------------+------------------+
-| Slice setup and hold slack, 800    | +192.7 and +65.4 ps SS, +8.5 ps FF | R17, sign-off    |
+| Slice setup and hold slack, 800    | +192.7 and +65.4 ps SS, +8.5 ps FF | R18, sign-off    |
 | MHz and 1 GHz                      |                                    |                  |
 +------------------------------------+------------------------------------+------------------+
-| Top setup and hold slack, 800 MHz  | +142.1 and +28.1 ps SS, +16.9 ps   | R17, sign-off    |
+| Top setup and hold slack, 800 MHz  | +141.8 and +16.8 ps SS, +16.5 ps   | R18, sign-off    |
 | and 1 GHz                          | FF                                 |                  |
 +------------------------------------+------------------------------------+------------------+
-| Flat setup and hold slack, 800 MHz | +157.8 and +43.8 ps SS, +8.8 ps FF | R17, own check   |
+| Flat setup and hold slack, 800 MHz | +154.4 and +29.4 ps SS, +8.8 ps FF | R18, own check   |
 | and 1 GHz                          |                                    |                  |
 +------------------------------------+------------------------------------+------------------+
-| Clock insertion and skew, flat     | 474 ps, 72 ps at SS                | R17, own check   |
+| Clock insertion and skew, flat     | 486 ps, 80 ps at SS                | R18, own check   |
 +------------------------------------+------------------------------------+------------------+
-| IR of both levels at 1.25 times    | 1.41% and 1.74% VDD, 1.22% and     | R17, own check   |
+| IR of both levels at 1.25 times    | 1.43% and 1.76% VDD, 1.22% and     | R18, own check   |
 | the virus power, 800 MHz and 1 GHz | 1.51% VSS                          |                  |
 +------------------------------------+------------------------------------+------------------+
-| Scan chains                        | slice 1,371, top 1,290 to 1,291    | R17, own check   |
-|                                    | flops                              |                  |
+| Scan chains                        | slice 1,371, top 1,291 flops       | R18, own check   |
 +------------------------------------+------------------------------------+------------------+
 | completions_per_cycle              | 4.000                              | testbench        |
 +------------------------------------+------------------------------------+------------------+
@@ -1369,7 +1369,7 @@ given in section 16.3.
 +------------------------------------+------------------------------------+------------------+
 | empty_latency_cycles               | 11                                 | testbench        |
 +------------------------------------+------------------------------------+------------------+
-| Lines and branches covered         | 100% and 100%                      | R17, sign-off    |
+| Lines and branches covered         | 100% and 100%                      | R18, sign-off    |
 +------------------------------------+------------------------------------+------------------+
 
 Release 1.2 added the register ``PARITY_SLICES`` as a metal-only ECO on
@@ -1378,7 +1378,8 @@ takes the register into the RTL, the model and the testbench, so that it
 stands in the base layers, and both levels were rebuilt from it in R16.
 Release 2.0 adds the 1 GHz grade (section 16) with no RTL change, and both
 levels were rebuilt with the 1 GHz constraints and signed off at both
-grades in R17.
+grades in R17. Release 2.1 takes the APB slave's reset at a ``pclk`` edge,
+and both levels were rebuilt and signed off at both grades in R18.
 
 The sign-off verdicts and the open items are kept in the README and in
 ``tb/pending``, the one list of open items of every configuration.

@@ -5,13 +5,13 @@ Samsun-ORE Release Notes
 1 Releases
 ==========
 
-Samsun-ORE is released as the hard block ``ore_top`` with its hardened
-slice ``ore_slice``. A release is named by its commit, because tags do not
-travel with every clone. Where a clone carries them, the tags ``v1.0``,
-``v1.1``, ``v1.2``, ``v1.3`` and ``v2.0`` point at the same commits, except
-that ``v1.3`` and ``v2.0`` mark the commits that complete their releases'
-records, after dc93eab and e557f21. The releases are listed in the
-following table.
+Samsun-ORE is released as the hard block ``ore_top`` with its hardened slice
+``ore_slice``. A release is named by its commit, because tags do not travel
+with every clone. Where a clone carries them, the tags ``v1.0``, ``v1.1``,
+``v1.2``, ``v1.3``, ``v2.0`` and ``v2.1`` point at the same commits, except
+that ``v1.3``, ``v2.0`` and ``v2.1`` mark the commits that complete their
+releases' records, after dc93eab, e557f21 and 4f21a71. The releases are
+listed in the following table.
 
 +---------+-----------+----------+----------------------------------------+-----------------------------------------+
 | Release | Commit    | Run      | Verdict                                | Change                                  |
@@ -33,21 +33,25 @@ following table.
 |         |           |          | four configurations, slices 29 checks, | grades signed off                       |
 |         |           |          | tops 30                                |                                         |
 +---------+-----------+----------+----------------------------------------+-----------------------------------------+
+| 2.1     | 4f21a71   | R18      | SIGNOFF PASS with ``--release`` of all | the APB slave takes its reset at a      |
+|         |           |          | four configurations, slices 29 checks, | ``pclk`` edge                           |
+|         |           |          | tops 30                                |                                         |
++---------+-----------+----------+----------------------------------------+-----------------------------------------+
 
 A release is rebuilt from an empty build folder by checking out its commit
 and running the make targets of that commit, as each section gives. The
 main sign-off figures of the releases are given in the following table, in
 ps at SS for setup and at FF for hold.
 
-==============================  ===============  ===============  ==================  ===============  ==================
-Figure                          1.0 (R12)        1.1 (R13)        1.2 (R14)           1.3 (R16)        2.0 (R17), 800 MHz
-==============================  ===============  ===============  ==================  ===============  ==================
-Slice setup, hold               +125.5, +8.7     +124.5, +9.2     as release 1.1      +178.5, +10.1    +192.7, +8.5
-Top setup, hold                 +57.1, +8.6      +89.4, +15.6     +89.3, +15.5        +98.3, +16.5     +142.1, +16.9
-Slice IR, VDD and VSS           0.42%, 0.26%     0.43%, 0.27%     as release 1.1      0.50%, 0.33%     0.45%, 0.24%
-Top IR, VDD and VSS             0.84%, 0.72%     0.71%, 0.73%     0.71%, 0.73%        0.70%, 0.73%     0.68%, 0.73%
-Spare cells, slice and top      none             138, 805         138, 805 (82 used)  264, 805         264, 805
-==============================  ===============  ===============  ==================  ===============  ==================
+==============================  ===============  ===============  ==================  ===============  ==================  ==================
+Figure                          1.0 (R12)        1.1 (R13)        1.2 (R14)           1.3 (R16)        2.0 (R17), 800 MHz  2.1 (R18), 800 MHz
+==============================  ===============  ===============  ==================  ===============  ==================  ==================
+Slice setup, hold               +125.5, +8.7     +124.5, +9.2     as release 1.1      +178.5, +10.1    +192.7, +8.5        +192.7, +8.5
+Top setup, hold                 +57.1, +8.6      +89.4, +15.6     +89.3, +15.5        +98.3, +16.5     +142.1, +16.9       +141.8, +16.5
+Slice IR, VDD and VSS           0.42%, 0.26%     0.43%, 0.27%     as release 1.1      0.50%, 0.33%     0.45%, 0.24%        0.45%, 0.24%
+Top IR, VDD and VSS             0.84%, 0.72%     0.71%, 0.73%     0.71%, 0.73%        0.70%, 0.73%     0.68%, 0.73%        0.70%, 0.73%
+Spare cells, slice and top      none             138, 805         138, 805 (82 used)  264, 805         264, 805            264, 805
+==============================  ===============  ===============  ==================  ===============  ==================  ==================
 
 2 Release 1.0
 =============
@@ -480,4 +484,67 @@ Check out e557f21 or a later commit of release 2.0's records and run
 configurations, the slices' with an ``--out`` folder of their own. The
 figures of R17 are recorded in ``runs/signoff.csv``. Release 1.3 stays
 buildable and signed off from dc93eab, with the make targets of that
+commit.
+
+7 Release 2.1
+=============
+
+Release 2.1 moves the APB slave's reset to a ``pclk`` edge and is built
+from commit 4f21a71. A fall of ``presetn`` just before the edge that
+samples a setup phase could reach some registers of the APB slave at that
+edge and others one edge later, so that a write could reach the core side
+with part of its index or data cleared. R18 rebuilt both levels on a clean
+clone and signed them off at both grades with the release bars
+(``runs/r18_apb_reset.rst``).
+
+7.1 Change
+----------
+
+The changes are listed in the following table, each with its commit.
+
++-----------+--------------------------------------------------------------+
+| Commit    | Change                                                       |
++===========+==============================================================+
+| 7cd7f35   | The APB reset synchronizer's second flop takes the assertion |
+|           | at a ``pclk`` edge (``CLOCKED_ASSERT``), so every register   |
+|           | of the APB slave takes the reset at the edge after. The      |
+|           | release stays at the second edge after ``presetn`` rises.    |
++-----------+--------------------------------------------------------------+
+| a48f635   | A second synchronizer of ``presetn``, asserted at once,      |
+|           | masks ``apb_pready`` and ``apb_pslverr`` from the fall, and  |
+|           | no register takes it.                                        |
++-----------+--------------------------------------------------------------+
+| 26999db,  | Own check ``check-apb-reset``, a simulation of the RTL in    |
+| 4f21a71   | which ``presetn`` falls at every point of a ``pclk`` cycle   |
+|           | while accesses start, with three bad inputs. It runs in      |
+|           | ``make checks`` and in the test suite.                       |
++-----------+--------------------------------------------------------------+
+| 2a2620a,  | Comments of the top's crossing bounds. Timing is unchanged.  |
+| 2fcc122   |                                                              |
++-----------+--------------------------------------------------------------+
+
+The slice, the testbench and the reference model are those of release 2.0.
+The interface specification, section 9.3, gives the edge at which the APB
+slave takes the reset.
+
+7.2 Verdict
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone passed
+``ore_slice`` and ``ore_slice_1ghz`` (28 checks each) and ``ore_top`` and
+``ore_top_1ghz`` (29 checks each) in 64 min. Every own check passed, at
+both grades where a grade applies, and refused its bad input. ``signoff
+run --release`` passed ``ore_slice`` and ``ore_slice_1ghz`` (29 checks
+each, record 17 of 17), and ``ore_top`` and ``ore_top_1ghz`` (30 checks
+each, record 19 of 19). The test suite passed through ``.ci/run`` in 11
+min 8 s on commit c67f7a8.
+
+7.3 Rebuild
+-----------
+
+Check out 4f21a71 or a later commit of release 2.1's records and run
+``make signoff``, then ``signoff run --release`` for each of the four
+configurations, the slices' with an ``--out`` folder of their own. The
+figures of R18 are recorded in ``runs/signoff.csv``. Release 2.0 stays
+buildable and signed off from e557f21, with the make targets of that
 commit.
