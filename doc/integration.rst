@@ -705,6 +705,11 @@ following table, each with its figure and run.
 | No spare flops in the SRAM   | a channel register takes flops from a  | R16      |
 | channels                     | band group up to about 98 um away      |          |
 +------------------------------+----------------------------------------+----------+
+| Top's worst path at 1 GHz    | ``seq_req_valid`` to the router's      | R18      |
+|                              | input skid +16.8 ps, through a port    |          |
+|                              | buffer that hold repair made a delay   |          |
+|                              | cell (125.6 ps); +33.6 ps in R17       |          |
++------------------------------+----------------------------------------+----------+
 | First access after a core    | applied by about the 39th ``clk`` edge | DR-97    |
 | reset against an APB reset   | after the release, about 1.25 ns       |          |
 | that clears its held data    | before the earliest ``pclk`` edge that |          |
