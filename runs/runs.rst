@@ -294,4 +294,6 @@ while one sign-off run and the own checks shared the host.
 
 R18's suite, with the APB reset check and its bad inputs, ran through
 ``.ci/run`` on a clean clone of commit c67f7a8 with a home folder of its
-own and passed in 11 min 8 s, while R18's record run shared the host.
+own and passed in 11 min 8 s, while R18's record run shared the host, and
+on commit 0e1910f, which holds R18's records, in 9 min 57 s on an
+otherwise quiet host.
