@@ -48,8 +48,9 @@ took two tries, given in the following table.
 +------+------------+------------------------------------------------+--------------------------------------------+
 
 The layouts of try 2 equal those of the main build at a48f635 byte for
-byte (DEF and netlist of both levels), and the slice's equal release 2.0's
-R17 figures in every recorded item, since no slice file changed. Try 2 is
+byte (DEF and netlist of both levels). The slice built from release 2.0's
+commit e557f21 on the same host equals R18's slice by SHA-256 in its DEF,
+netlist and GDS, and its recorded figures equal R17's in every item. Try 2 is
 the release. Its ``make signoff SIGNOFF_ARGS=--record`` wrote
 ``runs/signoff.csv``, which is committed from it.
 
